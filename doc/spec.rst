@@ -1,0 +1,442 @@
+Kielce-FDP propagator slice
+===========================
+
+Kielce-FDP advances a two-dimensional viscoelastic wavefield by one time step
+while a strip of grid points streams through it. The strip is up to 1,024
+points wide and any number of rows deep. Each point carries eight 16-bit
+fields, and the block returns every field of every point once, updated by one
+time step. The chip carries eight such slices, one per shot.
+
+The block is hardened in ASAP7 at 1.06 GHz (943 ps) as two levels. The update
+tile ``kfdp_tile`` is hardened once and placed eight times. The top
+``kfdp_top`` holds the two feeders, the coefficient unit, the stall
+controller, the register port, the 30 SRAM macros and the eight tiles.
+
+Numerics
+--------
+
+Fields and grid
+~~~~~~~~~~~~~~~
+
+A point ``(i, j)`` is column ``i`` and row ``j`` of the strip. Row 0 is the
+free surface and rows grow downwards. The grid is staggered. The fields of one
+point sit at these positions.
+
+======== ============= ==========================================
+Field    Position      Meaning
+======== ============= ==========================================
+``vx``   (i+1/2, j)    horizontal particle velocity
+``vz``   (i, j+1/2)    vertical particle velocity
+``sxx``  (i, j)        normal stress
+``szz``  (i, j)        normal stress
+``sxz``  (i+1/2, j+1/2) shear stress
+``rxx``  (i, j)        memory variable of ``sxx``
+``rzz``  (i, j)        memory variable of ``szz``
+``rxz``  (i+1/2, j+1/2) memory variable of ``sxz``
+======== ============= ==========================================
+
+Every field is a 16-bit two's complement number. Each field ``f`` has a scale
+shift ``s_f`` from the ``SCALE`` register, which sets how many fraction bits
+an update keeps before it rounds.
+
+Differences
+~~~~~~~~~~~
+
+All spatial differences are fourth order and are formed by shifts and adds,
+with the factor 1/24, the time step and the grid step folded into the
+coefficients::
+
+    D(a, b, c, d) = 27 * (c - b) - (d - a)
+
+where ``a, b, c, d`` are four consecutive samples along the difference
+direction. ``D`` is exact and fits 23 bits. The eight differences of a point
+step are these, with ``r`` the stress row and ``q`` the velocity row of the
+step.
+
+=========== ==================================================== ===============
+Difference  Samples ``a, b, c, d``                               Profile point
+=========== ==================================================== ===============
+``Dxvx``    ``vx[i-2..i+1][r]``                                  x integer
+``Dzvz``    ``vz[i][r-2..r+1]``                                  z integer, row r
+``Dzvx``    ``vx[i][r-1..r+2]``                                  z half, row r
+``Dxvz``    ``vz[i-1..i+2][r]``                                  x half
+``Dxsxx``   ``sxx[i-1..i+2][q]``                                 x half
+``Dzsxz``   ``sxz[i][q-2..q+1]``                                 z integer, row q
+``Dxsxz``   ``sxz[i-2..i+1][q]``                                 x integer
+``Dzszz``   ``szz[i][q-1..q+2]``                                 z half, row q
+=========== ==================================================== ===============
+
+The first four read old velocities. The last four read new stresses, and
+``szz[i][q+2]`` is the value that the same step has just computed for row
+``r = q + 2``.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stored value is formed from an exact sum ``x`` and rounded once, half
+up, then saturated::
+
+    rnd(x, s) = floor((x + 2^(s-1)) / 2^s)     for s >= 1
+    rnd(x, 0) = x
+    sat(x)    = min(max(x, -32768), 32767)
+
+Coefficients are 16-bit two's complement. Products are exact.
+
+CPML recursions
+~~~~~~~~~~~~~~~
+
+In a shell step each of the eight differences ``D`` carries an auxiliary
+variable ``psi``, which is stored as a 16-bit field with the state::
+
+    psi' = sat(rnd(bp * psi + ap * D, 15))
+    D'   = D + psi'
+
+``bp`` and ``ap`` are the profile values of the difference's direction and
+profile point (integer or half) from the table above. The x profile belongs
+to the column and the z profile to the row (``r`` or ``q``). A direction
+outside its absorbing shell has ``bp = ap = 0``, so ``psi' = 0``. In an
+interior step no ``psi`` is computed and ``D' = D``.
+
+Point step
+~~~~~~~~~~
+
+A step is taken stress first. With ``D'`` from above::
+
+    exx   = Dxvx'
+    ezz   = Dzvz'
+    exz   = Dzvx' + Dxvz'
+    theta = exx + ezz
+
+The stresses use the old memory variables, and the memory variables are then
+advanced from the same strain rates::
+
+    sxx' = sat(rnd((sxx << s_sxx) + M * theta - M2 * ezz + CM * rxx, s_sxx))
+    szz' = sat(rnd((szz << s_szz) + M * theta - M2 * exx + CM * rzz, s_szz))
+    sxz' = sat(rnd((sxz << s_sxz) + MU * exz + CM * rxz, s_sxz))
+    rxx' = sat(rnd(CR * rxx + CP * theta - CS * ezz, s_rxx))
+    rzz' = sat(rnd(CR * rzz + CP * theta - CS * exx, s_rzz))
+    rxz' = sat(rnd(CR * rxz + CQ * exz, s_rxz))
+
+The velocities of row ``q`` then use the new stresses::
+
+    vx' = sat(rnd((vx << s_vx) + Bq * (Dxsxx' + Dzsxz'), s_vx))
+    vz' = sat(rnd((vz << s_vz) + Bq * (Dxsxz' + Dzszz'), s_vz))
+
+``M``, ``M2``, ``MU``, ``CR``, ``CP``, ``CS`` and ``CQ`` are the material
+coefficients of point ``(i, r)``, ``Bq`` is the buoyancy of point ``(i, q)``,
+and ``CM`` is the time-step constant from the ``TSTEP`` register.
+
+An interior step takes 16 multiplies: 4 for the stresses, 7 for the memory
+variables (``CP * theta`` is shared), 3 for the memory variables into the
+stresses, and 2 for the velocities. A shell step adds 16 for the eight CPML
+recursions, 32 in all.
+
+Free surface
+~~~~~~~~~~~~
+
+Row 0 is traction free. In row 0, ``szz'`` and ``rzz'`` are stored as zero.
+The fields above the surface are images of those below it.
+
+=========== ============================== =======================
+Field       Image rows                     Mirror axis
+=========== ============================== =======================
+``vx``      ``vx[-1] = vx[1]``,            row 0, even
+            ``vx[-2] = vx[2]``
+``vz``      ``vz[-1] = vz[0]``,            row -1/2, even
+            ``vz[-2] = vz[1]``
+``szz``     ``szz[-1] = -szz[1]``          row 0, odd
+``sxz``     ``sxz[-1] = -sxz[0]``,         row -1/2, odd
+            ``sxz[-2] = -sxz[1]``
+=========== ============================== =======================
+
+The vertical strain rate of row 0 is therefore formed from the imaged
+velocities. A rigid motion (``vx`` or ``vz`` equal in every point) gives zero
+strain rates everywhere, including row 0. Columns outside the strip and rows
+below it read as zero.
+
+Shell
+~~~~~
+
+``SHELL`` sets one width ``S`` (a multiple of 4 points, at most 32) for the
+left, right and bottom absorbing boundaries. A column ``c`` is in the side
+shell if ``c < S`` or ``c >= W - S``. A row ``j`` is in the bottom shell if
+``j >= N - S``. A step is a shell step when its column group holds a side
+shell column or either of its rows (``r`` or ``q``) lies in the bottom shell
+and in the strip.
+
+The profile table has 256 entries ``k``. Each entry holds ``b`` and ``a`` at
+the integer and at the half point. Column ``c`` uses entry ``S - 1 - c`` in
+the left shell and ``c - (W - S)`` in the right shell. Row ``j`` uses entry
+``j - (N - S)``. Outside the shell the profile is zero.
+
+Stream
+------
+
+A beat carries four adjacent columns (lanes 0 to 3) of one column group ``g``.
+A strip of width ``W`` has ``G = W / 4`` groups. When beat row ``n`` arrives,
+the block updates the stresses and memory variables of row ``r = n - 2`` and
+the velocities of row ``q = n - 4``. The stream carries velocities two rows
+ahead of the other fields, so no local field waits in the line buffers.
+
+============================= ======================================================= ==============
+Beat                          Fields of each lane                                     Material index
+============================= ======================================================= ==============
+State in, beat row ``n``      ``vx``, ``vz`` of row ``n``, then ``sxx``, ``szz``,      row ``n - 2``
+                              ``sxz``, ``rxx``, ``rzz``, ``rxz`` of row ``n - 2``
+Auxiliary in                  ``psi`` of ``Dxvx``, ``Dzvz``, ``Dzvx``, ``Dxvz`` of      unused
+                              row ``n - 2``, then of ``Dxsxx``, ``Dzsxz``, ``Dxsxz``,
+                              ``Dzszz`` of row ``n - 3``
+State out, beat row ``n``     ``vx``, ``vz`` of row ``n - 4``, then the six fields    none
+                              of row ``n - 2``
+Auxiliary out                 new ``psi`` of the stress side of row ``n - 2``, then   none
+                              of the velocity side of row ``n - 4``
+============================= ======================================================= ==============
+
+An auxiliary beat follows the state beat of every shell step. The input
+velocity-side ``psi`` of row ``n - 3`` is held for one row in the auxiliary
+store and used by the step of beat row ``n + 1``.
+
+A strip of ``N`` rows takes ``N + 2`` input beat rows (``n = 0`` to
+``N + 1``) and gives ``N + 2`` output beat rows (``n = 2`` to ``N + 3``).
+Input fields of rows outside the strip (the stresses in beat rows 0 and 1,
+the velocities in beat rows ``N`` and ``N + 1``, and ``psi`` of such rows)
+are ignored. Output fields of rows outside the strip are zero. The feeders
+make beat rows ``N + 2`` and ``N + 3`` themselves, with zero velocities and
+stresses, and the step of a beat row makes no output before row 2. Within a
+beat row the groups come in order ``g = 0`` to ``G - 1``.
+
+The input velocity-side ``psi`` of row ``N - 1`` would come with beat row
+``N + 2``, which the stream does not carry, and is taken as zero.
+
+Throughput
+~~~~~~~~~~
+
+An interior group takes one cycle and a shell group two. The pool of
+``POOL_SIZE`` = 8 multipliers gives a tile a step every ``ceil(16/8) = 2``
+cycles in the interior and every ``ceil(32/8) = 4`` in the shell, and the
+eight tiles give 4 interior points a cycle. After the last group of a left
+shell the next tile of the lane is still busy, which costs one cycle a row. A
+row takes at least 64 cycles, so narrower strips are padded. A beat in which
+more than one material index misses the cache costs one cycle for each
+further miss.
+
+The throughput figure ``interior_points_per_cycle`` is measured on an
+interior strip (``S = 0``) of width 1,024 with ``si_valid`` and ``so_ready``
+held high. It is four times the number of state-out beats divided by the
+cycles from the first state-out beat to the last.
+
+Units
+-----
+
+============================ ================ ==========================================================
+Unit                         Module           Function
+============================ ================ ==========================================================
+West feeder                  ``kfdp_feeder``  input skid buffer, lanes 0 and 1: windows, ghosts, packets
+East feeder                  ``kfdp_feeder``  lanes 2 and 3 as above, output assembly and skid buffer
+Coefficient unit             ``kfdp_coef``    material cache and table, CPML profile table, broadcast
+Stall controller             ``kfdp_stall``   hold decisions, tile credits, row padding
+Register port                ``kfdp_regport`` bridge from ``cfg_clk``, configuration registers
+Tile                         ``kfdp_tile``    differences, CPML, multiplier pool, rounding
+============================ ================ ==========================================================
+
+Lane ``l`` feeds tile column ``l``, that is the north tile ``l`` or the south
+tile ``4 + l``. All four lanes handle one group in the same cycle, and the
+group goes north or south by the parity of a running group count that carries
+across rows. Each tile row has an issue credit that comes back 2 enabled tile
+cycles after an interior step and 4 after a shell step. A credit wait stops
+only packet issue. The tiles, result writes and the output run on.
+
+Tile
+~~~~
+
+A packet holds everything that one point step reads. It is sent over two
+cycles (halves A and B, ``pkt_valid`` high with half A). The tile returns the
+step's results after a fixed latency, equal for interior and shell steps, in
+two halves (``res_valid`` high with half 0). Results therefore come back in
+issue order. Its formats are in doc/interface.rst.
+
+The multiplier pool runs a static schedule. Each multiplier belongs to one of
+four stages with a fixed offset from the packet, and serves a window of 2
+cycles per interior step and 4 per shell step. Because every multiplier's
+window starts at the same offset for both kinds of step, steps that are at
+least one window apart can never book one multiplier twice.
+
+============ ============= ===================================================================
+Stage        Multipliers   Work
+============ ============= ===================================================================
+1            4             shell: the 15 CPML products that do not need a new stress, and
+                           ``CM * rzz``. interior: 8 of the stress and memory products
+2            2             shell: the 8 products that need ``D'``. interior: 4 more
+3            1             shell: ``ap * Dzszz``, ``Bq * (Dxsxx' + Dzsxz')``, ``CR * rxx``,
+                           ``CR * rzz``. interior: 2 more
+4            1             the product for ``vz'``, and one product (interior) or three
+                           (shell) that no later product needs
+============ ============= ===================================================================
+
+Per-row constants reach the tile over the broadcast bus into two banks. The
+packet's row-parity bit selects the bank for every operation of the step.
+The bank of beat row ``n`` is written before the first packet of row ``n`` and
+after the last step of row ``n - 2`` has retired, which the 64-cycle row
+minimum allows. The broadcast registers sit behind their own clock gate,
+enabled by ``bc_we``, so a hold at the tile's entry gate cannot lose a
+broadcast word. Each tile keeps the x profile of the side shell columns of
+its lane, 16 entries, loaded before the first packet of a strip.
+
+Feeders
+~~~~~~~
+
+Each feeder handles two lanes. For every lane and group it keeps a carried
+window of 240 bits in the line buffers: the old ``vx`` and ``vz`` of rows
+``n - 4`` to ``n - 1``, and the new ``sxz`` of rows ``n - 6`` to ``n - 4``,
+``szz`` of rows ``n - 5`` and ``n - 4``, ``sxx`` and buoyancy of row ``n - 4``.
+The returned store holds the new ``sxx``, ``szz``, ``sxz`` and buoyancy of row
+``n - 3``. With the input beat and the new ``szz`` that the tile makes, this is
+every value that the step's differences read in its own column.
+
+The x differences also read the old velocities of row ``n - 2`` and the new
+``sxx`` and ``sxz`` of row ``n - 4`` of up to two columns on either side. Each
+feeder keeps these for three consecutive groups, and the two feeders exchange
+those of their edge lanes. A group's packet therefore leaves one group after
+its window is read. Images above the surface, and zeros outside the strip, are
+put in by the feeder from the row and column numbers, never from stale buffer
+contents.
+
+The carried window of a group is read from one side of a ping-pong pair and
+written back, shifted by a row, to the other side two cycles later. The
+window of the last group of a row is kept in a register and never written to
+a macro, so the last write of a row cannot meet the first read of the next.
+
+Coefficient unit
+~~~~~~~~~~~~~~~~
+
+The material indices of a beat are looked up as the beat enters the input
+skid buffer, in a cache of eight entries with four read ports. A miss
+allocates the next entry in turn and reads the table, one refill a cycle. An
+entry that a beat in flight still uses is never reallocated. The lookup waits
+instead. The refill engine and the table are never held by a stall. Every
+table write invalidates the cache.
+
+At the start of a strip the unit broadcasts the strip constants and the x
+profile of every side shell column, lane by lane. For every beat row it reads
+the z profile of rows ``n - 2`` and ``n - 4`` and broadcasts them into the
+row's bank.
+
+Stall controller
+~~~~~~~~~~~~~~~~
+
+The controller makes two decisions a cycle from registered conditions only.
+
+============== ================================================ ==============================
+Decision       Raised by                                        Holds
+============== ================================================ ==============================
+Output hold    output skid buffer filling                       tiles, result path, assembly,
+                                                                feeders, SRAM enables
+Issue hold     input beat missing, tile credit, row padding,    feeder front and packet issue
+               material not yet in the cache, output hold
+============== ================================================ ==============================
+
+A condition in cycle ``t`` is loaded at edge ``t + 1`` into decision
+registers that are replicated, one copy for each tile and each feeder. The
+tile copy drives ``tile_en`` straight into the tile's entry clock gate, so no
+tile register changes at edge ``t + 2``. ``tile_en`` is also low while no step
+is in flight in any tile, so the tiles are gated when the stream is idle.
+
+Memories
+--------
+
+Every macro is single ported. Each use keeps to one access a cycle, and every
+SRAM wrapper asserts it.
+
+=============================== ================== ====== ===================================================
+Memory                          Macro              Count  Accesses a cycle
+=============================== ================== ====== ===================================================
+Line buffers, carried window    fakeram_256x128    16     one read on one side, one write on the other
+Line buffers, returned stresses fakeram_256x128    8      one read and one queued write, banked by group parity
+Auxiliary store                 fakeram_256x64     4      a read and a write in the two cycles of a shell group
+Material table                  fakeram_256x128    1      one refill read, or a register-port write
+CPML profiles                   fakeram_256x64     1      two z reads a row, x reads at strip start, writes
+=============================== ================== ====== ===================================================
+
+The returned store of a lane has two macros. Group ``g`` goes to macro
+``g mod 2`` at address ``{n mod 2, g / 2}``. A tile result waits in a
+one-entry queue when its macro is being read, and is written in the next
+cycle, in which that macro is never read.
+
+The fakeram Liberty views are typical only. The design budgets an SRAM
+clock-to-output of 300 ps at the slow corner and registers read data before
+any logic. Every timing figure that rests on these views is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ============= ============ =========================
+Clock      Port       ``func``      ``shift``    Relation
+========== ========== ============= ============ =========================
+Core       ``clk``    943 ps        10 ns        
+Register   ``cfg_clk`` 5 ns         10 ns        asynchronous to ``clk``
+========== ========== ============= ============ =========================
+
+Each clock has its own reset, ``rst_n`` and ``cfg_rst_n``, asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain.
+
+============================ ============================================================================
+Reset                        Effect
+============================ ============================================================================
+``rst_n`` alone              pipeline emptied, strip ended, core registers to their reset values, cache
+                             invalidated. ``si_ready`` and ``so_valid`` fall with the asynchronous
+                             assertion. Table contents are kept. The register port holds a request
+                             without acknowledge until the core is out of reset.
+``cfg_rst_n`` alone          bridge reset, ``reg_ack`` low. Core registers and a running strip are kept.
+Both                         both of the above
+============================ ============================================================================
+
+While the synchronized core reset is asserted, every clock gate enable is
+forced on and SRAM writes are off, so the synchronous resets reach registers
+that a hold had gated. Datapath registers have no reset. Control registers
+have a synchronous one, because ASAP7 scan flops have none.
+
+``rst_n`` must be held low for at least 16 ``clk`` cycles and ``cfg_rst_n``
+for at least 4 ``cfg_clk`` cycles. The first covers the synchronizer, the
+enable stages and the deepest control pipeline of the tile. The second covers
+the synchronizer and the bridge's handshake state.
+
+In mode ``shift``, ``scan_en`` and ``test_mode`` are 1, every clock gate is
+open and the SRAMs are disabled. Chains stay within one clock domain, and each
+tile has its own chains on its own ports.
+
+Floorplan and clocking
+----------------------
+
+The die is a rectangle of about 1.3:1. The tiles sit in two rows of four,
+north and south of an east-west spine, and the south row is the north row
+mirrored about x so that every tile's pins face the spine. The feeders lie at
+the ends of the spine with the coefficient unit at the west end. Each end
+holds 15 macros in five columns of three, pins facing the core. State-in pins
+are on the west edge, state-out pins on the east edge, and the register port,
+clocks, resets and test ports on the south edge.
+
+Tiles route on M1 to M6 with their supply pins on M6. The top routes signals
+on M1 to M7 and uses M8 and M9 for power alone.
+
+The clock enters on the south edge. Each tile has one clock gate at its clock
+entry. The top's tree is balanced to the tiles' clock ports against the
+tiles' own insertion, within 100 ps of skew over the registers of both levels
+and at most 600 ps of insertion.
+
+Sizes and margins
+-----------------
+
+================================= ===================== ====================================================
+Quantity                          Value                 Derivation
+================================= ===================== ====================================================
+Points a cycle, interior          4                     8 tiles over ``ceil(16/8)`` cycles a step
+Tile packet                       2 x 480 bits          41 samples, 8 ``psi`` and 8 coefficients
+Tile result                       2 x 144 bits          8 fields, buoyancy, 8 ``psi``
+Carried window                    240 bits a lane       128 bits of velocities, 112 of new stresses
+Line buffers                      24 x 256 x 128        16 carried (4 lanes x 2 sides x 2), 8 returned
+Spine                             about 100 um          about 3,500 east-west nets on M2, M4 and M6
+Row minimum                       64 cycles             tile latency and feeder round trip with margin
+SRAM clock-to-output at SS        300 ps budget         typical 218 ps times 1.35 to 1.4
+Stall to tile held                2 cycles              decision register at ``t + 1``, gate at ``t + 2``
+================================= ===================== ====================================================

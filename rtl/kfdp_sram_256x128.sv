@@ -1,0 +1,52 @@
+module kfdp_sram_256x128 (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         read_en,
+  input  logic         write_en,
+  input  logic [7:0]   addr,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic         chip_en;
+  logic         macro_we;
+  logic [127:0] macro_out;
+  logic         read_pending;
+
+  // writes are blocked in reset so a held stall cannot corrupt contents
+  assign macro_we = write_en & rst_n & ~test_mode;
+  assign chip_en = (read_en & ~test_mode) | macro_we;
+
+  fakeram_256x128 u_macro (
+    .clk(clk),
+    .ce_in(chip_en),
+    .we_in(macro_we),
+    .addr_in(addr),
+    .wd_in(write_data),
+    .rd_out(macro_out)
+  );
+
+  // read data register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_en & ~write_en & ~test_mode;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_out;
+    end
+  end
+
+  // one access a cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_en && write_en)) else $error("kfdp_sram_256x128: read and write in one cycle");
+    end
+  end
+
+endmodule
