@@ -142,8 +142,9 @@ Address    Name       Access Reset      Fields
 ========== ========== ====== ========== =============================================================
 
 A configuration is valid when ``W`` is a multiple of 4 from 4 to 1,024,
-``N`` is from 1 to 4,095, ``S`` is a multiple of 4 from 0 to 32, ``2 S <= W``
-and ``S <= N``. ``START`` with an invalid configuration is refused.
+``N`` is from 1 to 4,095, ``S`` is a multiple of 4 from 0 to 32 and
+``2 S <= W``. A shell deeper than the strip puts every row in the bottom
+shell. ``START`` with an invalid configuration is refused.
 
 Material word ``w`` holds coefficient ``2 w`` in bits 15:0 and ``2 w + 1`` in
 bits 31:16, in the order ``M``, ``M2``, ``MU``, ``CR``, ``CP``, ``CS``, ``CQ``,

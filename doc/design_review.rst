@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each fault below was shown with a failing
+case. The fix is in doc/spec.rst, and the last column names the test or run
+that covers it. Runs of the testbench are named by their ``+test`` argument.
+The cases DR-10 to DR-14 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Line buffers that swap sides every row meet the trailing tile results
+       of the previous row on one single-port macro for a round trip at the
+       start of every row, which corrupts windows or stalls the row.
+     - Carried window in two ping-pong pairs per lane, rewritten the cycle
+       after its read. Tile results go to a returned store of two macros per
+       lane, banked by group parity, through a one-entry queue that yields to
+       reads.
+     - SRAM wrapper assertion of one access a cycle. Bench runs
+       ``workload`` and ``fullwidth`` (width 1,024 with and without side
+       shells) against the model.
+   * - DR-2
+     - high
+     - A stall register copied next to the tiles a cycle later lets
+       ``tile_en`` fall after edge t+2, so the tiles stop at t+3, one cycle
+       past the limit, and the held output assembly loses a result.
+     - The decision register itself is replicated, one copy per tile and
+       feeder, each loaded at t+1 and driving ``tile_en`` into the entry
+       clock gate. Feeders, SRAM enables and the assembly hold at the same
+       edge.
+     - Stall controller assertion on ``tile_en`` after ``out_en`` falls.
+       Bench run ``stalls`` drops ``so_ready`` in every phase with a
+       scoreboard. Clock-gating setup on every tile entry gate at SS, in the
+       placement and sign-off timing runs.
+   * - DR-3
+     - high
+     - After the last input beat of a strip the hold stayed asserted, and
+       the output beats of the last two velocity rows waited for input beats
+       that never come.
+     - The feeders make beat rows N+2 and N+3 themselves and a drain slot
+       pushes the last group out. doc/interface.rst gives the beat counts
+       and contents at both ends.
+     - Bench runs ``workload`` and ``narrow`` (8 rows at widths 1,024 and 4,
+       ``si_valid`` low after the last beat, time-out on a missing beat).
+   * - DR-4
+     - high
+     - A reset during a stall never reached control registers behind a
+       closed clock gate, and a beat could be taken at the edge after reset
+       assertion.
+     - Gate enables forced on and SRAM writes off while the synchronized
+       reset is asserted. ``si_ready`` and ``so_valid`` fall with the
+       asynchronous assertion. Minimum reset lengths in doc/spec.rst.
+     - Bench runs ``reset_core``, ``reset_cfg`` and ``reset_both``, and the
+       four-state simulation after reset.
+   * - DR-5
+     - high
+     - Steering by group parity booked a tile's pool twice after a left
+       shell step, at odd group counts and at pool sizes 6 and 7.
+     - North or south from a running group count that carries across rows,
+       per tile-row issue credits counted in enabled tile cycles, and equal
+       latency for interior and shell steps.
+     - Tile assertion that no multiplier window is booked twice. Bench runs
+       ``narrow`` (widths 4 and 1,020) and ``fullwidth`` (shell widths 0 and
+       32). The figure is 4.00 at ``POOL_SIZE`` 8. Pool sizes other than 8
+       are not built, because only ``ceil(16/P) = 2`` meets the throughput
+       target.
+   * - DR-6
+     - medium
+     - Per-row constants that switch at a row boundary reach the last step
+       of one row or the first of the next with the wrong profile.
+     - Two banks of row constants, selected by a row-parity bit in every
+       packet, each reloaded only after its last step has retired.
+     - Bench run ``shell`` with a different z profile in every bottom-shell
+       row.
+   * - DR-7
+     - high
+     - A 70 um spine has about 2,900 usable east-west tracks against about
+       3,500 nets at the cut beside each feeder.
+     - Spine of about 100 um, tile pins on M3 and M5 along the spine edge.
+     - Top floorplan and global route with overflow and the congestion map
+       at both spine cuts, recorded in runs/.
+   * - DR-8
+     - medium
+     - A single-port material table serves one material a cycle, so a stall
+       on every miss halves the rate of a model that changes material every
+       four points.
+     - Indices looked up as the beat enters the input skid buffer and the
+       cache refilled ahead of use.
+     - Bench runs ``workload`` (graded model) and ``layered``, each printing
+       its points-a-cycle figure.
+   * - DR-9
+     - medium
+     - The fakeram views are typical only, and a read path closed at the
+       typical delay plus 10% may fail at SS.
+     - 300 ps clock-to-output budget at SS, read data registered before any
+       logic, figures that rest on the views marked as estimates.
+     - SDC derate of the SRAM views at the slow corner, with the read paths'
+       slack in runs/.
+   * - DR-10
+     - high
+     - A credit, padding or cache wait raised the global hold, which gated
+       the tiles whose progress it waited for, so the block hung or booked
+       a pool twice.
+     - Two decisions. The output hold stops everything, the issue hold only
+       the feeder fronts. Credits count enabled tile cycles. The refill
+       engine and the material table are never held.
+     - Stall controller credit assertion. Bench runs ``shell``, ``narrow``
+       and ``tables`` (credit, padding and cache waits).
+   * - DR-11
+     - high
+     - Velocities above the surface were undefined and ``szz`` of row 0 was
+       not forced to zero, so a rigid motion made false stresses at the
+       surface.
+     - Image rules for every field above row 0, ``szz`` and ``rzz`` of row
+       0 stored as zero.
+     - Model tests on rigid motion and on row 0. Bench run ``surface`` with
+       the rigid-motion case.
+   * - DR-12
+     - medium
+     - A hold gated the tile clocks while the coefficient unit was loading a
+       row bank over the broadcast bus, so a word was lost.
+     - The tile's broadcast registers sit behind their own clock gate,
+       enabled by ``bc_we``.
+     - Bench run ``stalls`` on the bottom-shell case.
+   * - DR-13
+     - high
+     - With read data registered, the last carried-window write of a row
+       fell on the cycle of the next row's first read of the same macro.
+     - The window of the last group of a row is kept in a register and
+       never written to a macro.
+     - SRAM wrapper assertion. Every bench run.
+   * - DR-14
+     - medium
+     - CPML profile writes were not refused during a strip, so a row could
+       read a new z profile against an old staged x profile.
+     - Profile writes, and writes of the strip, shell and time-step
+       registers, are refused while a strip runs.
+     - Bench run ``regs``.
