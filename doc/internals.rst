@@ -59,6 +59,10 @@ A slot with ``slot_flush`` low pops one state beat at ``slot_start`` and, if
 ``slot_shell``, one auxiliary beat at ``slot_aux``. The feeder builds the
 packets of slot ``k`` when the window data of slot ``k + 1`` arrives, so they
 issue a fixed number of front cycles after ``slot_start`` of slot ``k + 1``.
+That number is ``FRONT_LATENCY`` in ``kfdp_pkg``, counted to the front cycle at
+whose end the packet registers take half A, and the last slot of a row issues
+``FRONT_LATENCY + 1`` front cycles after its own last front cycle even when
+the next row has not started.
 
 Feeder outputs to the stall controller
 --------------------------------------

@@ -13,7 +13,8 @@ package kfdp_pkg;
   localparam int BC_ADDR_W = 5;
   localparam int BC_DATA_W = 64;
   localparam int TILE_CHAINS = 8;
-  localparam int TILE_LATENCY = 40;
+  localparam int TILE_LATENCY = 21;
+  localparam int FRONT_LATENCY = 2;
 
   // strip limits
   localparam int MAX_WIDTH = 1024;

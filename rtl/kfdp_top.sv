@@ -1,0 +1,557 @@
+module kfdp_top
+  import kfdp_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  cfg_clk,
+  input  logic                  cfg_rst_n,
+  input  logic                  si_valid,
+  output logic                  si_ready,
+  input  logic [SI_W-1:0]       si_data,
+  output logic                  so_valid,
+  input  logic                  so_ready,
+  output logic [SO_W-1:0]       so_data,
+  input  logic                  reg_req,
+  output logic                  reg_ack,
+  input  logic                  reg_we,
+  input  logic [11:0]           reg_addr,
+  input  logic [31:0]           reg_wdata,
+  output logic [31:0]           reg_rdata,
+  input  logic                  scan_en,
+  input  logic                  test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [TOP_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [TOP_CHAINS-1:0] scan_out
+);
+
+  // resets
+  logic                   rst_core_n;
+  logic                   rst_cfg_n;
+
+  // register port crossing
+  logic                   req_level;
+  logic                   req_we;
+  logic [11:0]            req_addr;
+  logic [31:0]            req_wdata;
+  logic                   ack_level;
+  logic [31:0]            ack_rdata;
+
+  // configuration and tables
+  logic                   strip_start;
+  logic                   strip_busy;
+  logic [10:0]            cfg_width;
+  logic [11:0]            cfg_rows;
+  logic [5:0]             cfg_shell;
+  logic [31:0]            cfg_scale;
+  logic [15:0]            cfg_cm;
+  logic                   mat_we;
+  logic [7:0]             mat_addr;
+  logic [127:0]           mat_wdata;
+  logic                   prof_we;
+  logic [7:0]             prof_addr;
+  logic [63:0]            prof_wdata;
+
+  // coefficient unit
+  logic                   stage_done;
+  logic                   bank_load;
+  logic [12:0]            bank_row;
+  logic                   bank_done;
+  logic                   mat_push;
+  logic [31:0]            mat_index;
+  logic [1:0]             mat_avail;
+  logic                   mat_pop;
+  logic [SO_W-1:0]        mat_coef;
+  logic [TILES-1:0]       bc_we;
+  logic [BC_ADDR_W-1:0]   bc_addr;
+  logic [BC_DATA_W-1:0]   bc_data;
+
+  // stall controller, index 0 west and 1 east
+  logic [TILES-1:0]       tile_en;
+  logic [1:0]             front_en;
+  logic [1:0]             out_en;
+  logic [1:0]             slot_start;
+  logic [1:0]             slot_aux;
+  logic [1:0][12:0]       slot_row;
+  logic [1:0][7:0]        slot_group;
+  logic [1:0]             slot_shell;
+  logic [1:0]             slot_last;
+  logic [1:0]             slot_flush;
+  logic [1:0]             slot_drain;
+  logic [1:0]             slot_issue;
+  logic [1:0]             slot_south;
+  logic [2:0]             in_count;
+  logic                   issue_next;
+  logic                   issue_next_south;
+  logic                   issue_next_shell;
+  logic                   out_hold_req;
+  logic                   out_idle;
+
+  // feeders
+  logic [255:0]           beat_cross;
+  logic [511:0]           result_cross;
+  logic [63:0]            x_cross_west;
+  logic [63:0]            x_cross_east;
+  logic [63:0]            y_cross_west;
+  logic [63:0]            y_cross_east;
+  logic [255:0]           east_beat_cross;
+  logic [511:0]           east_result_cross;
+
+  // outputs that only the other feeder drives
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]             east_in_count;
+  logic                   east_mat_push;
+  logic [31:0]            east_mat_index;
+  logic                   east_issue_next;
+  logic                   east_issue_next_south;
+  logic                   east_issue_next_shell;
+  logic                   east_si_ready;
+  logic                   west_so_valid;
+  logic [SO_W-1:0]        west_so_data;
+  logic                   west_out_hold_req;
+  logic                   west_out_idle;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // tiles
+  logic [TILES-1:0]       pkt_valid;
+  logic [PKT_W-1:0]       pkt_data [TILES];
+  logic [TILES-1:0]       res_valid;
+  logic [RES_W-1:0]       res_data [TILES];
+  logic [2*PKT_W-1:0]     west_north_pkt_data;
+  logic [2*PKT_W-1:0]     west_south_pkt_data;
+  logic [2*PKT_W-1:0]     east_north_pkt_data;
+  logic [2*PKT_W-1:0]     east_south_pkt_data;
+
+  // tile chains are stitched by the flow
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TILE_CHAINS-1:0] tile_scan_out [TILES];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // reset synchronizers
+  kfdp_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_core_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(rst_core_n)
+  );
+
+  kfdp_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_cfg_reset_sync (
+    .clk(cfg_clk),
+    .rst_n(cfg_rst_n),
+    .d(1'b1),
+    .q(rst_cfg_n)
+  );
+
+  // register port
+  kfdp_regport u_regport (
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(rst_cfg_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .req_level(req_level),
+    .req_we(req_we),
+    .req_addr(req_addr),
+    .req_wdata(req_wdata),
+    .ack_level(ack_level),
+    .ack_rdata(ack_rdata)
+  );
+
+  kfdp_regs u_regs (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .req_level(req_level),
+    .req_we(req_we),
+    .req_addr(req_addr),
+    .req_wdata(req_wdata),
+    .ack_level(ack_level),
+    .ack_rdata(ack_rdata),
+    .strip_busy(strip_busy),
+    .strip_start(strip_start),
+    .cfg_width(cfg_width),
+    .cfg_rows(cfg_rows),
+    .cfg_shell(cfg_shell),
+    .cfg_scale(cfg_scale),
+    .cfg_cm(cfg_cm),
+    .mat_we(mat_we),
+    .mat_addr(mat_addr),
+    .mat_wdata(mat_wdata),
+    .prof_we(prof_we),
+    .prof_addr(prof_addr),
+    .prof_wdata(prof_wdata)
+  );
+
+  // coefficient unit
+  kfdp_coef u_coef (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .cfg_rows(cfg_rows),
+    .cfg_shell(cfg_shell),
+    .cfg_scale(cfg_scale),
+    .cfg_cm(cfg_cm),
+    .mat_we(mat_we),
+    .mat_addr(mat_addr),
+    .mat_wdata(mat_wdata),
+    .prof_we(prof_we),
+    .prof_addr(prof_addr),
+    .prof_wdata(prof_wdata),
+    .strip_start(strip_start),
+    .stage_done(stage_done),
+    .bank_load(bank_load),
+    .bank_row(bank_row),
+    .bank_done(bank_done),
+    .mat_push(mat_push),
+    .mat_index(mat_index),
+    .mat_avail(mat_avail),
+    .mat_pop(mat_pop),
+    .mat_coef(mat_coef),
+    .bc_we(bc_we),
+    .bc_addr(bc_addr),
+    .bc_data(bc_data)
+  );
+
+  // stall controller
+  kfdp_stall #(
+    .ISSUE_DELAY(FRONT_LATENCY)
+  ) u_stall (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .cfg_groups(cfg_width[10:2]),
+    .cfg_rows(cfg_rows),
+    .cfg_shell(cfg_shell),
+    .strip_start(strip_start),
+    .strip_busy(strip_busy),
+    .stage_done(stage_done),
+    .bank_load(bank_load),
+    .bank_row(bank_row),
+    .bank_done(bank_done),
+    .in_count(in_count),
+    .issue_next(issue_next),
+    .issue_next_south(issue_next_south),
+    .issue_next_shell(issue_next_shell),
+    .out_hold_req(out_hold_req),
+    .out_idle(out_idle),
+    .mat_avail(mat_avail),
+    .mat_pop(mat_pop),
+    .tile_en(tile_en),
+    .front_en(front_en),
+    .out_en(out_en),
+    .slot_start(slot_start),
+    .slot_aux(slot_aux),
+    .slot_row(slot_row),
+    .slot_group(slot_group),
+    .slot_shell(slot_shell),
+    .slot_last(slot_last),
+    .slot_flush(slot_flush),
+    .slot_drain(slot_drain),
+    .slot_issue(slot_issue),
+    .slot_south(slot_south)
+  );
+
+  // west feeder, lanes 0 and 1
+  kfdp_feeder #(
+    .EAST(1'b0)
+  ) u_feeder_west (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .front_en(front_en[0]),
+    .out_en(out_en[0]),
+    .slot_start(slot_start[0]),
+    .slot_aux(slot_aux[0]),
+    .slot_row(slot_row[0]),
+    .slot_group(slot_group[0]),
+    .slot_shell(slot_shell[0]),
+    .slot_last(slot_last[0]),
+    .slot_flush(slot_flush[0]),
+    .slot_drain(slot_drain[0]),
+    .slot_issue(slot_issue[0]),
+    .slot_south(slot_south[0]),
+    .strip_start(strip_start),
+    .cfg_width(cfg_width),
+    .cfg_rows(cfg_rows),
+    .cfg_shell(cfg_shell),
+    .si_valid(si_valid),
+    .si_ready(si_ready),
+    .si_data(si_data),
+    .in_count(in_count),
+    .mat_push(mat_push),
+    .mat_index(mat_index),
+    .mat_coef(mat_coef[255:0]),
+    .issue_next(issue_next),
+    .issue_next_south(issue_next_south),
+    .issue_next_shell(issue_next_shell),
+    .so_valid(west_so_valid),
+    .so_ready(1'b0),
+    .so_data(west_so_data),
+    .out_hold_req(west_out_hold_req),
+    .out_idle(west_out_idle),
+    .north_pkt_valid(pkt_valid[1:0]),
+    .north_pkt_data(west_north_pkt_data),
+    .south_pkt_valid(pkt_valid[5:4]),
+    .south_pkt_data(west_south_pkt_data),
+    .north_res_valid(res_valid[1:0]),
+    .north_res_data({res_data[1], res_data[0]}),
+    .south_res_valid(res_valid[5:4]),
+    .south_res_data({res_data[5], res_data[4]}),
+    .beat_cross_out(beat_cross),
+    .beat_cross_in(east_beat_cross),
+    .result_cross_out(result_cross),
+    .result_cross_in(east_result_cross),
+    .x_cross_out(x_cross_west),
+    .x_cross_in(x_cross_east),
+    .y_cross_out(y_cross_west),
+    .y_cross_in(y_cross_east)
+  );
+
+  // east feeder, lanes 2 and 3, and the output
+  kfdp_feeder #(
+    .EAST(1'b1)
+  ) u_feeder_east (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .front_en(front_en[1]),
+    .out_en(out_en[1]),
+    .slot_start(slot_start[1]),
+    .slot_aux(slot_aux[1]),
+    .slot_row(slot_row[1]),
+    .slot_group(slot_group[1]),
+    .slot_shell(slot_shell[1]),
+    .slot_last(slot_last[1]),
+    .slot_flush(slot_flush[1]),
+    .slot_drain(slot_drain[1]),
+    .slot_issue(slot_issue[1]),
+    .slot_south(slot_south[1]),
+    .strip_start(strip_start),
+    .cfg_width(cfg_width),
+    .cfg_rows(cfg_rows),
+    .cfg_shell(cfg_shell),
+    .si_valid(1'b0),
+    .si_ready(east_si_ready),
+    .si_data('0),
+    .in_count(east_in_count),
+    .mat_push(east_mat_push),
+    .mat_index(east_mat_index),
+    .mat_coef(mat_coef[511:256]),
+    .issue_next(east_issue_next),
+    .issue_next_south(east_issue_next_south),
+    .issue_next_shell(east_issue_next_shell),
+    .so_valid(so_valid),
+    .so_ready(so_ready),
+    .so_data(so_data),
+    .out_hold_req(out_hold_req),
+    .out_idle(out_idle),
+    .north_pkt_valid(pkt_valid[3:2]),
+    .north_pkt_data(east_north_pkt_data),
+    .south_pkt_valid(pkt_valid[7:6]),
+    .south_pkt_data(east_south_pkt_data),
+    .north_res_valid(res_valid[3:2]),
+    .north_res_data({res_data[3], res_data[2]}),
+    .south_res_valid(res_valid[7:6]),
+    .south_res_data({res_data[7], res_data[6]}),
+    .beat_cross_out(east_beat_cross),
+    .beat_cross_in(beat_cross),
+    .result_cross_out(east_result_cross),
+    .result_cross_in(result_cross),
+    .x_cross_out(x_cross_east),
+    .x_cross_in(x_cross_west),
+    .y_cross_out(y_cross_east),
+    .y_cross_in(y_cross_west)
+  );
+
+  // packet buses by tile, lane k mod 4 and north for k < 4
+  assign pkt_data[0] = west_north_pkt_data[PKT_W-1:0];
+  assign pkt_data[1] = west_north_pkt_data[2*PKT_W-1:PKT_W];
+  assign pkt_data[2] = east_north_pkt_data[PKT_W-1:0];
+  assign pkt_data[3] = east_north_pkt_data[2*PKT_W-1:PKT_W];
+  assign pkt_data[4] = west_south_pkt_data[PKT_W-1:0];
+  assign pkt_data[5] = west_south_pkt_data[2*PKT_W-1:PKT_W];
+  assign pkt_data[6] = east_south_pkt_data[PKT_W-1:0];
+  assign pkt_data[7] = east_south_pkt_data[2*PKT_W-1:PKT_W];
+
+  // tiles
+  kfdp_tile u_tile_0 (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .tile_en(tile_en[0]),
+    .pkt_valid(pkt_valid[0]),
+    .pkt_data(pkt_data[0]),
+    .bc_we(bc_we[0]),
+    .bc_addr(bc_addr),
+    .bc_data(bc_data),
+    .res_valid(res_valid[0]),
+    .res_data(res_data[0]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in('0),
+    .scan_out(tile_scan_out[0])
+  );
+
+  kfdp_tile u_tile_1 (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .tile_en(tile_en[1]),
+    .pkt_valid(pkt_valid[1]),
+    .pkt_data(pkt_data[1]),
+    .bc_we(bc_we[1]),
+    .bc_addr(bc_addr),
+    .bc_data(bc_data),
+    .res_valid(res_valid[1]),
+    .res_data(res_data[1]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in('0),
+    .scan_out(tile_scan_out[1])
+  );
+
+  kfdp_tile u_tile_2 (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .tile_en(tile_en[2]),
+    .pkt_valid(pkt_valid[2]),
+    .pkt_data(pkt_data[2]),
+    .bc_we(bc_we[2]),
+    .bc_addr(bc_addr),
+    .bc_data(bc_data),
+    .res_valid(res_valid[2]),
+    .res_data(res_data[2]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in('0),
+    .scan_out(tile_scan_out[2])
+  );
+
+  kfdp_tile u_tile_3 (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .tile_en(tile_en[3]),
+    .pkt_valid(pkt_valid[3]),
+    .pkt_data(pkt_data[3]),
+    .bc_we(bc_we[3]),
+    .bc_addr(bc_addr),
+    .bc_data(bc_data),
+    .res_valid(res_valid[3]),
+    .res_data(res_data[3]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in('0),
+    .scan_out(tile_scan_out[3])
+  );
+
+  kfdp_tile u_tile_4 (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .tile_en(tile_en[4]),
+    .pkt_valid(pkt_valid[4]),
+    .pkt_data(pkt_data[4]),
+    .bc_we(bc_we[4]),
+    .bc_addr(bc_addr),
+    .bc_data(bc_data),
+    .res_valid(res_valid[4]),
+    .res_data(res_data[4]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in('0),
+    .scan_out(tile_scan_out[4])
+  );
+
+  kfdp_tile u_tile_5 (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .tile_en(tile_en[5]),
+    .pkt_valid(pkt_valid[5]),
+    .pkt_data(pkt_data[5]),
+    .bc_we(bc_we[5]),
+    .bc_addr(bc_addr),
+    .bc_data(bc_data),
+    .res_valid(res_valid[5]),
+    .res_data(res_data[5]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in('0),
+    .scan_out(tile_scan_out[5])
+  );
+
+  kfdp_tile u_tile_6 (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .tile_en(tile_en[6]),
+    .pkt_valid(pkt_valid[6]),
+    .pkt_data(pkt_data[6]),
+    .bc_we(bc_we[6]),
+    .bc_addr(bc_addr),
+    .bc_data(bc_data),
+    .res_valid(res_valid[6]),
+    .res_data(res_data[6]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in('0),
+    .scan_out(tile_scan_out[6])
+  );
+
+  kfdp_tile u_tile_7 (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .tile_en(tile_en[7]),
+    .pkt_valid(pkt_valid[7]),
+    .pkt_data(pkt_data[7]),
+    .bc_we(bc_we[7]),
+    .bc_addr(bc_addr),
+    .bc_data(bc_data),
+    .res_valid(res_valid[7]),
+    .res_data(res_data[7]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in('0),
+    .scan_out(tile_scan_out[7])
+  );
+
+  // packet spacing at every tile
+  for (genvar k = 0; k < TILES; k++) begin : g_spacing
+    logic [2:0] since;
+    logic       shell;
+
+    always_ff @(posedge clk) begin
+      if (!rst_core_n) begin
+        since <= '1;
+        shell <= 1'b0;
+      end else if (tile_en[k]) begin
+        if (pkt_valid[k]) begin
+          since <= 3'd1;
+          shell <= pkt_data[k][0];
+        end else if (since != '1) begin
+          since <= since + 3'd1;
+        end
+      end
+    end
+
+    // a packet waits on its bus through an output hold, so it is lost only when the
+    // feeder moves on while the tile stays gated
+    always_ff @(posedge clk) begin
+      if (rst_core_n && pkt_valid[k]) begin
+        assert (!out_en[0] || tile_en[k]) else $error("kfdp_top: packet to gated tile %0d", k);
+        assert (!tile_en[k] || since >= 3'(shell ? STEP_SHELL : STEP_INTERIOR)) else $error("kfdp_top: tile %0d booked twice", k);
+      end
+    end
+  end
+
+  // chains are stitched by the flow
+  assign scan_out = '0;
+
+endmodule
