@@ -253,7 +253,7 @@ def shell_step(config, n, g):
     width, rows, shell = config["W"], config["N"], config["S"]
     groups = width // 4
     side = g < shell // 4 or g >= groups - shell // 4
-    return side or any(rows - shell <= j < rows for j in (n - 2, n - 4))
+    return side or any(max(rows - shell, 0) <= j < rows for j in (n - 2, n - 4))
 
 
 def stream_slots(config, first, last):
@@ -283,7 +283,7 @@ def x_profile_entry(config, c):
 
 def z_profile_entry(config, j):
     rows, shell = config["N"], config["S"]
-    if rows - shell <= j < rows:
+    if max(rows - shell, 0) <= j < rows:
         return j - (rows - shell)
     return None
 

@@ -101,7 +101,6 @@ module kfdp_feeder
   logic [12:0]       psi_row;
   logic              shell_on;
   logic              shell_deep;
-  logic              psi_deep;
 
   logic              slot_first;
   logic              slot_left;
@@ -236,10 +235,8 @@ module kfdp_feeder
   );
 
   // strip constants
-  // a shell deeper than the strip also puts beat rows 0 and 1 in the bottom shell,
-  // so the row thresholds stop at zero
-  assign shell_deep = {7'd0, cfg_shell} >= {1'b0, cfg_rows} + 13'd2;
-  assign psi_deep = {7'd0, cfg_shell} >= {1'b0, cfg_rows} + 13'd3;
+  // a shell deeper than the strip starts at row 0, since only rows in the strip are shell rows
+  assign shell_deep = {7'd0, cfg_shell} >= {1'b0, cfg_rows};
 
   always_ff @(posedge strip_clk) begin
     if (strip_start) begin
@@ -250,8 +247,8 @@ module kfdp_feeder
       row_count <= {1'b0, cfg_rows};
       flush_row <= {1'b0, cfg_rows} + 13'd2;
       end_row <= {1'b0, cfg_rows} + 13'd3;
-      shell_row <= shell_deep ? 13'd0 : {1'b0, cfg_rows} - {7'd0, cfg_shell} + 13'd2;
-      psi_row <= psi_deep ? 13'd0 : {1'b0, cfg_rows} - {7'd0, cfg_shell} + 13'd3;
+      shell_row <= shell_deep ? 13'd2 : {1'b0, cfg_rows} - {7'd0, cfg_shell} + 13'd2;
+      psi_row <= shell_deep ? 13'd3 : {1'b0, cfg_rows} - {7'd0, cfg_shell} + 13'd3;
       shell_on <= cfg_shell != 6'd0;
     end
   end

@@ -292,7 +292,7 @@ def shell_steps(config):
     for n in range(rows + 4):
         for g in range(groups):
             side = 4 * g < shell or 4 * g + 3 >= width - shell
-            bottom = any(rows - shell <= j < rows for j in (n - 2, n - 4))
+            bottom = any(max(rows - shell, 0) <= j < rows for j in (n - 2, n - 4))
             steps[n, g] = side or bottom
     return steps
 

@@ -1,0 +1,21 @@
+include = "signoff/kfdp_tile.limits.toml"
+design = "designs/kfdp_tile.json"
+
+[files]
+synth = "build/kfdp_tile/synth.v"
+odb = "build/kfdp_tile/final.odb"
+gds = "build/kfdp_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/kfdp_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/kfdp_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
