@@ -111,9 +111,11 @@ A transfer takes about ten ``cfg_clk`` cycles. ``reg_ack`` is low while
 ``cfg_rst_n`` is low and in the cycle after its release. A request that is
 high in the first cycle after either reset ends is taken. While the core is
 in reset a request waits without acknowledge and completes after the core
-reset ends. A core reset during a transfer lets the access happen after the
-reset, so a write lands in the reset registers and a read returns a reset
-value. A configuration reset during a transfer drops it, and the access may
+reset ends. A core reset that arrives before the core has taken a request
+lets the access happen after the reset, so a write lands in the reset
+registers and a read returns a reset value. A core reset that arrives after
+the core has performed the access, but before its acknowledge has reached
+``cfg_clk``, does not repeat it. A configuration reset during a transfer drops it, and the access may
 or may not have happened.
 
 Registers

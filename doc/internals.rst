@@ -68,10 +68,11 @@ Feeder outputs to the stall controller
 --------------------------------------
 
 =================== ====== ===================================================
-Signal              Width  Meaning (all registered)
+Signal              Width  Meaning
 =================== ====== ===================================================
 ``in_count``        3      beats in the input skid buffer (west)
-``issue_next``      1      packets issue at the next front cycle (west)
+``issue_next``      1      packets issue at the next front cycle (west),
+                           formed from registers through a mux on ``front_en``
 ``issue_next_south`` 1     ... to the south tiles
 ``issue_next_shell`` 1     ... of a shell step
 ``out_hold_req``    1      the output skid buffer cannot take the beats that
@@ -100,7 +101,8 @@ Signal         From         Width    Meaning
 ``mat_pop``    stall        1        the head material beat is consumed in this cycle
 ``mat_coef``   coefficient  512      the head beat's coefficients, lane ``l`` in bits
                                      ``128 l + 127`` to ``128 l``, in the material word
-                                     order, valid while ``mat_avail`` is not 0
+                                     order, valid in the cycle of ``mat_pop``. Each
+                                     feeder takes the 256 bits of its own lanes
 ============== ============ ======== ===================================================
 
 Coefficient unit and stall controller
@@ -119,7 +121,10 @@ Signal           From         Width Meaning
 
 The stall controller raises ``bank_load`` for beat row ``n`` only after the
 last step of beat row ``n - 2`` has retired, and starts the first slot of row
-``n`` only after its ``bank_done``.
+``n`` only after its ``bank_done``. While a row start waits for its bank or
+for the row minimum, the front runs empty front cycles (``front_en`` high,
+no ``slot_start`` or ``slot_aux``), so that the packets still queued in the
+feeders leave and the rows that the wait depends on can retire.
 
 Configuration
 -------------

@@ -215,8 +215,12 @@ An interior group takes one cycle and a shell group two. The pool of
 ``POOL_SIZE`` = 8 multipliers gives a tile a step every ``ceil(16/8) = 2``
 cycles in the interior and every ``ceil(32/8) = 4`` in the shell, and the
 eight tiles give 4 interior points a cycle. After the last group of a left
-shell the next tile of the lane is still busy, which costs one cycle a row. A
-row takes at least 64 cycles, so narrower strips are padded. A beat in which
+shell the next tile of the lane is still busy, which costs one cycle a row.
+A group of row ``n + 1`` reads the returned stresses of the same group of
+row ``n``, so a row starts only when at least ``TILE_LATENCY + 6`` cycles,
+less ``G - 1``, have passed since the last issue of the previous row, and at
+least 64 front cycles since that row started. Narrow strips are padded with
+empty front cycles to meet this. A beat in which
 more than one material index misses the cache costs one cycle for each
 further miss.
 
@@ -276,8 +280,8 @@ Stage        Multipliers   Work
 Per-row constants reach the tile over the broadcast bus into two banks. The
 packet's row-parity bit selects the bank for every operation of the step.
 The bank of beat row ``n`` is written before the first packet of row ``n`` and
-after the last step of row ``n - 2`` has retired, which the 64-cycle row
-minimum allows. The broadcast registers sit behind their own clock gate,
+after the last step of row ``n - 2`` has retired, which the row minimum
+allows. The broadcast registers sit behind their own clock gate,
 enabled by ``bc_we``, so a hold at the tile's entry gate cannot lose a
 broadcast word. Each tile keeps the x profile of the side shell columns of
 its lane, 16 entries, loaded before the first packet of a strip.
@@ -303,14 +307,17 @@ contents.
 
 The carried window of a group is read from one side of a ping-pong pair and
 written back, shifted by a row, to the other side two cycles later. The
-window of the last group of a row is kept in a register and never written to
-a macro, so the last write of a row cannot meet the first read of the next.
+windows of the first and the last group of a row, and the returned stresses
+of the last group, are kept in registers and never written to a macro. With a
+two-cycle write-back, the writes of the last two groups of a row would
+otherwise meet the first reads of the next row.
 
 Coefficient unit
 ~~~~~~~~~~~~~~~~
 
 The material indices of a beat are looked up as the beat enters the input
-skid buffer, in a cache of eight entries with four read ports. A miss
+skid buffer, which holds six beats so that a refill a beat keeps up with the
+stream, in a cache of eight entries with four read ports. A miss
 allocates the next entry in turn and reads the table, one refill a cycle. An
 entry that a beat in flight still uses is never reallocated. The lookup waits
 instead. The refill engine and the table are never held by a stall. Every
