@@ -79,6 +79,7 @@ class Case:
         self.rng = random.Random(seed)
         self.noise = noise
         self.materials = {}
+        self.profiles = profile_table(shell)
         self.index = [[0] * width for j in range(rows)]
         self.state = {}
         self.psi = {name: [[0] * width for j in range(rows)] for name in model.DIFFERENCES}
@@ -129,7 +130,7 @@ class Case:
         material = [[0] * 8 for k in range(256)]
         for index, coefficients in self.materials.items():
             material[index] = coefficients
-        profile = profile_table(self.config["S"]) + [(0, 0, 0, 0)] * (256 - self.config["S"])
+        profile = self.profiles + [(0, 0, 0, 0)] * (256 - len(self.profiles))
         return {"material": material, "profile": profile}
 
     def register_writes(self):
@@ -139,7 +140,7 @@ class Case:
             word = model.pack(self.materials[index])
             for w in range(4):
                 writes.append((MATERIAL_BASE + 4 * index + w, (word >> (32 * w)) & 0xFFFFFFFF))
-        for k, entry in enumerate(profile_table(self.config["S"])):
+        for k, entry in enumerate(self.profiles):
             word = model.pack(entry)
             writes.append((PROFILE_BASE + 2 * k, word & 0xFFFFFFFF))
             writes.append((PROFILE_BASE + 2 * k + 1, word >> 32))
@@ -270,8 +271,20 @@ def short():
     return case
 
 
+def extremes():
+    # full-range fields, psi and coefficients saturate every field both ways
+    shifts = {"vx": 0, "vz": 15, "sxx": 3, "szz": 1, "sxz": 5, "rxx": 7, "rzz": 9, "rxz": 2}
+    case = Case("extremes", 32, 6, 8, seed=111, shifts=shifts, cm=-30000)
+    case.materials = {k: [case.rng.randint(-32768, 32767) for c in range(8)] for k in (17, 99)}
+    case.index = [[case.rng.choice((17, 99)) for c in range(32)] for j in range(6)]
+    case.state = {name: uniform_field(case.rng, 6, 32, 32767) for name in FIELDS}
+    case.random_psi(32767)
+    case.profiles = [tuple(case.rng.randint(-32768, 32767) for k in range(4)) for j in range(8)]
+    return case
+
+
 def main():
-    for build in (workload, layered, shell, fullshell, oddgroups, narrow, surface_rigid, surface, tables, short):
+    for build in (workload, layered, shell, fullshell, oddgroups, narrow, surface_rigid, surface, tables, short, extremes):
         build().write()
 
 

@@ -157,6 +157,7 @@ module kfdp_tb;
   int state_beats = 0;
   longint first_state_cycle = 0;
   longint last_state_cycle = 0;
+  longint closest_state_beats = 0;
   real first_out_ns = 0.0;
   real last_out_ns = 0.0;
   int mismatched_beats = 0;
@@ -352,6 +353,9 @@ module kfdp_tb;
     end
     if (!out_aux[out_index]) begin
       if (state_beats == 0) first_state_cycle = cycle;
+      if (state_beats > 0 && cycle - last_state_cycle < closest_state_beats) begin
+        closest_state_beats = cycle - last_state_cycle;
+      end
       last_state_cycle = cycle;
       state_beats++;
     end
@@ -957,7 +961,13 @@ module kfdp_tb;
     run_case("shell", FLOW_FULL, FLOW_FULL);
     // DR-3 width 4, si_valid low after the last beat
     // DR-5 width 4
+    // a one-group row takes at least 64 cycles, so its state-out beats are as far apart
+    closest_state_beats = 1000000;
     run_case("narrow", FLOW_FULL, FLOW_FULL);
+    if (closest_state_beats < 64) begin
+      fail($sformatf("narrow: state-out beats %0d cycles apart, a row takes at least 64", closest_state_beats));
+    end
+    run_case("extremes", FLOW_RANDOM, FLOW_FULL);
     run_case("surface", FLOW_FULL, FLOW_RANDOM);
     run_case("surface_rigid", FLOW_FULL, FLOW_FULL);
     run_case("tables", FLOW_RANDOM, FLOW_RANDOM);
