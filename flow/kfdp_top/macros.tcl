@@ -1,0 +1,100 @@
+source $::env(FLOW_DIR)/scripts/stage.tcl
+open_stage
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
+
+# Synthesis names flattened modules with dots and the kept ones with slashes, so patterns take both.
+proc macros {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# tiles
+# Tile l of lane l is in the north row and tile 4 + l below it in the south row, mirrored about x
+# so that the pins of both rows face the spine.
+set tiles [macros kfdp_tile u_tile_*]
+if {[llength $tiles] != 8} {
+  error "expected 8 tiles, found [llength $tiles]: $tiles"
+}
+# Positions step by whole multiples of 0.144 um, where the tile's M3 and M5 pins stay on the top's
+# tracks, and the step is rounded down so that no channel grows past tile_channel.
+lassign [size [$block findInst [lindex $tiles 0]]] tile_width tile_height
+set start [expr {0.144 * ceil($end_width / 0.144)}]
+set step [expr {0.144 * floor(($tile_width + $tile_channel) / 0.144)}]
+foreach name $tiles {
+  regexp {u_tile_([0-9])$} $name -> index
+  set x [expr {$start + ($index % 4) * $step}]
+  if {$index < 4} {
+    place_macro -macro_name $name -location "$x [expr {$die_height - $core_margin - $tile_height}]" -orientation R0
+  } else {
+    place_macro -macro_name $name -location "$x $core_margin" -orientation MX
+  }
+}
+
+# sram ends
+# Each end holds five columns of three. The feeder's twelve line buffers fill the four inner
+# columns, and the outer column holds the auxiliary stores and the coefficient table of that end.
+# The lane whose tiles lie further from the end takes the innermost columns: lane 1 in the west,
+# which is the east feeder's first lane in the east.
+# Pins face the core, so the west end is mirrored about y. Heights step by 2.16 um, which holds
+# both the rows and the M4 tracks of the macro pins.
+set pitch [expr {($end_width - $end_edge_margin) / $macro_columns}]
+foreach end {west east} {
+  set lines [macros fakeram_256x128 u_feeder_$end\[./\]*]
+  if {$end eq "east"} {
+    set lines [lreverse $lines]
+  }
+  if {$end eq "west"} {
+    set outer [concat [macros fakeram_256x128 u_coef\[./\]*] [macros fakeram_256x64 u_feeder_west\[./\]*]]
+  } else {
+    set outer [concat [macros fakeram_256x64 u_coef\[./\]*] [macros fakeram_256x64 u_feeder_east\[./\]*]]
+  }
+  if {[llength $lines] != 12 || [llength $outer] != 3} {
+    error "$end end: expected 12 line buffers and 3 other macros, found [llength $lines] and [llength $outer]"
+  }
+  set columns [list $outer [lrange $lines 0 2] [lrange $lines 3 5] [lrange $lines 6 8] [lrange $lines 9 11]]
+  for {set column 0} {$column < $macro_columns} {incr column} {
+    set names [lindex $columns $column]
+    set used 0.0
+    foreach name $names {
+      set used [expr {$used + [lindex [size [$block findInst $name]] 1]}]
+    }
+    set gap [expr {($die_height - $used) / ([llength $names] + 1)}]
+    set y $gap
+    foreach name $names {
+      lassign [size [$block findInst $name]] width height
+      if {$end eq "west"} {
+        set x [expr {$end_edge_margin + $column * $pitch}]
+        set orientation MY
+      } else {
+        set x [expr {$die_width - $end_edge_margin - $column * $pitch - $width}]
+        set orientation R0
+      }
+      set x [expr {0.054 * round($x / 0.054)}]
+      place_macro -macro_name $name -location "$x [expr {2.16 * round($y / 2.16)}]" -orientation $orientation
+      set y [expr {$y + $height + $gap}]
+    }
+  }
+}
+
+# keep-outs
+# The tile rows, with the plain channels between tiles, take no top cells.
+set row_end [expr {$start + 3 * $step + $tile_width}]
+create_blockage -region "$start 0 $row_end [expr {$core_margin + $tile_height}]"
+create_blockage -region "$start [expr {$die_height - $core_margin - $tile_height}] $row_end $die_height"
+
+save_stage
