@@ -26,8 +26,8 @@ The cases DR-10 to DR-14 come from a second reading of the plan.
        lane, banked by group parity, through a one-entry queue that yields to
        reads.
      - SRAM wrapper assertion of one access a cycle. Bench runs
-       ``workload`` and ``fullwidth`` (width 1,024 with and without side
-       shells) against the model.
+       ``layered`` (width 1,024 without side shells) and ``fullwidth``
+       (width 1,024 with shells of 32) against the model.
    * - DR-2
      - high
      - A stall register copied next to the tiles a cycle later lets
@@ -49,7 +49,7 @@ The cases DR-10 to DR-14 come from a second reading of the plan.
      - The feeders make beat rows N+2 and N+3 themselves and a drain slot
        pushes the last group out. doc/interface.rst gives the beat counts
        and contents at both ends.
-     - Bench runs ``workload`` and ``narrow`` (8 rows at widths 1,024 and 4,
+     - Bench runs ``workload`` and ``edges`` (8 rows at widths 1,024 and 4,
        ``si_valid`` low after the last beat, time-out on a missing beat).
    * - DR-4
      - high
@@ -59,8 +59,9 @@ The cases DR-10 to DR-14 come from a second reading of the plan.
      - Gate enables forced on and SRAM writes off while the synchronized
        reset is asserted. ``si_ready`` and ``so_valid`` fall with the
        asynchronous assertion. Minimum reset lengths in doc/spec.rst.
-     - Bench runs ``reset_core``, ``reset_cfg`` and ``reset_both``, and the
-       four-state simulation after reset.
+     - Bench runs ``resets`` (each reset alone and both, at minimum length,
+       with ``so_ready`` low and with the stream idle) and ``transfers``. The
+       four-state simulation after reset is not yet a project script.
    * - DR-5
      - high
      - Steering by group parity booked a tile's pool twice after a left
@@ -69,8 +70,8 @@ The cases DR-10 to DR-14 come from a second reading of the plan.
        per tile-row issue credits counted in enabled tile cycles, and equal
        latency for interior and shell steps.
      - Tile assertion that no multiplier window is booked twice. Bench runs
-       ``narrow`` (widths 4 and 1,020) and ``fullwidth`` (shell widths 0 and
-       32). The figure is 4.00 at ``POOL_SIZE`` 8. Pool sizes other than 8
+       ``edges`` (width 4), ``fullwidth`` (widths 1,024 and 1,020 at shell
+       width 32) and ``layered`` (shell width 0). The figure is 4.00 at ``POOL_SIZE`` 8. Pool sizes other than 8
        are not built, because only ``ceil(16/P) = 2`` meets the throughput
        target.
    * - DR-6
@@ -79,15 +80,15 @@ The cases DR-10 to DR-14 come from a second reading of the plan.
        of one row or the first of the next with the wrong profile.
      - Two banks of row constants, selected by a row-parity bit in every
        packet, each reloaded only after its last step has retired.
-     - Bench run ``shell`` with a different z profile in every bottom-shell
-       row.
+     - Bench runs ``edges`` and ``stalls`` on the shell case, with a
+       different z profile in every bottom-shell row.
    * - DR-7
      - high
      - A 70 um spine has about 2,900 usable east-west tracks against about
        3,500 nets at the cut beside each feeder.
      - Spine of about 100 um, tile pins on M3 and M5 along the spine edge.
      - Top floorplan and global route with overflow and the congestion map
-       at both spine cuts, recorded in runs/.
+       at both spine cuts. Not run yet: the top is placed, not routed.
    * - DR-8
      - medium
      - A single-port material table serves one material a cycle, so a stall
@@ -96,7 +97,7 @@ The cases DR-10 to DR-14 come from a second reading of the plan.
      - Indices looked up as the beat enters the input skid buffer and the
        cache refilled ahead of use.
      - Bench runs ``workload`` (graded model) and ``layered``, each printing
-       its points-a-cycle figure.
+       its points-a-cycle figure (4.00 and 4.00).
    * - DR-9
      - medium
      - The fakeram views are typical only, and a read path closed at the
@@ -104,7 +105,7 @@ The cases DR-10 to DR-14 come from a second reading of the plan.
      - 300 ps clock-to-output budget at SS, read data registered before any
        logic, figures that rest on the views marked as estimates.
      - SDC derate of the SRAM views at the slow corner, with the read paths'
-       slack in runs/.
+       slack in runs/placement.rst once the top is placed.
    * - DR-10
      - high
      - A credit, padding or cache wait raised the global hold, which gated
@@ -113,8 +114,9 @@ The cases DR-10 to DR-14 come from a second reading of the plan.
      - Two decisions. The output hold stops everything, the issue hold only
        the feeder fronts. Credits count enabled tile cycles. The refill
        engine and the material table are never held.
-     - Stall controller credit assertion. Bench runs ``shell``, ``narrow``
-       and ``tables`` (credit, padding and cache waits).
+     - Stall controller credit assertion. Bench runs ``edges`` (shell,
+       narrow and tables cases: credit, padding and cache waits) and
+       ``stalls``.
    * - DR-11
      - high
      - Velocities above the surface were undefined and ``szz`` of row 0 was
@@ -122,26 +124,28 @@ The cases DR-10 to DR-14 come from a second reading of the plan.
        surface.
      - Image rules for every field above row 0, ``szz`` and ``rzz`` of row
        0 stored as zero.
-     - Model tests on rigid motion and on row 0. Bench run ``surface`` with
-       the rigid-motion case.
+     - Model tests on rigid motion and on row 0. Bench run ``edges`` with
+       the surface and rigid-motion cases.
    * - DR-12
      - medium
      - A hold gated the tile clocks while the coefficient unit was loading a
        row bank over the broadcast bus, so a word was lost.
      - The tile's broadcast registers sit behind their own clock gate,
        enabled by ``bc_we``.
-     - Bench run ``stalls`` on the bottom-shell case.
+     - Bench run ``stalls`` on the bottom-shell case, with holds at every
+       phase.
    * - DR-13
      - high
      - With read data registered, the last carried-window write of a row
        fell on the cycle of the next row's first read of the same macro.
      - The window of the last group of a row is kept in a register and
        never written to a macro.
-     - SRAM wrapper assertion. Every bench run.
+     - SRAM wrapper assertion in every bench run, on strips with and
+       without side shells.
    * - DR-14
      - medium
      - CPML profile writes were not refused during a strip, so a row could
        read a new z profile against an old staged x profile.
      - Profile writes, and writes of the strip, shell and time-step
        registers, are refused while a strip runs.
-     - Bench run ``regs``.
+     - Bench run ``registers`` (every refusal while ``BUSY``).

@@ -1,0 +1,65 @@
+Placement of both levels
+========================
+
+Both levels were taken from synthesis through detailed placement with
+``make place-tile`` and ``make place-top`` on the RTL of commit cbf910e.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with the SDC of mode
+``func`` as written: 5% derates early and late, 28 ps of setup uncertainty,
+ideal clocks and placement parasitics. Scan flops are swapped in and chains
+stitched by location, and the clock gates of the RTL are in place. Figures
+that involve the SRAMs rest on their typical-only views, derated to the 300 ps
+budget, and are estimates.
+
+Runs
+----
+
+==================== ====================== ======== ======== ====== ======== ====== ===================
+Run                  Stage reached          WNS ps   TNS ps   Hold   Overflow DRC    Area
+==================== ====================== ======== ======== ====== ======== ====== ===================
+tile, first RTL      detailed placement     0        0        n/a    n/a      n/a    60,265 cells, 66.0%
+tile, gated pipeline detailed placement     0        0        n/a    n/a      n/a    52,327 cells, 64.1%
+top                  see below
+==================== ====================== ======== ======== ====== ======== ====== ===================
+
+Hold, overflow and DRC have no figure before the clock tree and routing.
+
+Tile
+----
+
+The first tile RTL (60,204 cells at synthesis) placed with zero setup
+violations. The RTL was then changed to clock each pipeline age from its own
+gate, which removed the load multiplexers, and the final tile synthesizes to
+53,286 cells. Its outline is fixed at 58% of the synthesized cell area:
+6,848.8 um2 of cells on 68.256 x 172.800 um (58.07%). Scan swap, taps,
+repair and port buffers bring the placed utilization to 64.1%.
+
+The worst path runs from a multiplier's carry-save register through the
+carry-propagate adder into a CPML recursion register::
+
+    u_pool/g_multiplier[3].u_multiplier/product[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    ...
+    u_pool/psi_new_dzsxz_8[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  876.09 arrival
+    library setup time                                       -37.35
+    slack (MET)                                                1.56
+
+The stall path of DR-2, from ``tile_en`` with its 283 ps input budget to the
+entry clock gate's enable, has 515.8 ps of slack against the gate's setup
+check::
+
+    Startpoint: tile_en (input port clocked by clk)
+    Endpoint: u_tile_gate.u_icg (rising clock gating-check end-point clocked by clk)
+    515.82   slack (MET)
+
+``check_setup -verbose`` reported nothing, and no slew, capacitance or
+fanout limit is broken. Of the 52,327 placed cells 57.0% are RVT, 22.1% LVT
+and 20.9% SLVT, under the 28% SLVT budget.
+
+======================== ======
+Stage                    Time s
+======================== ======
+synthesis                209
+floorplan to pins        83
+global placement         533
+scan stitch and repair   66
+detailed placement       52
+======================== ======
