@@ -18,7 +18,7 @@ Run                  Stage reached          WNS ps   TNS ps   Hold   Overflow DR
 ==================== ====================== ======== ======== ====== ======== ====== ===================
 tile, first RTL      detailed placement     0        0        n/a    n/a      n/a    60,265 cells, 66.0%
 tile, gated pipeline detailed placement     0        0        n/a    n/a      n/a    52,327 cells, 64.1%
-top                  see below
+top                  global placement       running  running  n/a    n/a      n/a    144,704 cells at synthesis
 ==================== ====================== ======== ======== ====== ======== ====== ===================
 
 Hold, overflow and DRC have no figure before the clock tree and routing.
@@ -63,3 +63,25 @@ global placement         533
 scan stitch and repair   66
 detailed placement       52
 ======================== ======
+
+Top
+---
+
+The top synthesizes to 144,704 cells without the tiles, against a plan of
+20,000 and a locked limit of 60,000. Its floorplan follows the plan: a die
+of 580.176 x 447.120 um (aspect 1.30), two rows of four tile abstracts
+(68.256 x 172.800 um each) north and south of a spine of about 100 um, the
+south row mirrored about x, and 15 SRAM macros at each end in five columns of
+three with their pins towards the core. The power grid reaches M9, and 198
+bump sites at a 50 um pitch, alternating VDD and VSS, are written to
+build/kfdp_top/reports/bumps.txt for the IR check. The picture
+kfdp_top_floorplan.png shows the tiles (green), the 256x128 macros (orange)
+and the 256x64 macros (blue) after pin placement.
+
+Global placement of the top did not finish before this record was written.
+Its timing-driven mode repairs the whole top twice, and each repair of about
+150,000 nets took 15 to 25 minutes on four threads. A first attempt with
+routability-driven placement inflated cells for an hour without bringing the
+estimated overflow down, so the top now places for timing alone and its
+congestion is left to global routing. Setup at the top, the SRAM read paths
+of DR-9 and the spine congestion of DR-7 are therefore not yet measured.
