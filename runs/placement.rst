@@ -72,8 +72,9 @@ The top synthesizes to 144,704 cells without the tiles, against a plan of
 of 580.176 x 447.120 um (aspect 1.30), two rows of four tile abstracts
 (68.256 x 172.800 um each) north and south of a spine of about 100 um, the
 south row mirrored about x, and 15 SRAM macros at each end in five columns of
-three with their pins towards the core. The power grid reaches M9, and 198
-bump sites at a 50 um pitch, alternating VDD and VSS, are written to
+three with their pins towards the core. The power grid reaches M9, and 99 VDD and
+108 VSS bump sites, each rail at a 50 um pitch and offset from the other by
+25 um in both directions, are written to
 build/kfdp_top/reports/bumps.txt for the IR check. The picture
 kfdp_top_floorplan.png shows the tiles (green), the 256x128 macros (orange)
 and the 256x64 macros (blue) after pin placement.
