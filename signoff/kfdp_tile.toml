@@ -6,6 +6,37 @@ synth = "build/kfdp_tile/synth.v"
 odb = "build/kfdp_tile/final.odb"
 gds = "build/kfdp_tile/final.gds"
 
+# port budgets of the tile, from the top's registered feeder and stall buses
+[[timing.port]]
+name = "tile_en"
+modes = ["func"]
+input_ns = [0.0, 0.283]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.283]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/kfdp_tile.func.sdc"]
