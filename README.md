@@ -16,7 +16,7 @@ edge, which faces the spine at the top level.
 
 ## Targets and results
 
-Figures come from commit 3c0d5e1 and earlier runs named in the last column.
+Figures come from the runs named in the last column, on the RTL of commit 9ccdd47 (unchanged since) and the flow of commit cbf910e.
 Nothing is signed off. Placement figures are at the slow corner with ideal
 clocks and rest on the typical-only SRAM views, so they are estimates.
 
