@@ -173,7 +173,7 @@ bench:
 early-tile: $(tile)/placed.stamp
 	signoff run signoff/kfdp_tile.toml --early $(tile)/placed.odb -j $(SIGNOFF_CORES) --out $(ci_out)/early_tile
 
-early-top: $(top)/synth.stamp
+early-top: $(top)/synth.stamp $(tile)/abstract_typical.stamp $(tile)/abstract_fast.stamp
 	signoff run signoff/kfdp_top.toml --early $(top)/synth.v -j $(SIGNOFF_CORES) --out $(ci_out)/early_top
 
 ci: test bench check-floorplan-tile early-tile early-top
