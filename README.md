@@ -26,6 +26,7 @@ clocks and rest on the typical-only SRAM views, so they are estimates.
 | Bench, twelve runs | all pass | 12 of 12 pass | `signoff run --only bench`, top |
 | Coverage | 90% lines and branches | passed | `signoff run --only coverage`, top and tile |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | runs/mutants.rst |
+| Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile early-top` |
 | Tile setup at placement | WNS -47 ps or better | 0 ps (met, worst slack +1.6 ps) | runs/placement.rst |
 | Tile utilization | 58% at RTL freeze | 58.1% at floorplan, 64.1% after scan and repair | runs/placement.rst |
 | SLVT share | at most 28% of cells | 20.9% (tile, placed) | runs/placement.rst |
