@@ -18,7 +18,7 @@ Run                  Stage reached          WNS ps   TNS ps   Hold   Overflow DR
 ==================== ====================== ======== ======== ====== ======== ====== ===================
 tile, first RTL      detailed placement     0        0        n/a    n/a      n/a    60,265 cells, 66.0%
 tile, gated pipeline detailed placement     0        0        n/a    n/a      n/a    52,327 cells, 64.1%
-top                  global placement       running  running  n/a    n/a      n/a    144,704 cells at synthesis
+top                  global placement       -1,396   -141,900 n/a    n/a      n/a    144,704 cells at synthesis
 ==================== ====================== ======== ======== ====== ======== ====== ===================
 
 Hold, overflow and DRC have no figure before the clock tree and routing.
@@ -79,10 +79,23 @@ build/kfdp_top/reports/bumps.txt for the IR check. The picture
 kfdp_top_floorplan.png shows the tiles (green), the 256x128 macros (orange)
 and the 256x64 macros (blue) after pin placement.
 
-Global placement of the top did not finish before this record was written.
-Its timing-driven mode repairs the whole top twice, and each repair of about
-150,000 nets took 15 to 25 minutes on four threads. A first attempt with
-routability-driven placement inflated cells for an hour without bringing the
-estimated overflow down, so the top now places for timing alone and its
-congestion is left to global routing. Setup at the top, the SRAM read paths
-of DR-9 and the spine congestion of DR-7 are therefore not yet measured.
+Global placement of the top finished in 7,938 s. A first attempt with
+routability-driven placement ran about 30 minutes at an estimated overflow of
+3,590 with 32% of cells overflowed and did not improve, so the top now places
+for timing alone and its congestion is left to global routing. The repair
+stage after it had run 34 minutes when the session ended, so the top has no
+placed figure yet.
+
+At the slow corner after global placement and before repair, WNS is
+-1,396 ps and TNS -141.9 ns. Every one of the worst paths runs to or from a
+scan port: the func SDC gives those ports 377 ps against ``clk``, and the 16
+chains, stitched by location, end far from their pins at the south-east
+corner. The ``tile_en`` paths into the tile models have +123 to +390 ps of
+slack and the SRAM read paths, with the 1.38 derate of DR-9, +355 ps or
+more. These are estimates on the typical-only SRAM views.
+
+Open from these runs: the scan ports' func budget or the chains' ends must
+change before the top can reach -47 ps; the tiles' scan ports are tied off in
+the RTL, so their 64 chains cannot be reached from the top's ports; shift
+mode times ``clk`` and ``cfg_clk`` as one scan clock; no trial global route
+has been run, so the spine congestion of DR-7 is not measured.

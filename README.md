@@ -32,7 +32,7 @@ clocks and rest on the typical-only SRAM views, so they are estimates.
 | SLVT share | at most 28% of cells | 20.9% (tile, placed) | runs/placement.rst |
 | Tile cells | 24,000 planned, 72,000 allowed | 53,286 at synthesis | runs/pool_size.rst |
 | Top cells | 20,000 planned, 60,000 allowed | 144,704 at synthesis | runs/pool_size.rst |
-| Top setup at placement | WNS -47 ps or better | not measured: global placement unfinished | runs/placement.rst |
+| Top setup at placement | WNS -47 ps or better | -1,396 ps after global placement, before repair (scan ports) | runs/placement.rst |
 | Die aspect | about 1.3:1 | 1.30 (580.2 x 447.1 um) | runs/placement.rst |
 | Core clock, hold, skew, insertion | 943 ps, 100 ps, 600 ps | not measured: no clock tree | |
 | Static IR drop | 2.0% top, 1.0% tile | not measured: no routed grid | |
@@ -52,8 +52,9 @@ Open, each with its reason in signoff/pending:
 - The top is 144,704 cells at synthesis against the locked 60,000. The
   skid buffers, the packet staging, the SRAM read registers and the material
   cache's read ports are the largest parts.
-- Placement of the top: its global placement had not finished when these
-  figures were taken (runs/placement.rst).
+- Placement of the top: global placement is done, repair is not. Setup is
+  -1,396 ps before repair, all on scan-port paths (runs/placement.rst). The
+  tiles' scan chains are not yet reachable from the top's ports.
 - Clock trees, routing, GDS, the hand-off views, `make signoff` and every
   check that needs a routed database. RTL freeze is not declared.
 - Gate-level simulation, the scan shift simulation, flat timing, idle power,
