@@ -122,10 +122,9 @@ module kfdp_top
   logic [2*PKT_W-1:0]     east_north_pkt_data;
   logic [2*PKT_W-1:0]     east_south_pkt_data;
 
-  // tile chains are stitched by the flow
-  /* verilator lint_off UNUSEDSIGNAL */
+  // tile chains
+  logic [TILE_CHAINS-1:0] tile_scan_in [TILES];
   logic [TILE_CHAINS-1:0] tile_scan_out [TILES];
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // reset synchronizers
   kfdp_sync #(
@@ -399,7 +398,7 @@ module kfdp_top
     .res_data(res_data[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(tile_scan_in[0]),
     .scan_out(tile_scan_out[0])
   );
 
@@ -416,7 +415,7 @@ module kfdp_top
     .res_data(res_data[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(tile_scan_in[1]),
     .scan_out(tile_scan_out[1])
   );
 
@@ -433,7 +432,7 @@ module kfdp_top
     .res_data(res_data[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(tile_scan_in[2]),
     .scan_out(tile_scan_out[2])
   );
 
@@ -450,7 +449,7 @@ module kfdp_top
     .res_data(res_data[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(tile_scan_in[3]),
     .scan_out(tile_scan_out[3])
   );
 
@@ -467,7 +466,7 @@ module kfdp_top
     .res_data(res_data[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(tile_scan_in[4]),
     .scan_out(tile_scan_out[4])
   );
 
@@ -484,7 +483,7 @@ module kfdp_top
     .res_data(res_data[5]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(tile_scan_in[5]),
     .scan_out(tile_scan_out[5])
   );
 
@@ -501,7 +500,7 @@ module kfdp_top
     .res_data(res_data[6]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(tile_scan_in[6]),
     .scan_out(tile_scan_out[6])
   );
 
@@ -518,7 +517,7 @@ module kfdp_top
     .res_data(res_data[7]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(tile_scan_in[7]),
     .scan_out(tile_scan_out[7])
   );
 
@@ -551,7 +550,19 @@ module kfdp_top
     end
   end
 
-  // chains are stitched by the flow
-  assign scan_out = '0;
+  // scan chains
+  // Chain k of every tile runs in series on port TILE_CHAINS + k, from the south-east tile west
+  // along the south row and back east along the north row, which keeps each link between
+  // neighbours. The top's own chains are stitched by the flow on the low ports.
+  assign tile_scan_in[7] = scan_in[TOP_CHAINS-1:TOP_CHAINS-TILE_CHAINS];
+  assign tile_scan_in[6] = tile_scan_out[7];
+  assign tile_scan_in[5] = tile_scan_out[6];
+  assign tile_scan_in[4] = tile_scan_out[5];
+  assign tile_scan_in[0] = tile_scan_out[4];
+  assign tile_scan_in[1] = tile_scan_out[0];
+  assign tile_scan_in[2] = tile_scan_out[1];
+  assign tile_scan_in[3] = tile_scan_out[2];
+  assign scan_out[TOP_CHAINS-1:TOP_CHAINS-TILE_CHAINS] = tile_scan_out[3];
+  assign scan_out[TOP_CHAINS-TILE_CHAINS-1:0] = '0;
 
 endmodule

@@ -73,7 +73,16 @@ set_output_delay {*}$config -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$config -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan chains
-set_input_delay {*}$core -max 377 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 377 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The flow stitches the cfg_clk flops last among the top's own chains, on chain 7, so its ports
+# count from cfg_clk like the register port. Chains 8 to 15 run through the tiles.
+set core_chains {0 1 2 3 4 5 6 8 9 10 11 12 13 14 15}
+set scan_inputs [get_ports [lmap k $core_chains {format {scan_in[%d]} $k}]]
+set scan_outputs [get_ports [lmap k $core_chains {format {scan_out[%d]} $k}]]
+set_input_delay {*}$core -max 377 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 377 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+set_input_delay {*}$config -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$config -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$config -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$config -min 0 [get_ports {scan_out[7]}]

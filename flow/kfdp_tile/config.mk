@@ -6,8 +6,8 @@ export DESIGN_NICKNAME = kfdp_tile
 
 # sources
 export RTL_DIR ?= $(PROJECT_DIR)/rtl
-# slang elaborates only the modules under the top, so every file of rtl/ can be read
-export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+# only the tile's own files, so that a change at the top leaves the tile's build alone
+export VERILOG_FILES = $(RTL_DIR)/kfdp_pkg.sv $(RTL_DIR)/kfdp_clock_gate.sv $(sort $(wildcard $(RTL_DIR)/kfdp_tile*.sv))
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/kfdp_tile.func.sdc
 
 # synthesis

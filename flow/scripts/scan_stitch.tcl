@@ -75,19 +75,44 @@ if {[llength $clocks] > 0} {
   dict incr chain_count $largest [expr {[llength $free] - $given}]
 }
 
-# stitch in row order
-# Flops are taken row by row, alternating direction, so that each link is short. The chains invert
-# because SDFH has only QN.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# stitch order
+# Each chain takes a strip of the die, the flops sorted by x and cut into equal counts. It runs
+# north through the strip's west half and back south through its east half, in bands of 5 um
+# that alternate direction, so that links stay short and both ends lie at the south edge, where
+# the scan ports are. The chains invert because SDFH has only QN.
+proc serpentine {entries band northward} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y inst
+    set rank [expr {$northward ? $y / $band : 100000 - $y / $band}]
+    lappend keyed [list [expr {$rank * 1000000000 + ($rank % 2 ? 999999999 - $x : $x)}] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+# A synchronizer's first stage never ends a chain, because the scan port would then carry an
+# unsynchronized value.
+proc keep_off_ends {members} {
+  set last [expr {[llength $members] - 1}]
+  foreach end [list 0 $last] inner [list 1 [expr {$last - 1}]] {
+    if {[string match *_sync.stage1* [[lindex $members $end] getName]]} {
+      set swapped [lindex $members $inner]
+      set members [lreplace $members $inner $inner [lindex $members $end]]
+      set members [lreplace $members $end $end $swapped]
+    }
+  }
+  return $members
+}
+
+set band [expr {5 * [$block getDbUnitsPerMicron]}]
 set next 0
 foreach clock $clocks {
-  set ordered [lsort -integer -index 0 [lmap inst [dict get $domains $clock] {
+  set by_x [lsort -integer -index 0 [lmap inst [dict get $domains $clock] {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $row_height}]
-    list [expr {$row * 100000000 + ($row % 2 ? -$x : $x)}] $inst
+    list $x $y $inst
   }]]
   set count [dict get $chain_count $clock]
-  set length [expr {int(ceil(double([llength $ordered]) / $count))}]
+  set length [expr {int(ceil(double([llength $by_x]) / $count))}]
   for {set chain 0} {$chain < $count} {incr chain} {
     lassign [lindex $free $next] in_term out_term unused
     incr next
@@ -96,9 +121,12 @@ foreach clock $clocks {
       set net [odb::dbNet_create $block [$in_term getName]]
       $in_term connect $net
     }
-    set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    foreach entry $members {
-      set inst [lindex $entry 1]
+    set strip [lrange $by_x [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set members [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
+      [serpentine [lrange $strip $half end] $band 0]]
+    set members [keep_off_ends $members]
+    foreach inst $members {
       [$inst findITerm SI] connect $net
       set net [[$inst findITerm QN] getNet]
       if {$net eq "NULL"} {
