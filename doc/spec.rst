@@ -281,8 +281,8 @@ Per-row constants reach the tile over the broadcast bus into two banks. The
 packet's row-parity bit selects the bank for every operation of the step.
 The bank of beat row ``n`` is written before the first packet of row ``n`` and
 after the last step of row ``n - 2`` has retired, which the row minimum
-allows. The broadcast registers sit behind their own clock gate,
-enabled by ``bc_we``, so a hold at the tile's entry gate cannot lose a
+allows. Each broadcast register sits behind its own clock gate, enabled by
+``bc_we`` and its address, so a hold at the tile's entry gate cannot lose a
 broadcast word. Each tile keeps the x profile of the side shell columns of
 its lane, 16 entries, loaded before the first packet of a strip.
 
@@ -344,7 +344,7 @@ Issue hold     input beat missing, tile credit, row padding,    feeder front and
 
 A condition in cycle ``t`` is loaded at edge ``t + 1`` into decision
 registers that are replicated, one copy for each tile and each feeder. The
-tile copy drives ``tile_en`` straight into the tile's entry clock gate, so no
+tile copy drives ``tile_en`` straight into the tile's entry clock gates, so no
 tile register changes at edge ``t + 2``. ``tile_en`` is also low while no step
 is in flight in any tile, so the tiles are gated when the stream is idle.
 
@@ -426,10 +426,21 @@ clocks, resets and test ports on the south edge.
 Tiles route on M1 to M6 with their supply pins on M6. The top routes signals
 on M1 to M7 and uses M8 and M9 for power alone.
 
-The clock enters on the south edge. Each tile has one clock gate at its clock
-entry. The top's tree is balanced to the tiles' clock ports against the
-tiles' own insertion, within 100 ps of skew over the registers of both levels
-and at most 600 ps of insertion.
+The clock enters on the south edge. Every register of a tile is one clock
+gate from the tile's clock pin. The entry gate, enabled by ``tile_en``, clocks
+the registers that load in every enabled cycle. Each pipeline age and the
+result registers have a gate of their own beside it, enabled by ``tile_en``
+and that age's valid bit, and each broadcast register a gate enabled by its
+write. A second gate level behind the entry gate would put those registers
+one gate and one buffer tree later than the others (see
+``runs/clock_tree.rst``).
+
+The top drives the eight tiles' clock pins from a small tree of its own, one
+buffer for each column of tiles in the spine, one for each pair of columns and
+one at the root, and delays the earlier of that tree and the register tree,
+so that the tiles' registers are clocked with the top's. Within each level
+the leaves of the tree are balanced by buffers at their inputs. The targets
+are 100 ps of skew over the registers of both levels and 600 ps of insertion.
 
 Sizes and margins
 -----------------

@@ -27,7 +27,6 @@ module kfdp_tile
   end
 
   logic                    tile_clk;
-  logic                    broadcast_clk;
   logic [TILE_LATENCY-1:1] age_clk;
   logic                    result_clk;
   logic [PKT_W-1:0]        packet;
@@ -58,15 +57,8 @@ module kfdp_tile
   );
 
   // broadcast registers run on bc_we alone, so a hold at the entry gate cannot drop a write
-  kfdp_clock_gate u_broadcast_gate (
-    .clk(clk),
-    .enable(bc_we | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(broadcast_clk)
-  );
-
   kfdp_tile_broadcast u_broadcast (
-    .clk(broadcast_clk),
+    .clk(clk),
     .scan_en(scan_en),
     .write_enable(bc_we),
     .address(bc_addr),
@@ -93,19 +85,21 @@ module kfdp_tile
     surface_at <= {surface_at[13:1], pkt_data[3]};
   end
 
-  // a gate for each step age takes the place of load multiplexers in the pipeline registers
+  // a gate for each step age takes the place of load multiplexers in the pipeline registers.
+  // The age gates sit beside the entry gate, not behind it, with tile_en in their enables, so
+  // that every register of the tile is one gate from the clock pin and the tree can balance them.
   for (genvar a = 1; a < TILE_LATENCY; a++) begin : g_age_gate
     kfdp_clock_gate u_age_gate (
-      .clk(tile_clk),
-      .enable(valid_at[a] | ~rst_n),
+      .clk(clk),
+      .enable((tile_en & valid_at[a]) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(age_clk[a])
     );
   end
 
   kfdp_clock_gate u_result_gate (
-    .clk(tile_clk),
-    .enable(valid_at[RESULT_AGE] | valid_at[RESULT_AGE + 1] | ~rst_n),
+    .clk(clk),
+    .enable((tile_en & (valid_at[RESULT_AGE] | valid_at[RESULT_AGE + 1])) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(result_clk)
   );
