@@ -6,8 +6,8 @@ PYTHON ?= python3
 THREADS = 4
 export TMPDIR = /tmp
 
-.PHONY: synth-tile floorplan-tile place-tile abstract-tile report-tile
-.PHONY: synth-top floorplan-top place-top report-top
+.PHONY: synth-tile floorplan-tile place-tile route-tile abstract-tile report-tile
+.PHONY: synth-top floorplan-top place-top route-top report-top
 .PHONY: place check-floorplan check-floorplan-tile check-floorplan-top FORCE
 
 place: place-tile place-top
@@ -22,6 +22,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # liberty views of a corner (slow unless named), as the platform and the level's macros give them
 liberty = $(shell $(call orfs,$(1)) CORNER=$(or $(2),WC) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
+
+# a variable of the flow as the level's configuration sets it
+orfs_var = $(shell $(call orfs,$(1)) print-$(2) | sed -n 's/^$(2): //p')
 
 # Every step runs again when the hash of what it reads differs from its stamp, and never by
 # file dates, because a fresh checkout dates every source anew while build/ keeps its results.
@@ -50,7 +53,8 @@ endef
 # to the stamp among them.
 define stage_recipe
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@stage_hash=$$( (echo "$$LIB_FILES"; cat $(inputs)) | sha256sum | cut -d' ' -f1); \
+	@stage_hash=$$( (echo "$$LIB_FILES"; [ -z "$$FAST_LIB_FILES" ] || echo "$$FAST_LIB_FILES"; cat $(inputs)) \
+	  | sha256sum | cut -d' ' -f1); \
 	if [ -f $@ ] && [ -f $(output) ] && [ "$$(cat $@)" = "$$stage_hash" ]; then \
 	  echo "$(level) $(stage): unchanged"; \
 	else \
@@ -61,6 +65,27 @@ define stage_recipe
 	    openroad -no_init -exit -threads $(THREADS) $(firstword $(inputs)) > $(@D)/logs/$(stage).log 2>&1 \
 	    || { tail -20 $(@D)/logs/$(stage).log; exit 1; }; \
 	  echo "$(stage) $$(( $$(date +%s) - start )) s" > $(@D)/logs/$(stage).time; \
+	  echo $$stage_hash > $@; \
+	fi
+endef
+
+# GDS
+# The DEF is streamed with the cells' layouts and those of the level's macros. The technology
+# file gets the LEF paths relative to the DEF's folder, where KLayout looks for them.
+define gds_recipe
+	@stage_hash=$$( (echo '$(gds_cells)'; cat $(inputs)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ -f $(@D)/final.gds ] && [ "$$(cat $@)" = "$$stage_hash" ]; then \
+	  echo "$(level) gds: unchanged"; \
+	else \
+	  echo "$(level) gds"; \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(@D)/klayout.lyt --lef-files $(gds_lefs) --reference-dir $(abspath $(@D)) \
+	    > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }; \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(level) -rd in_def=$(abspath $(@D))/final.def \
+	    -rd in_files="$(gds_cells)" -rd seal_file= -rd out_file=$(abspath $(@D))/final.gds \
+	    -rd tech_file=$(abspath $(@D))/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	    >> $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }; \
+	  if grep -q '^\[ERROR\]\|^ERROR' $(@D)/logs/gds.log; then grep '^\[ERROR\]\|^ERROR' $(@D)/logs/gds.log | head; exit 1; fi; \
 	  echo $$stage_hash > $@; \
 	fi
 endef
@@ -76,7 +101,8 @@ tile_common = flow/scripts/stage.tcl flow/plan.tcl flow/kfdp_tile/settings.tcl f
 $(tile)/%.stamp: level = kfdp_tile
 $(tile)/%.stamp: export LIB_FILES = $(call liberty,kfdp_tile)
 
-$(tile)/synth.stamp: $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/kfdp_tile/config.mk \
+tile_rtl = $(RTL_DIR)/kfdp_pkg.sv $(RTL_DIR)/kfdp_clock_gate.sv $(sort $(wildcard $(RTL_DIR)/kfdp_tile*.sv))
+$(tile)/synth.stamp: $(tile_rtl) flow/kfdp_tile/config.mk \
   flow/constraints/kfdp_tile.func.sdc FORCE
 	$(synth_recipe)
 
@@ -93,17 +119,39 @@ $(tile)/placed.stamp: flow/scripts/detail_place.tcl $(tile)/resize.stamp $(tile_
 $(tile)/report.stamp: flow/scripts/report_place.tcl $(tile)/placed.stamp $(tile_common)
 $(tile)/report.stamp: output = $(tile)/reports/place_summary.txt
 
+# clock tree, routing and the final database
+# These stages time the fast corner for hold beside the slow one. The views are private to each
+# stage, so that the stages before them keep their hashes.
+tile_backend = $(tile_common) flow/scripts/corners.tcl flow/kfdp_tile/backend.tcl
+$(tile)/cts.stamp: flow/scripts/cts.tcl $(tile)/placed.stamp $(tile_backend)
+$(tile)/groute.stamp: flow/scripts/groute.tcl $(tile)/cts.stamp $(tile_backend)
+$(tile)/route.stamp: flow/scripts/droute.tcl $(tile)/groute.stamp $(tile_backend)
+$(tile)/route.stamp: private THREADS = 8
+$(tile)/final.stamp: flow/scripts/final.tcl $(tile)/route.stamp $(tile_backend)
+$(tile)/cts.stamp $(tile)/groute.stamp $(tile)/route.stamp $(tile)/final.stamp: \
+  private export FAST_LIB_FILES = $(call liberty,kfdp_tile,BC)
+
+$(tile)/gds.stamp: $(tile)/final.stamp
+$(tile)/gds.stamp: gds_lefs = $(call orfs_var,kfdp_tile,TECH_LEF) $(call orfs_var,kfdp_tile,SC_LEF) \
+  $(call orfs_var,kfdp_tile,ADDITIONAL_LEFS)
+$(tile)/gds.stamp: gds_cells = $(call orfs_var,kfdp_tile,GDS_FILES)
+$(tile)/gds.stamp: FORCE
+	$(gds_recipe)
+
 # abstract
+# The views come from the final database, or from the placed one (TILE_ABSTRACT=placed) so that
+# the top can start before the tile is routed.
+TILE_ABSTRACT ?= final
 # One session for each corner's view, because with several corners loaded every view gets the
 # slow corner's clock to output.
-$(tile)/abstract_slow.stamp: flow/scripts/abstract.tcl $(tile)/placed.stamp $(tile_common)
+$(tile)/abstract_slow.stamp: flow/scripts/abstract.tcl $(tile)/$(TILE_ABSTRACT).stamp $(tile_common)
 $(tile)/abstract_slow.stamp: view = slow
 $(tile)/abstract_slow.stamp: output = $(tile)/kfdp_tile_slow.lib
-$(tile)/abstract_typical.stamp: flow/scripts/abstract.tcl $(tile)/placed.stamp $(tile_common)
+$(tile)/abstract_typical.stamp: flow/scripts/abstract.tcl $(tile)/$(TILE_ABSTRACT).stamp $(tile_common)
 $(tile)/abstract_typical.stamp: view = typical
 $(tile)/abstract_typical.stamp: output = $(tile)/kfdp_tile_typical.lib
 $(tile)/abstract_typical.stamp: export LIB_FILES = $(call liberty,kfdp_tile,TC)
-$(tile)/abstract_fast.stamp: flow/scripts/abstract.tcl $(tile)/placed.stamp $(tile_common)
+$(tile)/abstract_fast.stamp: flow/scripts/abstract.tcl $(tile)/$(TILE_ABSTRACT).stamp $(tile_common)
 $(tile)/abstract_fast.stamp: view = fast
 $(tile)/abstract_fast.stamp: output = $(tile)/kfdp_tile_fast.lib
 $(tile)/abstract_fast.stamp: export LIB_FILES = $(call liberty,kfdp_tile,BC)
@@ -112,20 +160,22 @@ $(tile)/kfdp_tile.lef $(tile)/kfdp_tile_slow.lib: $(tile)/abstract_slow.stamp ;
 synth-tile: $(tile)/synth.stamp
 floorplan-tile: $(tile)/pins.stamp
 place-tile: $(tile)/placed.stamp
+route-tile: $(tile)/final.stamp $(tile)/gds.stamp
 report-tile: $(tile)/report.stamp
 	@cat $(tile)/reports/place_summary.txt
 abstract-tile: $(tile)/abstract_slow.stamp $(tile)/abstract_typical.stamp $(tile)/abstract_fast.stamp
 
 # top
-# The top reads the tile as a black box through the abstract of the tile's latest stage, and
-# its synthesis hashes the abstract's files themselves.
+# The top reads the tile as a black box through the abstract of the tile's latest stage. Its
+# synthesis takes only the tile's pins from the abstract and maps without ABC, so it hashes the
+# LEF alone, and the tile's timing views reach the top's later stages when they run.
 top = $(BUILD)/kfdp_top
 top_common = flow/scripts/stage.tcl flow/plan.tcl flow/kfdp_top/settings.tcl flow/constraints/kfdp_top.func.sdc
 $(top)/%.stamp: level = kfdp_top
 $(top)/%.stamp: export LIB_FILES = $(call liberty,kfdp_top)
 
 $(top)/synth.stamp: $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/kfdp_top/config.mk flow/constraints/kfdp_top.func.sdc \
-  $(tile)/kfdp_tile.lef $(tile)/kfdp_tile_slow.lib FORCE
+  $(tile)/kfdp_tile.lef FORCE
 	$(synth_recipe)
 
 $(top)/floorplan.stamp: flow/kfdp_top/floorplan.tcl $(top)/synth.stamp $(top_common)
@@ -141,9 +191,30 @@ $(top)/placed.stamp: flow/scripts/detail_place.tcl $(top)/resize.stamp $(top_com
 $(top)/report.stamp: flow/scripts/report_place.tcl $(top)/placed.stamp $(top_common)
 $(top)/report.stamp: output = $(top)/reports/place_summary.txt
 
+# clock tree, routing and the final database
+# The top's tree for the tiles is balanced against the routed tile's insertion delay.
+top_backend = $(top_common) flow/scripts/corners.tcl flow/kfdp_top/backend.tcl
+$(tile)/clock_insertion.tcl: $(tile)/final.stamp ;
+$(top)/cts.stamp: flow/scripts/cts.tcl $(top)/placed.stamp $(top_backend) flow/kfdp_top/clock.tcl \
+  $(tile)/clock_insertion.tcl
+$(top)/groute.stamp: flow/scripts/groute.tcl $(top)/cts.stamp $(top_backend)
+$(top)/route.stamp: flow/scripts/droute.tcl $(top)/groute.stamp $(top_backend)
+$(top)/route.stamp: private THREADS = 8
+$(top)/final.stamp: flow/scripts/final.tcl $(top)/route.stamp $(top_backend)
+$(top)/cts.stamp $(top)/groute.stamp $(top)/route.stamp $(top)/final.stamp: \
+  private export FAST_LIB_FILES = $(call liberty,kfdp_top,BC)
+
+$(top)/gds.stamp: $(top)/final.stamp $(tile)/gds.stamp
+$(top)/gds.stamp: gds_lefs = $(call orfs_var,kfdp_top,TECH_LEF) $(call orfs_var,kfdp_top,SC_LEF) \
+  $(call orfs_var,kfdp_top,ADDITIONAL_LEFS)
+$(top)/gds.stamp: gds_cells = $(call orfs_var,kfdp_top,GDS_FILES) $(abspath $(tile))/final.gds
+$(top)/gds.stamp: FORCE
+	$(gds_recipe)
+
 synth-top: $(top)/synth.stamp
 floorplan-top: $(top)/pins.stamp
 place-top: $(top)/placed.stamp
+route-top: $(top)/final.stamp $(top)/gds.stamp
 report-top: $(top)/report.stamp
 	@cat $(top)/reports/place_summary.txt
 
@@ -176,5 +247,42 @@ early-tile: $(tile)/placed.stamp
 early-top: $(top)/synth.stamp $(tile)/abstract_typical.stamp $(tile)/abstract_fast.stamp
 	signoff run signoff/kfdp_top.toml --early $(top)/synth.v -j $(SIGNOFF_CORES) --out $(ci_out)/early_top
 
-ci: test bench check-floorplan-tile early-tile early-top
+# The top's early run reads the views of the placed tile, so that CI stops short of routing.
+ci: test bench check-floorplan-tile early-tile
+	$(MAKE) --no-print-directory early-top TILE_ABSTRACT=placed
 	@echo "ci: 5 passed, 0 failed"
+
+# hand-off views
+# GDS, netlist, SPEF and the constraints as the flow read them for both levels, and the tile's
+# LEF and its Liberty for each corner.
+.PHONY: views
+handoff = $(BUILD)/handoff
+views: $(tile)/gds.stamp $(top)/gds.stamp abstract-tile
+	@mkdir -p $(handoff)/kfdp_tile $(handoff)/kfdp_top
+	for level in kfdp_tile kfdp_top; do \
+	  for file in final.gds final.v final.spef final.sdc; do \
+	    cp $(BUILD)/$$level/$$file $(handoff)/$$level/$$level.$${file#final.}; \
+	  done; \
+	done
+	cp $(tile)/kfdp_tile.lef $(tile)/kfdp_tile_slow.lib $(tile)/kfdp_tile_typical.lib $(tile)/kfdp_tile_fast.lib \
+	  $(handoff)/kfdp_tile/
+	@ls $(handoff)/*
+
+# sign-off
+# Each level's run goes to signoff's own folder, where the top's check of its levels finds the
+# tile's. make signoff runs every check and script, and fails if any of them fails.
+.PHONY: signoff signoff-tile signoff-top
+signoff-tile: $(tile)/gds.stamp abstract-tile
+	signoff run signoff/kfdp_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-top: $(top)/gds.stamp
+	signoff run signoff/kfdp_top.toml -j $(SIGNOFF_CORES)
+
+own_checks = check-floorplan-final scan-tile scan-top xcheck flat-timing clock-tree slvt idle-power
+signoff:
+	@failed=""; \
+	for target in views signoff-tile signoff-top $(own_checks); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and script passed"

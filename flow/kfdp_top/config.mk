@@ -15,7 +15,9 @@ export SDC_FILE = $(PROJECT_DIR)/flow/constraints/kfdp_top.func.sdc
 # The tile is a black box here, given by the abstract that its own flow writes.
 export TILE_DIR ?= $(PROJECT_DIR)/build/kfdp_tile
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_DIR)/kfdp_tile.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_DIR)/kfdp_tile_slow.lib
+TILE_VIEW = $(if $(filter BC,$(CORNER)),fast,$(if $(filter TC,$(CORNER)),typical,slow))
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(TILE_DIR)/kfdp_tile_$(TILE_VIEW).lib
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang

@@ -43,7 +43,8 @@ check_power_grid -net VSS
 
 # bump sites
 # One bump every 50 um along each M9 strap, offset by half a pitch between the two nets, so each
-# net has a bump every 50 um in both directions. Their points become the sources of the IR check.
+# net has a bump every 50 um in both directions. A bump's 16 um pad covers that length of its
+# strap, so it feeds the strap at five points 4 um apart, which become the IR check's sources.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set record [open $::env(BUILD_DIR)/reports/bumps.txt w]
@@ -53,13 +54,20 @@ foreach name {VDD VSS} offset {10.0 35.0} {
     foreach box [$wire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      for {set y [expr {[$box yMin] / double($dbu) + $offset}]} {$y < [$box yMax] / double($dbu)} {set y [expr {$y + 50.0}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      set bottom [expr {[$box yMin] / double($dbu)}]
+      set top [expr {[$box yMax] / double($dbu)}]
+      for {set y [expr {$bottom + $offset}]} {$y < $top} {set y [expr {$y + 50.0}]} {
+        foreach step {-8.0 -4.0 0.0 4.0 8.0} {
+          set point [expr {$y + $step}]
+          if {$point > $bottom && $point < $top} {
+            lappend points [format {["M9", %.3f, %.3f]} $x $point]
+          }
+        }
       }
     }
   }
   puts $record "sources.$name = \[[join $points {, }]\]"
-  puts "$name bumps: [llength $points]"
+  puts "$name bump points: [llength $points]"
 }
 close $record
 

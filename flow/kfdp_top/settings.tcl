@@ -7,6 +7,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 
 # placement
 # The top's routability loop inflated cells for an hour without bringing the estimated overflow
-# down, so the top places for timing alone and its congestion is judged by global routing.
+# down, and its timing-driven loop spent two hours in two rounds of repair_design. The top
+# therefore places for wire length, its timing is repaired in the next stage and its congestion
+# is judged by global routing.
 set place_density 0.60
+set place_timing 0
 set place_routability 0

@@ -1,6 +1,13 @@
 source $::env(FLOW_DIR)/scripts/stage.tcl
 open_stage 0
 
+# a routed tile is timed with its tree and extracted wires
+set routed [string match *final.odb $::env(STAGE_INPUT)]
+if {$routed} {
+  set ::clock_tree_built 1
+  read_spef $::env(BUILD_DIR)/final.spef
+}
+
 # constraints without the boundary driver
 # write_timing_model counts a port's driving cell into every arc, about 25 ps here, so the views
 # come from the SDC without its set_driving_cell.
@@ -8,6 +15,9 @@ set file [open $::env(SDC_FILE)]
 set constraints [regsub -all -line {^set_driving_cell .*$} [read $file] {}]
 close $file
 eval $constraints
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 
 # views
 if {$::env(VIEW) eq "slow"} {

@@ -2,7 +2,10 @@ source $::env(FLOW_DIR)/scripts/stage.tcl
 open_stage
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set modes -timing_driven
+set modes {}
+if {![info exists place_timing] || $place_timing} {
+  lappend modes -timing_driven
+}
 if {$place_routability} {
   lappend modes -routability_driven
 }

@@ -35,13 +35,63 @@ foreach term [$block getBTerms] {
   puts "port buffer for [$term getName]"
 }
 
+# test enable trees
+# scan_en and test_mode switch between modes and reach every scan flop and clock gate, but
+# repair_design leaves nets under case analysis alone, and on the top's 28,000 loads its Steiner
+# trees did not finish in half an hour. Each gets a tree of buffers here, every buffer driving
+# at most 24 loads that lie together, level by level up to the port buffer.
+proc by_location {pins} {
+  set keyed [lmap pin $pins {
+    lassign [$pin getAvgXY] found x y
+    list [expr {int($x / 20000) * 100000000 + (int($x / 20000) % 2 ? -$y : $y)}] $pin
+  }]
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+proc fanout_tree {net fanout cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+  set level 0
+  while {[llength $loads] > $fanout} {
+    set ordered [by_location $loads]
+    set loads {}
+    for {set start 0} {$start < [llength $ordered]} {incr start $fanout} {
+      set group [lrange $ordered $start [expr {$start + $fanout - 1}]]
+      set name "[$net getName]_tree_${level}_[expr {$start / $fanout}]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block $name]
+      set x 0
+      set y 0
+      foreach pin $group {
+        lassign [$pin getAvgXY] found px py
+        incr x [expr {$px / [llength $group]}]
+        incr y [expr {$py / [llength $group]}]
+        $pin disconnect
+        $pin connect $output
+      }
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend loads [$buffer findITerm A]
+    }
+    foreach pin $loads {
+      $pin connect $net
+    }
+    incr level
+  }
+  puts "[$net getName]: $level levels of $cell"
+}
+
+foreach port {scan_en test_mode} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  fanout_tree [[$buffer findITerm Y] getNet] 24 BUFx4_ASAP7_75t_L
+}
+
 # slew, capacitance and fanout
-# repair_design leaves nets under case analysis alone, but scan_en and test_mode switch between
-# modes and reach every scan flop and clock gate, so their case analysis is lifted while it runs.
-set held [get_ports {scan_en test_mode}]
-unset_case_analysis $held
 repair_design
-set_case_analysis 0 $held
 detailed_placement
 
 # setup at the slow corner

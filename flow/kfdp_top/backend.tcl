@@ -1,0 +1,21 @@
+# clock tree
+# LVT buffers, the flops' own flavour, with the widest at the root and at the entry gate
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root BUFx12_ASAP7_75t_L
+
+# One BUFx4 with its short wire takes about 20 ps at the slow corner, the step of the leaf
+# balancing, which leaves the latest 40 ps of leaves as they are.
+set skew_buffer BUFx4_ASAP7_75t_L
+set skew_step 20.0
+set skew_slack 40.0
+
+# repair
+# Hold inside the tile reads a few ps worse in flat timing at the top than alone, so the tile
+# keeps a margin.
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+
+# filler
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -1,0 +1,36 @@
+source $::env(FLOW_DIR)/scripts/corners.tcl
+open_corners
+set reports $::env(BUILD_DIR)/reports
+
+# Overflow left by global routing would only turn into shorts here.
+set file [open $reports/overflow.txt]
+set overflow [string trim [read $file]]
+close $file
+if {$overflow != 0} {
+  error "global routing left an overflow of $overflow, see $reports/congestion_timing.rpt"
+}
+
+lassign [split $signal_layers -] bottom top
+set arguments [list -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
+  -output_drc $reports/route_drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$arguments
+
+# antennas
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -ratio_margin 20
+  detailed_route {*}$arguments
+  incr rounds
+}
+check_antennas -report_file $reports/route_antennas.txt
+
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+# filler
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage

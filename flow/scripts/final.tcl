@@ -1,0 +1,54 @@
+source $::env(FLOW_DIR)/scripts/corners.tcl
+open_corners
+set reports $::env(BUILD_DIR)/reports
+
+# database and hand-off views
+# These come ahead of extraction, which drops the router's patches from the database.
+save_stage
+write_verilog $::env(BUILD_DIR)/final.v
+write_def $::env(BUILD_DIR)/final.def
+
+# extraction
+# One rule set serves both corners, because the kit has no corner extraction rules.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/final.spef
+
+# timing on the extracted layout
+file delete $reports/final_summary.txt
+foreach corner {slow fast} {
+  tee -quiet -append -file $reports/final_summary.txt [list puts "corner $corner"]
+  tee -quiet -append -file $reports/final_summary.txt [list report_worst_slack -max -corner $corner -digits 1]
+  tee -quiet -append -file $reports/final_summary.txt [list report_worst_slack -min -corner $corner -digits 1]
+}
+tee -quiet -append -file $reports/final_summary.txt {report_tns -digits 1}
+tee -quiet -append -file $reports/final_summary.txt {report_clock_skew -digits 1}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/final_setup.txt
+report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded > $reports/final_hold.txt
+# stall to clock gates and sram reads
+# The tile reports its paths from tile_en to its gates. The top reports the paths into the tiles'
+# tile_en pins, which the tiles' views end in their gates' checks, and the SRAM read paths.
+if {[llength [get_ports -quiet tile_en]] > 0} {
+  report_checks -from [get_ports tile_en] -group_path_count 5 -format full_clock_expanded \
+    > $reports/final_stall.txt
+} else {
+  set stall [lmap tile [get_cells -filter "ref_name == kfdp_tile"] {get_pins [get_full_name $tile]/tile_en}]
+  report_checks -to $stall -group_path_count 8 -endpoint_path_count 1 -format full_clock_expanded \
+    > $reports/final_stall.txt
+}
+set srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram_*"]
+if {[llength $srams] > 0} {
+  report_checks -through [get_pins -of_objects $srams -filter "direction == output"] -group_path_count 10 \
+    -endpoint_path_count 1 -format full_clock_expanded > $reports/final_sram.txt
+}
+tee -quiet -file $reports/final_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# insertion delay
+# The mean clock arrival at the registers, in ps at each corner, which a level above balances
+# its own tree against.
+set file [open $::env(BUILD_DIR)/clock_insertion.tcl w]
+puts $file "set block_insertion {slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]}"
+close $file
+
+# constraints as read, with the tree's reference pins
+write_sdc $::env(BUILD_DIR)/final.sdc
