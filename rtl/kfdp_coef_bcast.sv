@@ -176,6 +176,7 @@ module kfdp_coef_bcast
   kfdp_sram_256x64 u_table (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .read_en(read_en),
     .write_en(prof_we),

@@ -89,6 +89,7 @@ module kfdp_coef_cache
   kfdp_sram_256x128 u_table (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .read_en(table_read),
     .write_en(mat_we),

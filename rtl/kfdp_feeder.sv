@@ -426,6 +426,7 @@ module kfdp_feeder
       .front_clk(front_clk),
       .out_clk(out_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .test_mode(test_mode),
       .head_beat(lane_beats[128*l +: 128]),
       .mat_coef(mat_coef[128*l +: 128]),

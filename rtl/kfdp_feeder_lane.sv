@@ -4,6 +4,7 @@ module kfdp_feeder_lane
   input  logic               front_clk,
   input  logic               out_clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               test_mode,
 
   // beat and coefficients of this lane
@@ -135,6 +136,7 @@ module kfdp_feeder_lane
     kfdp_sram_256x128 u_mem (
       .clk(front_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .test_mode(test_mode),
       .read_en(read_here),
       .write_en(write_here),
@@ -178,6 +180,7 @@ module kfdp_feeder_lane
     kfdp_sram_256x128 u_mem (
       .clk(front_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .test_mode(test_mode),
       .read_en(read_here),
       .write_en(write_here),
@@ -214,6 +217,7 @@ module kfdp_feeder_lane
   kfdp_sram_256x64 u_aux (
     .clk(front_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .read_en(aux_read),
     .write_en(s2_valid & s2_aux_beat),
@@ -307,6 +311,7 @@ module kfdp_feeder_lane
     kfdp_sram_256x128 u_mem (
       .clk(out_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .test_mode(test_mode),
       .read_en(returned_read_here[p]),
       .write_en(returned_write_here[p]),
