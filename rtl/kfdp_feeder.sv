@@ -556,7 +556,6 @@ module kfdp_feeder
 
     kfdp_feeder_output u_output (
       .clk(clk),
-      .out_clk(out_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .out_en(out_en),

@@ -2,7 +2,6 @@ module kfdp_feeder_output
   import kfdp_pkg::*;
 (
   input  logic            clk,
-  input  logic            out_clk,
   input  logic            rst_n,
   input  logic            scan_en,
   input  logic            out_en,
@@ -21,10 +20,6 @@ module kfdp_feeder_output
   localparam int DEPTH = 4;
 
   logic            ring_clk;
-  logic            state_q;
-  logic            aux_q;
-  logic [SO_W-1:0] state_data;
-  logic [SO_W-1:0] aux_data;
   logic            push_state;
   logic            push_aux;
   logic            pop;
@@ -36,25 +31,10 @@ module kfdp_feeder_output
   logic [1:0]      second_ptr;
   logic [SO_W-1:0] ring [DEPTH];
 
-  // assembly stage, level with the results of lanes 0 and 1 from the west
-  always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      state_q <= 1'b0;
-      aux_q <= 1'b0;
-    end else begin
-      state_q <= state_valid;
-      aux_q <= aux_valid;
-    end
-  end
-
-  always_ff @(posedge out_clk) begin
-    state_data <= state_beat;
-    aux_data <= aux_beat;
-  end
-
-  // an auxiliary beat is always older than a state beat of the same cycle
-  assign push_aux = out_en & aux_q;
-  assign push_state = out_en & state_q;
+  // Results enter the ring straight from the lanes' result registers. An auxiliary beat is
+  // always older than a state beat of the same cycle.
+  assign push_aux = out_en & aux_valid;
+  assign push_state = out_en & state_valid;
   assign pop = so_valid & so_ready;
   assign count_next = count + {2'd0, push_aux} + {2'd0, push_state} - {2'd0, pop};
   assign second_ptr = write_ptr + 2'd1;
@@ -82,30 +62,44 @@ module kfdp_feeder_output
     end
   end
 
+  // one clock gate per entry
   for (genvar e = 0; e < DEPTH; e++) begin : g_ring
-    always_ff @(posedge ring_clk) begin
-      if (push_aux && write_ptr == 2'(e)) begin
-        ring[e] <= aux_data;
-      end else if (push_state && write_ptr == 2'(e)) begin
-        ring[e] <= state_data;
-      end else if (push_aux && push_state && second_ptr == 2'(e)) begin
-        ring[e] <= state_data;
-      end
+    logic            first_here;
+    logic            second_here;
+    logic            entry_clk;
+    logic [SO_W-1:0] entry;
+
+    assign first_here = (push_aux | push_state) & (write_ptr == 2'(e));
+    assign second_here = push_aux & push_state & (second_ptr == 2'(e));
+
+    kfdp_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(first_here | second_here),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= (push_aux && !second_here) ? aux_beat : state_beat;
     end
+
+    assign ring[e] = entry;
   end
 
   assign so_valid = filled & rst_n;
   assign so_data = ring[read_ptr];
 
   // hold and idle status
-  // up to three beats can still arrive before a hold raised here stops the results
+  // The hold stops pushes from the second cycle after the count that raises it. Those two cycles
+  // push at most three beats, because a cycle with an auxiliary and a state beat is never followed
+  // by another, so from a count of one the ring needs four entries.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_hold_req <= 1'b0;
       out_idle <= 1'b1;
     end else begin
-      out_hold_req <= count_next >= 3'(DEPTH - 2);
-      out_idle <= ~results_pending & ~state_q & ~aux_q & (count_next == 3'd0);
+      out_hold_req <= count_next >= 3'd2;
+      out_idle <= ~results_pending & (count_next == 3'd0);
     end
   end
 
