@@ -1,7 +1,7 @@
 module kfdp_feeder_input
   import kfdp_pkg::*;
 #(
-  parameter int RING = 5
+  parameter int RING = 4
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -37,6 +37,7 @@ module kfdp_feeder_input
   logic [POINTER_W-1:0] ring_read;
   logic [POINTER_W-1:0] ring_write;
   logic [SO_W-1:0] ring [RING];
+  logic            head_clk;
   logic [2:0]      count_next;
   logic [12:0]     beat_row;
   logic [7:0]      beat_group;
@@ -98,10 +99,9 @@ module kfdp_feeder_input
     end
   end
 
+  // read only in the cycle after a push, when mat_push is high
   always_ff @(posedge input_clk) begin
-    if (push) begin
-      mat_index <= si_data[SI_W-1:SO_W];
-    end
+    mat_index <= si_data[SI_W-1:SO_W];
   end
 
   // head register and ring
@@ -133,20 +133,34 @@ module kfdp_feeder_input
     end
   end
 
-  always_ff @(posedge input_clk) begin
-    if (head_from_ring) begin
-      head_data <= ring[ring_read];
-    end else if (head_from_port) begin
-      head_data <= si_data[SO_W-1:0];
-    end
+  kfdp_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_from_ring | head_from_port),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= head_from_ring ? ring[ring_read] : si_data[SO_W-1:0];
   end
 
+  // one clock gate per entry
   for (genvar e = 0; e < RING; e++) begin : g_ring
-    always_ff @(posedge input_clk) begin
-      if (ring_push && ring_write == POINTER_W'(e)) begin
-        ring[e] <= si_data[SO_W-1:0];
-      end
+    logic            entry_clk;
+    logic [SO_W-1:0] entry;
+
+    kfdp_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(ring_push & (ring_write == POINTER_W'(e))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= si_data[SO_W-1:0];
     end
+
+    assign ring[e] = entry;
   end
 
   // buffer hazards
