@@ -89,6 +89,11 @@ module kfdp_feeder
   logic              front_clk;
   logic              out_clk;
   logic              strip_clk;
+  logic              s1_clk;
+  logic              s2_clk;
+  logic              record_clk;
+  logic              x_clk;
+  logic              y_clk;
 
   logic [7:0]        group_last;
   logic [7:0]        group_before_last;
@@ -283,53 +288,66 @@ module kfdp_feeder
     end
   end
 
-  always_ff @(posedge front_clk) begin
-    if (slot_start) begin
-      s1_group <= slot_group;
-      s1_side <= slot_row[0];
-      s1_first <= slot_first & ~slot_drain;
-      s1_last <= slot_last;
-      s1_macro <= ~slot_first & ~slot_last & ~slot_drain;
-      s1_shell <= slot_shell;
-      s1_flush <= slot_flush;
-      s1_issue <= slot_issue;
-      s1_south <= slot_south;
-      s1_velocity_zero <= slot_row >= row_count;
-      s1_stress_zero <= slot_row >= flush_row;
-      s1_q_above <= slot_row < 13'd4;
-      s1_r_zero <= slot_row == 13'd2;
-      s1_r_one <= slot_row == 13'd3;
-      s1_q_zero <= slot_row == 13'd4;
-      s1_q_one <= slot_row == 13'd5;
-      s1_returned_zero <= slot_row == end_row;
-      s1_psi_valid <= (slot_row >= 13'd4) & (slot_row <= flush_row) & (slot_left | slot_right | (shell_on & (slot_row >= psi_row)));
-      s1_xshell <= slot_left | slot_right;
-      s1_xside <= slot_right;
-      s1_xslot <= slot_left ? slot_group[2:0] : (slot_right ? right_offset : 3'd0);
-    end
-    if (s1_valid) begin
-      s2_group <= s1_group;
-      s2_side <= s1_side;
-      s2_first <= s1_first;
-      s2_last <= s1_last;
-      s2_macro <= s1_macro;
-      s2_shell <= s1_shell;
-      s2_flush <= s1_flush;
-      s2_issue <= s1_issue;
-      s2_south <= s1_south;
-      s2_velocity_zero <= s1_velocity_zero;
-      s2_stress_zero <= s1_stress_zero;
-      s2_q_above <= s1_q_above;
-      s2_r_zero <= s1_r_zero;
-      s2_r_one <= s1_r_one;
-      s2_q_zero <= s1_q_zero;
-      s2_q_one <= s1_q_one;
-      s2_returned_zero <= s1_returned_zero;
-      s2_psi_valid <= s1_psi_valid;
-      s2_xshell <= s1_xshell;
-      s2_xside <= s1_xside;
-      s2_xslot <= s1_xslot;
-    end
+  kfdp_clock_gate u_s1_gate (
+    .clk(front_clk),
+    .enable(slot_start),
+    .test_enable(scan_en),
+    .gated_clk(s1_clk)
+  );
+
+  kfdp_clock_gate u_s2_gate (
+    .clk(front_clk),
+    .enable(s1_valid),
+    .test_enable(scan_en),
+    .gated_clk(s2_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_group <= slot_group;
+    s1_side <= slot_row[0];
+    s1_first <= slot_first & ~slot_drain;
+    s1_last <= slot_last;
+    s1_macro <= ~slot_first & ~slot_last & ~slot_drain;
+    s1_shell <= slot_shell;
+    s1_flush <= slot_flush;
+    s1_issue <= slot_issue;
+    s1_south <= slot_south;
+    s1_velocity_zero <= slot_row >= row_count;
+    s1_stress_zero <= slot_row >= flush_row;
+    s1_q_above <= slot_row < 13'd4;
+    s1_r_zero <= slot_row == 13'd2;
+    s1_r_one <= slot_row == 13'd3;
+    s1_q_zero <= slot_row == 13'd4;
+    s1_q_one <= slot_row == 13'd5;
+    s1_returned_zero <= slot_row == end_row;
+    s1_psi_valid <= (slot_row >= 13'd4) & (slot_row <= flush_row) & (slot_left | slot_right | (shell_on & (slot_row >= psi_row)));
+    s1_xshell <= slot_left | slot_right;
+    s1_xside <= slot_right;
+    s1_xslot <= slot_left ? slot_group[2:0] : (slot_right ? right_offset : 3'd0);
+  end
+
+  always_ff @(posedge s2_clk) begin
+    s2_group <= s1_group;
+    s2_side <= s1_side;
+    s2_first <= s1_first;
+    s2_last <= s1_last;
+    s2_macro <= s1_macro;
+    s2_shell <= s1_shell;
+    s2_flush <= s1_flush;
+    s2_issue <= s1_issue;
+    s2_south <= s1_south;
+    s2_velocity_zero <= s1_velocity_zero;
+    s2_stress_zero <= s1_stress_zero;
+    s2_q_above <= s1_q_above;
+    s2_r_zero <= s1_r_zero;
+    s2_r_one <= s1_r_one;
+    s2_q_zero <= s1_q_zero;
+    s2_q_one <= s1_q_one;
+    s2_returned_zero <= s1_returned_zero;
+    s2_psi_valid <= s1_psi_valid;
+    s2_xshell <= s1_xshell;
+    s2_xside <= s1_xside;
+    s2_xslot <= s1_xslot;
   end
 
   // packet build
@@ -349,26 +367,31 @@ module kfdp_feeder
     end
   end
 
-  always_ff @(posedge front_clk) begin
-    if (s2_valid) begin
-      record_first <= s2_first;
-      record_last <= s2_last;
-      record_shell <= s2_shell;
-      record_issue <= s2_issue;
-      record_south <= s2_south;
-      record_stress_zero <= s2_stress_zero;
-      record_q_above <= s2_q_above;
-      record_r_zero <= s2_r_zero;
-      record_r_one <= s2_r_one;
-      record_q_zero <= s2_q_zero;
-      record_q_one <= s2_q_one;
-      record_returned_zero <= s2_returned_zero;
-      record_psi_valid <= s2_psi_valid;
-      record_bank <= s2_side;
-      record_xshell <= s2_xshell;
-      record_xside <= s2_xside;
-      record_xslot <= s2_xslot;
-    end
+  kfdp_clock_gate u_record_gate (
+    .clk(front_clk),
+    .enable(s2_valid),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_first <= s2_first;
+    record_last <= s2_last;
+    record_shell <= s2_shell;
+    record_issue <= s2_issue;
+    record_south <= s2_south;
+    record_stress_zero <= s2_stress_zero;
+    record_q_above <= s2_q_above;
+    record_r_zero <= s2_r_zero;
+    record_r_one <= s2_r_one;
+    record_q_zero <= s2_q_zero;
+    record_q_one <= s2_q_one;
+    record_returned_zero <= s2_returned_zero;
+    record_psi_valid <= s2_psi_valid;
+    record_bank <= s2_side;
+    record_xshell <= s2_xshell;
+    record_xside <= s2_xside;
+    record_xslot <= s2_xslot;
   end
 
   // issue status for the stall controller
@@ -385,13 +408,26 @@ module kfdp_feeder
   assign x_cross_out = {x_neighbour[1], x_neighbour[0]};
   assign y_cross_out = {y_neighbour[1], y_neighbour[0]};
 
-  always_ff @(posedge front_clk) begin
-    if (arrive_x) begin
-      far_x <= {far_x[1], far_x[0], x_cross_in};
-    end
-    if (arrive_y) begin
-      far_y <= {far_y[1], far_y[0], y_cross_in};
-    end
+  kfdp_clock_gate u_x_gate (
+    .clk(front_clk),
+    .enable(arrive_x),
+    .test_enable(scan_en),
+    .gated_clk(x_clk)
+  );
+
+  kfdp_clock_gate u_y_gate (
+    .clk(front_clk),
+    .enable(arrive_y),
+    .test_enable(scan_en),
+    .gated_clk(y_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    far_x <= {far_x[1], far_x[0], x_cross_in};
+  end
+
+  always_ff @(posedge y_clk) begin
+    far_y <= {far_y[1], far_y[0], y_cross_in};
   end
 
   // result order
@@ -491,6 +527,7 @@ module kfdp_feeder
     ) u_packet (
       .clk(out_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .build(build),
       .build_south(record_south),
       .shell(record_shell),

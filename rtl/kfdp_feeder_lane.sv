@@ -109,6 +109,67 @@ module kfdp_feeder_lane
   logic         result_wait;
   logic [1:0]   returned_read_here;
   logic [1:0]   returned_write_here;
+  logic         coef_clk;
+  logic         s1_clk;
+  logic         s2_clk;
+  logic         x_first_clk;
+  logic         x_last_clk;
+  logic         y_first_clk;
+  logic         y_last_clk;
+  logic         returned_last_clk;
+  logic         queue_clk;
+
+  // stage clocks
+  // Each register group below takes its clock from a gate on its load condition, which
+  // replaces the load multiplexers.
+  kfdp_clock_gate u_coef_gate (
+    .clk(front_clk),
+    .enable(coef_take),
+    .test_enable(scan_en),
+    .gated_clk(coef_clk)
+  );
+
+  kfdp_clock_gate u_s1_gate (
+    .clk(front_clk),
+    .enable(s1_valid),
+    .test_enable(scan_en),
+    .gated_clk(s1_clk)
+  );
+
+  kfdp_clock_gate u_s2_gate (
+    .clk(front_clk),
+    .enable(s2_valid),
+    .test_enable(scan_en),
+    .gated_clk(s2_clk)
+  );
+
+  kfdp_clock_gate u_x_first_gate (
+    .clk(front_clk),
+    .enable(s1_valid & s1_first),
+    .test_enable(scan_en),
+    .gated_clk(x_first_clk)
+  );
+
+  kfdp_clock_gate u_x_last_gate (
+    .clk(front_clk),
+    .enable(s1_valid & s1_last),
+    .test_enable(scan_en),
+    .gated_clk(x_last_clk)
+  );
+
+  kfdp_clock_gate u_y_first_gate (
+    .clk(front_clk),
+    .enable(s2_valid & s2_first),
+    .test_enable(scan_en),
+    .gated_clk(y_first_clk)
+  );
+
+  kfdp_clock_gate u_y_last_gate (
+    .clk(front_clk),
+    .enable(s2_valid & s2_last),
+    .test_enable(scan_en),
+    .gated_clk(y_last_clk)
+  );
 
   // beat and coefficient stages
   always_ff @(posedge front_clk) begin
@@ -116,13 +177,12 @@ module kfdp_feeder_lane
     beat_second <= {beat_first[127:32], beat_first[15:0]};
   end
 
-  always_ff @(posedge front_clk) begin
-    if (coef_take) begin
-      coef_first <= coef_valid ? mat_coef : '0;
-    end
-    if (s1_valid) begin
-      coef_second <= coef_first;
-    end
+  always_ff @(posedge coef_clk) begin
+    coef_first <= coef_valid ? mat_coef : '0;
+  end
+
+  always_ff @(posedge s1_clk) begin
+    coef_second <= coef_first;
   end
 
   // velocity window, rows n-4 to n-1, one row in each 32 bits
@@ -158,15 +218,16 @@ module kfdp_feeder_lane
   assign x_next = {s1_velocity_zero ? 32'd0 : beat_first[31:0], x_window[127:32]};
   assign x_neighbour = x_window[95:64];
 
-  always_ff @(posedge front_clk) begin
-    if (s1_valid) begin
-      x_stage <= x_window;
-      if (s1_first) begin
-        x_first <= x_next;
-      end else if (s1_last) begin
-        x_last <= x_next;
-      end
-    end
+  always_ff @(posedge s1_clk) begin
+    x_stage <= x_window;
+  end
+
+  always_ff @(posedge x_first_clk) begin
+    x_first <= x_next;
+  end
+
+  always_ff @(posedge x_last_clk) begin
+    x_last <= x_next;
   end
 
   // stress window, new sxz of rows n-6 to n-4, szz of n-5 and n-4, sxx and buoyancy of n-4
@@ -203,14 +264,12 @@ module kfdp_feeder_lane
   assign y_next = {16'd0, returned[63:48], returned[15:0], returned[31:16], y_window[79:64], returned[47:32], y_window[47:32], y_window[31:16]};
   assign y_neighbour = {y_window[47:32], y_window[95:80]};
 
-  always_ff @(posedge front_clk) begin
-    if (s2_valid) begin
-      if (s2_first) begin
-        y_first <= y_next[111:0];
-      end else if (s2_last) begin
-        y_last <= y_next[111:0];
-      end
-    end
+  always_ff @(posedge y_first_clk) begin
+    y_first <= y_next[111:0];
+  end
+
+  always_ff @(posedge y_last_clk) begin
+    y_last <= y_next[111:0];
   end
 
   // velocity-side psi, kept for one row
@@ -227,16 +286,14 @@ module kfdp_feeder_lane
   );
 
   // column record
-  always_ff @(posedge front_clk) begin
-    if (s2_valid) begin
-      record_velocity <= x_stage;
-      record_new_velocity <= s2_velocity_zero ? 16'd0 : beat_second[15:0];
-      record_state <= s2_stress_zero ? 96'd0 : beat_second[111:16];
-      record_psi_stress <= s2_aux_beat ? beat_first[63:0] : 64'd0;
-      record_stress <= y_window;
-      record_returned <= returned[47:16];
-      record_coef <= coef_second;
-    end
+  always_ff @(posedge s2_clk) begin
+    record_velocity <= x_stage;
+    record_new_velocity <= s2_velocity_zero ? 16'd0 : beat_second[15:0];
+    record_state <= s2_stress_zero ? 96'd0 : beat_second[111:16];
+    record_psi_stress <= s2_aux_beat ? beat_first[63:0] : 64'd0;
+    record_stress <= y_window;
+    record_returned <= returned[47:16];
+    record_coef <= coef_second;
   end
 
   // result halves from the north and south tiles
@@ -270,10 +327,15 @@ module kfdp_feeder_lane
   // returned store
   assign result_stress = {result_q[143:128], result_q[79:64], result_q[63:48], result_q[47:32]};
 
-  always_ff @(posedge out_clk) begin
-    if (result_valid && result_last) begin
-      returned_last <= result_stress;
-    end
+  kfdp_clock_gate u_returned_last_gate (
+    .clk(out_clk),
+    .enable(result_valid & result_last),
+    .test_enable(scan_en),
+    .gated_clk(returned_last_clk)
+  );
+
+  always_ff @(posedge returned_last_clk) begin
+    returned_last <= result_stress;
   end
 
   // a result waits one cycle when its macro is being read, and that macro is never
@@ -289,12 +351,17 @@ module kfdp_feeder_lane
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    if (result_wait) begin
-      queue_macro <= result_macro;
-      queue_addr <= result_addr;
-      queue_data <= result_stress;
-    end
+  kfdp_clock_gate u_queue_gate (
+    .clk(out_clk),
+    .enable(result_wait),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_macro <= result_macro;
+    queue_addr <= result_addr;
+    queue_data <= result_stress;
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_returned

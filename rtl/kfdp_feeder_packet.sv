@@ -5,6 +5,7 @@ module kfdp_feeder_packet
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                build,
   input  logic                build_south,
 
@@ -84,6 +85,11 @@ module kfdp_feeder_packet
   logic             staged_first;
   logic             staged_last;
   logic             staged_vrow;
+  logic             build_clk;
+  logic             north_load;
+  logic             south_load;
+  logic             north_clk;
+  logic             south_clk;
 
   // own column, velocities of rows n-4 to n-1 and n
   for (genvar p = 0; p < 4; p++) begin : g_pos
@@ -139,6 +145,14 @@ module kfdp_feeder_packet
     szz_col[2] = szz_n3;
   end
 
+  // the build gate clocks everything that is taken from the column record
+  kfdp_clock_gate u_build_gate (
+    .clk(clk),
+    .enable(build),
+    .test_enable(scan_en),
+    .gated_clk(build_clk)
+  );
+
   // x neighbours of column i = 4 g + LANE
   for (genvar k = 0; k < 4; k++) begin : g_row
     localparam int VX_COLUMN = LANE + k - 2;
@@ -189,10 +203,8 @@ module kfdp_feeder_packet
     if (SXX_OWN) begin : g_sxx_own
       logic [15:0] held;
 
-      always_ff @(posedge clk) begin
-        if (build) begin
-          held <= vrow ? own_y[32*(SXX_LANE%2) +: 16] : 16'd0;
-        end
+      always_ff @(posedge build_clk) begin
+        held <= vrow ? own_y[32*(SXX_LANE%2) +: 16] : 16'd0;
       end
 
       assign sxx_row[k] = held;
@@ -206,10 +218,8 @@ module kfdp_feeder_packet
     if (SXZ_OWN) begin : g_sxz_own
       logic [15:0] held;
 
-      always_ff @(posedge clk) begin
-        if (build) begin
-          held <= vrow ? own_y[32*(SXZ_LANE%2)+16 +: 16] : 16'd0;
-        end
+      always_ff @(posedge build_clk) begin
+        held <= vrow ? own_y[32*(SXZ_LANE%2)+16 +: 16] : 16'd0;
       end
 
       assign sxz_row[k] = held;
@@ -270,25 +280,39 @@ module kfdp_feeder_packet
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (build) begin
-      staged_column <= column_b;
-      staged_sxz <= sxz_b;
-      staged_south <= build_south;
-      staged_first <= first;
-      staged_last <= last;
-      staged_vrow <= vrow;
-    end
-    if (build && !build_south) begin
-      north_data <= half_a;
-    end else if (staged_valid && !staged_south) begin
-      north_data <= half_b;
-    end
-    if (build && build_south) begin
-      south_data <= half_a;
-    end else if (staged_valid && staged_south) begin
-      south_data <= half_b;
-    end
+  always_ff @(posedge build_clk) begin
+    staged_column <= column_b;
+    staged_sxz <= sxz_b;
+    staged_south <= build_south;
+    staged_first <= first;
+    staged_last <= last;
+    staged_vrow <= vrow;
+  end
+
+  // each packet register loads only for the two halves of its own packets
+  assign north_load = (build & ~build_south) | (staged_valid & ~staged_south);
+  assign south_load = (build & build_south) | (staged_valid & staged_south);
+
+  kfdp_clock_gate u_north_gate (
+    .clk(clk),
+    .enable(north_load),
+    .test_enable(scan_en),
+    .gated_clk(north_clk)
+  );
+
+  kfdp_clock_gate u_south_gate (
+    .clk(clk),
+    .enable(south_load),
+    .test_enable(scan_en),
+    .gated_clk(south_clk)
+  );
+
+  always_ff @(posedge north_clk) begin
+    north_data <= (build && !build_south) ? half_a : half_b;
+  end
+
+  always_ff @(posedge south_clk) begin
+    south_data <= (build && build_south) ? half_a : half_b;
   end
 
   // alternate tile rows
