@@ -297,9 +297,8 @@ module kfdp_coef_cache
   end
 
   // head of the queue
-  // a beat counts as ready one cycle before its last table data arrives, because
-  // mat_coef is registered and a pop comes at the earliest one cycle after mat_avail.
-  // Arriving data goes to mat_coef past the entry register.
+  // A beat counts as ready one cycle before its last table data arrives, because a pop comes
+  // at the earliest one cycle after mat_avail, and the entry register is written by then.
   assign data_ready = data_valid | fill_write | fill_soon;
 
   for (genvar q = 0; q < DEPTH; q++) begin : g_ready
@@ -324,20 +323,17 @@ module kfdp_coef_cache
     end
   end
 
+  // the popped beat's coefficients, held until the next pop
   kfdp_clock_gate u_coef_gate (
     .clk(clk),
-    .enable((|queued) | ~rst_n),
+    .enable(mat_pop),
     .test_enable(scan_en),
     .gated_clk(coef_clk)
   );
 
   always_ff @(posedge coef_clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (fill_write[beat_slot[next_head][l]]) begin
-        mat_coef[128*l +: 128] <= table_data;
-      end else begin
-        mat_coef[128*l +: 128] <= data[beat_slot[next_head][l]];
-      end
+      mat_coef[128*l +: 128] <= data[beat_slot[head][l]];
     end
   end
 
@@ -346,6 +342,7 @@ module kfdp_coef_cache
     if (rst_n) begin
       assert (!(mat_push && queued[tail] && !(mat_pop && head == tail))) else $error("kfdp_coef_cache: material queue overflow");
       assert (!(mat_pop && !ready[head])) else $error("kfdp_coef_cache: pop of a beat that is not ready");
+      assert (!(mat_pop && |(beat_use[head] & ~data_valid))) else $error("kfdp_coef_cache: pop before the table data is in its entry");
       assert (!(mat_we && (|queued || fill_valid || fill_arrive))) else $error("kfdp_coef_cache: table write during a strip");
       assert (waiting_any == (queued[look] & ~held[look])) else $error("kfdp_coef_cache: lookup lost its place in the queue");
     end

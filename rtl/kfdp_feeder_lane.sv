@@ -10,7 +10,6 @@ module kfdp_feeder_lane
   // beat and coefficients of this lane
   input  logic [127:0]       head_beat,
   input  logic [127:0]       mat_coef,
-  input  logic               coef_take,
   input  logic               coef_valid,
 
   // reads issued in the front cycles of a slot
@@ -77,7 +76,6 @@ module kfdp_feeder_lane
 
   logic [127:0] beat_first;
   logic [111:0] beat_second;
-  logic [127:0] coef_first;
   logic [127:0] coef_second;
   logic [127:0] x_data [2];
   logic [127:0] x_first;
@@ -109,7 +107,6 @@ module kfdp_feeder_lane
   logic         result_wait;
   logic [1:0]   returned_read_here;
   logic [1:0]   returned_write_here;
-  logic         coef_clk;
   logic         s1_clk;
   logic         s2_clk;
   logic         x_first_clk;
@@ -122,13 +119,6 @@ module kfdp_feeder_lane
   // stage clocks
   // Each register group below takes its clock from a gate on its load condition, which
   // replaces the load multiplexers.
-  kfdp_clock_gate u_coef_gate (
-    .clk(front_clk),
-    .enable(coef_take),
-    .test_enable(scan_en),
-    .gated_clk(coef_clk)
-  );
-
   kfdp_clock_gate u_s1_gate (
     .clk(front_clk),
     .enable(s1_valid),
@@ -177,12 +167,10 @@ module kfdp_feeder_lane
     beat_second <= {beat_first[127:32], beat_first[15:0]};
   end
 
-  always_ff @(posedge coef_clk) begin
-    coef_first <= coef_valid ? mat_coef : '0;
-  end
-
+  // mat_coef holds the coefficients of the last popped beat until the next pop, which comes
+  // at the earliest in this slot's first cycle after its start
   always_ff @(posedge s1_clk) begin
-    coef_second <= coef_first;
+    coef_second <= coef_valid ? mat_coef : '0;
   end
 
   // velocity window, rows n-4 to n-1, one row in each 32 bits
