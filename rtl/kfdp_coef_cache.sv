@@ -40,7 +40,6 @@ module kfdp_coef_cache
   logic [2:0]          head;
   logic [2:0]          look;
   logic [2:0]          tail;
-  logic                queue_clk;
 
   // lookup
   logic [7:0]          look_index [LANES];
@@ -275,24 +274,46 @@ module kfdp_coef_cache
     end
   end
 
-  // queue contents
-  kfdp_clock_gate u_queue_gate (
-    .clk(clk),
-    .enable(look_valid | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(queue_clk)
-  );
+  // queue contents, through one gate per entry for the push and one for the lookup result
+  for (genvar q = 0; q < DEPTH; q++) begin : g_queue
+    logic               push_clk;
+    logic               resolve_clk;
+    logic [31:0]        index;
+    logic [5:0]         same;
+    logic [ENTRIES-1:0] use_mask;
+    logic [2:0]         slot [LANES];
 
-  always_ff @(posedge queue_clk) begin
-    if (mat_push) begin
-      beat_index[tail] <= mat_index;
-      beat_same[tail] <= push_same;
+    kfdp_clock_gate u_push_gate (
+      .clk(clk),
+      .enable(mat_push & (tail == 3'(q))),
+      .test_enable(scan_en),
+      .gated_clk(push_clk)
+    );
+
+    kfdp_clock_gate u_resolve_gate (
+      .clk(clk),
+      .enable(resolve & (look == 3'(q))),
+      .test_enable(scan_en),
+      .gated_clk(resolve_clk)
+    );
+
+    always_ff @(posedge push_clk) begin
+      index <= mat_index;
+      same <= push_same;
     end
-    if (resolve) begin
-      beat_use[look] <= hit_mask | (allocate ? ENTRIES'(1) << victim : '0);
+
+    always_ff @(posedge resolve_clk) begin
+      use_mask <= hit_mask | (allocate ? ENTRIES'(1) << victim : '0);
       for (int l = 0; l < LANES; l++) begin
-        beat_slot[look][l] <= lane_entry[l];
+        slot[l] <= lane_entry[l];
       end
+    end
+
+    assign beat_index[q] = index;
+    assign beat_same[q] = same;
+    assign beat_use[q] = use_mask;
+    for (genvar l = 0; l < LANES; l++) begin : g_slot
+      assign beat_slot[q][l] = slot[l];
     end
   end
 
