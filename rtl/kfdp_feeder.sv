@@ -33,31 +33,29 @@ module kfdp_feeder
   input  logic [11:0]         cfg_rows,
   input  logic [5:0]          cfg_shell,
 
-  // state in, west
-  // each end leaves the inputs of the other end unread
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                si_valid,
-  output logic                si_ready,
-  input  logic [SI_W-1:0]     si_data,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic [2:0]          in_count,
-  output logic                mat_push,
-  output logic [31:0]         mat_index,
+  // beats and coefficients of the two lanes
+  input  logic [255:0]        lane_beats,
   input  logic [255:0]        mat_coef,
+
+  // strip constants for the input buffer
+  output logic [7:0]          group_last,
+  output logic [3:0]          left_groups,
+  output logic [8:0]          right_group,
+  output logic [12:0]         row_count,
+  output logic [12:0]         shell_row,
+  output logic                shell_on,
 
   // issue status, west
   output logic                issue_next,
   output logic                issue_next_south,
   output logic                issue_next_shell,
 
-  // state out, east
-  output logic                so_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                so_ready,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic [SO_W-1:0]     so_data,
-  output logic                out_hold_req,
-  output logic                out_idle,
+  // results of the two lanes, and their beat flags in the east
+  output logic [1:0][127:0]   result_state,
+  output logic [1:0][127:0]   result_aux,
+  output logic                state_valid,
+  output logic                aux_valid,
+  output logic                results_pending,
 
   // tiles of the two lanes, north row and south row
   output logic [1:0]          north_pkt_valid,
@@ -68,14 +66,6 @@ module kfdp_feeder
   input  logic [2*RES_W-1:0]  north_res_data,
   input  logic [1:0]          south_res_valid,
   input  logic [2*RES_W-1:0]  south_res_data,
-
-  // west to east
-  /* verilator lint_off UNUSEDSIGNAL */
-  output logic [255:0]        beat_cross_out,
-  input  logic [255:0]        beat_cross_in,
-  output logic [511:0]        result_cross_out,
-  input  logic [511:0]        result_cross_in,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // neighbour exchange, both ways
   output logic [63:0]         x_cross_out,
@@ -95,16 +85,10 @@ module kfdp_feeder
   logic              x_clk;
   logic              y_clk;
 
-  logic [7:0]        group_last;
   logic [7:0]        group_before_last;
-  logic [3:0]        left_groups;
-  logic [8:0]        right_group;
-  logic [12:0]       row_count;
   logic [12:0]       flush_row;
   logic [12:0]       end_row;
-  logic [12:0]       shell_row;
   logic [12:0]       psi_row;
-  logic              shell_on;
   logic              shell_deep;
 
   logic              slot_first;
@@ -199,15 +183,12 @@ module kfdp_feeder
   logic [2:0][63:0]  far_y;
   logic [63:0]       own_x;
   logic [63:0]       own_y;
-  logic [255:0]      lane_beats;
 
   logic [12:0]       result_row;
   logic [7:0]        result_group;
   logic              result_last;
   logic              result_advance;
 
-  logic [1:0][127:0] result_state;
-  logic [1:0][127:0] result_aux;
   // each end reads only some of the lane flags
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]        result_valid;
@@ -395,14 +376,21 @@ module kfdp_feeder
   end
 
   // issue status for the stall controller
-  assign pending_soon = s2_valid | (record_pending & ~arrive_y);
-  assign build_soon = (s1_valid | row_end[2]) & pending_soon;
-  assign issue_soon = s2_valid ? s2_issue : record_issue;
-  assign south_soon = s2_valid ? s2_south : record_south;
-  assign shell_soon = s2_valid ? s2_shell : record_shell;
-  assign issue_next = front_en ? (build_soon & issue_soon) : (arrive_y & record_pending & record_issue);
-  assign issue_next_south = front_en ? (build_soon & south_soon) : (arrive_y & record_pending & record_south);
-  assign issue_next_shell = front_en ? (build_soon & shell_soon) : (arrive_y & record_pending & record_shell);
+  // only the west copy is read
+  if (EAST) begin : g_issue_east
+    assign issue_next = 1'b0;
+    assign issue_next_south = 1'b0;
+    assign issue_next_shell = 1'b0;
+  end else begin : g_issue_west
+    assign pending_soon = s2_valid | (record_pending & ~arrive_y);
+    assign build_soon = (s1_valid | row_end[2]) & pending_soon;
+    assign issue_soon = s2_valid ? s2_issue : record_issue;
+    assign south_soon = s2_valid ? s2_south : record_south;
+    assign shell_soon = s2_valid ? s2_shell : record_shell;
+    assign issue_next = front_en ? (build_soon & issue_soon) : (arrive_y & record_pending & record_issue);
+    assign issue_next_south = front_en ? (build_soon & south_soon) : (arrive_y & record_pending & record_south);
+    assign issue_next_shell = front_en ? (build_soon & shell_soon) : (arrive_y & record_pending & record_shell);
+  end
 
   // neighbour exchange
   assign x_cross_out = {x_neighbour[1], x_neighbour[0]};
@@ -566,13 +554,11 @@ module kfdp_feeder
     );
   end
 
-  // feeder ends
+  // beat flags for the output ring in the east
   if (EAST) begin : g_east
-    logic [SO_W-1:0] state_beat;
-    logic [SO_W-1:0] aux_beat;
-    logic            result_side;
-    logic            result_shell;
-    logic            result_shell_q;
+    logic result_side;
+    logic result_shell;
+    logic result_shell_q;
 
     // half 1 of a result makes an auxiliary beat only after a shell step
     assign result_side = (result_group < {4'd0, left_groups}) | ({1'b0, result_group} >= right_group);
@@ -586,67 +572,13 @@ module kfdp_feeder
       end
     end
 
-    assign lane_beats = beat_cross_in;
-    assign state_beat = {result_state[1], result_state[0], result_cross_in[383:256], result_cross_in[127:0]};
-    assign aux_beat = {result_aux[1], result_aux[0], result_cross_in[511:384], result_cross_in[255:128]};
-
-    kfdp_feeder_output u_output (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .out_en(out_en),
-      .state_valid(result_valid[0]),
-      .state_beat(state_beat),
-      .aux_valid(result_aux_valid[0] & result_shell_q),
-      .aux_beat(aux_beat),
-      .results_pending(|{result_arriving, result_valid, result_aux_valid}),
-      .so_valid(so_valid),
-      .so_ready(so_ready),
-      .so_data(so_data),
-      .out_hold_req(out_hold_req),
-      .out_idle(out_idle)
-    );
-
-    assign si_ready = 1'b0;
-    assign in_count = '0;
-    assign mat_push = 1'b0;
-    assign mat_index = '0;
-    assign beat_cross_out = '0;
-    assign result_cross_out = '0;
+    assign state_valid = result_valid[0];
+    assign aux_valid = result_aux_valid[0] & result_shell_q;
+    assign results_pending = |{result_arriving, result_valid, result_aux_valid};
   end else begin : g_west
-    logic            pop;
-    logic [SO_W-1:0] head_data;
-
-    assign pop = front_en & ~slot_flush & (slot_start | slot_aux);
-
-    kfdp_feeder_input u_input (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .strip_start(strip_start),
-      .group_last(group_last),
-      .left_groups(left_groups),
-      .right_group(right_group),
-      .row_count(row_count),
-      .shell_row(shell_row),
-      .shell_on(shell_on),
-      .si_valid(si_valid),
-      .si_ready(si_ready),
-      .si_data(si_data),
-      .pop(pop),
-      .head_data(head_data),
-      .in_count(in_count),
-      .mat_push(mat_push),
-      .mat_index(mat_index)
-    );
-
-    assign lane_beats = head_data[255:0];
-    assign beat_cross_out = head_data[511:256];
-    assign result_cross_out = {result_aux[1], result_state[1], result_aux[0], result_state[0]};
-    assign so_valid = 1'b0;
-    assign so_data = '0;
-    assign out_hold_req = 1'b0;
-    assign out_idle = 1'b1;
+    assign state_valid = 1'b0;
+    assign aux_valid = 1'b0;
+    assign results_pending = 1'b0;
   end
 
 endmodule

@@ -16,7 +16,10 @@ module kfdp_feeder_input
   input  logic            si_valid,
   output logic            si_ready,
   input  logic [SI_W-1:0] si_data,
-  input  logic            pop,
+  input  logic            front_en,
+  input  logic            slot_start,
+  input  logic            slot_aux,
+  input  logic            slot_flush,
   output logic [SO_W-1:0] head_data,
   output logic [2:0]      in_count,
   output logic            mat_push,
@@ -26,6 +29,7 @@ module kfdp_feeder_input
   localparam int POINTER_W = $clog2(RING);
 
   logic            input_clk;
+  logic            pop;
   logic            ready_q;
   logic            push;
   logic            head_valid;
@@ -59,6 +63,7 @@ module kfdp_feeder_input
   );
 
   assign si_ready = ready_q & rst_n;
+  assign pop = front_en & ~slot_flush & (slot_start | slot_aux);
   assign push = si_valid & si_ready;
 
   // beat classification

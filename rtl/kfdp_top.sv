@@ -88,28 +88,39 @@ module kfdp_top
   logic                   out_idle;
 
   // feeders
-  logic [255:0]           beat_cross;
-  logic [511:0]           result_cross;
+  logic [SO_W-1:0]        head_data;
+  logic [7:0]             group_last;
+  logic [3:0]             left_groups;
+  logic [8:0]             right_group;
+  logic [12:0]            row_count;
+  logic [12:0]            shell_row;
+  logic                   shell_on;
+  logic [1:0][127:0]      west_state;
+  logic [1:0][127:0]      west_aux;
+  logic [1:0][127:0]      east_state;
+  logic [1:0][127:0]      east_aux;
+  logic                   state_valid;
+  logic                   aux_valid;
+  logic                   results_pending;
   logic [63:0]            x_cross_west;
   logic [63:0]            x_cross_east;
   logic [63:0]            y_cross_west;
   logic [63:0]            y_cross_east;
-  logic [255:0]           east_beat_cross;
-  logic [511:0]           east_result_cross;
 
   // outputs that only the other feeder drives
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0]             east_in_count;
-  logic                   east_mat_push;
-  logic [31:0]            east_mat_index;
+  logic [7:0]             east_group_last;
+  logic [3:0]             east_left_groups;
+  logic [8:0]             east_right_group;
+  logic [12:0]            east_row_count;
+  logic [12:0]            east_shell_row;
+  logic                   east_shell_on;
   logic                   east_issue_next;
   logic                   east_issue_next_south;
   logic                   east_issue_next_shell;
-  logic                   east_si_ready;
-  logic                   west_so_valid;
-  logic [SO_W-1:0]        west_so_data;
-  logic                   west_out_hold_req;
-  logic                   west_out_idle;
+  logic                   west_state_valid;
+  logic                   west_aux_valid;
+  logic                   west_results_pending;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // tiles
@@ -260,6 +271,31 @@ module kfdp_top
     .slot_south(slot_south)
   );
 
+  // input buffer at the west end
+  kfdp_feeder_input u_input (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .strip_start(strip_start),
+    .group_last(group_last),
+    .left_groups(left_groups),
+    .right_group(right_group),
+    .row_count(row_count),
+    .shell_row(shell_row),
+    .shell_on(shell_on),
+    .si_valid(si_valid),
+    .si_ready(si_ready),
+    .si_data(si_data),
+    .front_en(front_en[0]),
+    .slot_start(slot_start[0]),
+    .slot_aux(slot_aux[0]),
+    .slot_flush(slot_flush[0]),
+    .head_data(head_data),
+    .in_count(in_count),
+    .mat_push(mat_push),
+    .mat_index(mat_index)
+  );
+
   // west feeder, lanes 0 and 1
   kfdp_feeder #(
     .EAST(1'b0)
@@ -284,21 +320,22 @@ module kfdp_top
     .cfg_width(cfg_width),
     .cfg_rows(cfg_rows),
     .cfg_shell(cfg_shell),
-    .si_valid(si_valid),
-    .si_ready(si_ready),
-    .si_data(si_data),
-    .in_count(in_count),
-    .mat_push(mat_push),
-    .mat_index(mat_index),
+    .lane_beats(head_data[255:0]),
     .mat_coef(mat_coef[255:0]),
+    .group_last(group_last),
+    .left_groups(left_groups),
+    .right_group(right_group),
+    .row_count(row_count),
+    .shell_row(shell_row),
+    .shell_on(shell_on),
     .issue_next(issue_next),
     .issue_next_south(issue_next_south),
     .issue_next_shell(issue_next_shell),
-    .so_valid(west_so_valid),
-    .so_ready(1'b0),
-    .so_data(west_so_data),
-    .out_hold_req(west_out_hold_req),
-    .out_idle(west_out_idle),
+    .result_state(west_state),
+    .result_aux(west_aux),
+    .state_valid(west_state_valid),
+    .aux_valid(west_aux_valid),
+    .results_pending(west_results_pending),
     .north_pkt_valid(pkt_valid[1:0]),
     .north_pkt_data(west_north_pkt_data),
     .south_pkt_valid(pkt_valid[5:4]),
@@ -307,17 +344,13 @@ module kfdp_top
     .north_res_data({res_data[1], res_data[0]}),
     .south_res_valid(res_valid[5:4]),
     .south_res_data({res_data[5], res_data[4]}),
-    .beat_cross_out(beat_cross),
-    .beat_cross_in(east_beat_cross),
-    .result_cross_out(result_cross),
-    .result_cross_in(east_result_cross),
     .x_cross_out(x_cross_west),
     .x_cross_in(x_cross_east),
     .y_cross_out(y_cross_west),
     .y_cross_in(y_cross_east)
   );
 
-  // east feeder, lanes 2 and 3, and the output
+  // east feeder, lanes 2 and 3
   kfdp_feeder #(
     .EAST(1'b1)
   ) u_feeder_east (
@@ -341,21 +374,22 @@ module kfdp_top
     .cfg_width(cfg_width),
     .cfg_rows(cfg_rows),
     .cfg_shell(cfg_shell),
-    .si_valid(1'b0),
-    .si_ready(east_si_ready),
-    .si_data('0),
-    .in_count(east_in_count),
-    .mat_push(east_mat_push),
-    .mat_index(east_mat_index),
+    .lane_beats(head_data[511:256]),
     .mat_coef(mat_coef[511:256]),
+    .group_last(east_group_last),
+    .left_groups(east_left_groups),
+    .right_group(east_right_group),
+    .row_count(east_row_count),
+    .shell_row(east_shell_row),
+    .shell_on(east_shell_on),
     .issue_next(east_issue_next),
     .issue_next_south(east_issue_next_south),
     .issue_next_shell(east_issue_next_shell),
-    .so_valid(so_valid),
-    .so_ready(so_ready),
-    .so_data(so_data),
-    .out_hold_req(out_hold_req),
-    .out_idle(out_idle),
+    .result_state(east_state),
+    .result_aux(east_aux),
+    .state_valid(state_valid),
+    .aux_valid(aux_valid),
+    .results_pending(results_pending),
     .north_pkt_valid(pkt_valid[3:2]),
     .north_pkt_data(east_north_pkt_data),
     .south_pkt_valid(pkt_valid[7:6]),
@@ -364,14 +398,28 @@ module kfdp_top
     .north_res_data({res_data[3], res_data[2]}),
     .south_res_valid(res_valid[7:6]),
     .south_res_data({res_data[7], res_data[6]}),
-    .beat_cross_out(east_beat_cross),
-    .beat_cross_in(beat_cross),
-    .result_cross_out(east_result_cross),
-    .result_cross_in(result_cross),
     .x_cross_out(x_cross_east),
     .x_cross_in(x_cross_west),
     .y_cross_out(y_cross_east),
     .y_cross_in(y_cross_west)
+  );
+
+  // output ring at the east end, lane 0 in the low bits
+  kfdp_feeder_output u_output (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .out_en(out_en[1]),
+    .state_valid(state_valid),
+    .state_beat({east_state, west_state}),
+    .aux_valid(aux_valid),
+    .aux_beat({east_aux, west_aux}),
+    .results_pending(results_pending),
+    .so_valid(so_valid),
+    .so_ready(so_ready),
+    .so_data(so_data),
+    .out_hold_req(out_hold_req),
+    .out_idle(out_idle)
   );
 
   // packet buses by tile, lane k mod 4 and north for k < 4
