@@ -83,12 +83,12 @@ module kfdp_feeder_lane
   logic [127:0] x_window;
   logic [127:0] x_next;
   logic [127:0] x_stage;
-  logic [127:0] y_data [2];
+  logic [111:0] y_data [2];
   logic [111:0] y_first;
   logic [111:0] y_last;
   logic [111:0] y_window;
   logic [127:0] y_next;
-  logic [127:0] returned_data [2];
+  logic [63:0]  returned_data [2];
   logic [63:0]  returned_last;
   logic [63:0]  returned;
   logic         north_second;
@@ -226,7 +226,9 @@ module kfdp_feeder_lane
     assign read_here = y_read & (y_read_side == 1'(s));
     assign write_here = s2_valid & s2_macro & (s2_side != 1'(s));
 
-    kfdp_sram_256x128 u_mem (
+    kfdp_sram_256x128 #(
+      .READ_W(112)
+    ) u_mem (
       .clk(front_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
@@ -240,7 +242,7 @@ module kfdp_feeder_lane
   end
 
   always_comb begin
-    y_window = y_data[s2_side][111:0];
+    y_window = y_data[s2_side];
     if (s2_first) begin
       y_window = y_first;
     end else if (s2_last) begin
@@ -248,7 +250,7 @@ module kfdp_feeder_lane
     end
   end
 
-  assign returned = s2_last ? returned_last : returned_data[s2_group[0]][63:0];
+  assign returned = s2_last ? returned_last : returned_data[s2_group[0]];
   assign y_next = {16'd0, returned[63:48], returned[15:0], returned[31:16], y_window[79:64], returned[47:32], y_window[47:32], y_window[31:16]};
   assign y_neighbour = {y_window[47:32], y_window[95:80]};
 
@@ -363,7 +365,9 @@ module kfdp_feeder_lane
     assign write_addr = from_queue ? queue_addr : result_addr;
     assign write_data = from_queue ? queue_data : result_stress;
 
-    kfdp_sram_256x128 u_mem (
+    kfdp_sram_256x128 #(
+      .READ_W(64)
+    ) u_mem (
       .clk(out_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),

@@ -1,4 +1,6 @@
-module kfdp_sram_256x128 (
+module kfdp_sram_256x128 #(
+  parameter int READ_W = 128
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -7,7 +9,7 @@ module kfdp_sram_256x128 (
   input  logic         write_en,
   input  logic [7:0]   addr,
   input  logic [127:0] write_data,
-  output logic [127:0] read_data
+  output logic [READ_W-1:0] read_data
 );
 
   logic         chip_en;
@@ -45,8 +47,9 @@ module kfdp_sram_256x128 (
     .gated_clk(read_clk)
   );
 
+  // only the bits that the user stores are registered
   always_ff @(posedge read_clk) begin
-    read_data <= macro_out;
+    read_data <= macro_out[READ_W-1:0];
   end
 
   // one access a cycle
