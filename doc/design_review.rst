@@ -5,7 +5,9 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each fault below was shown with a failing
 case. The fix is in doc/spec.rst, and the last column names the test or run
 that covers it. Runs of the testbench are named by their ``+test`` argument.
-The cases DR-10 to DR-14 come from a second reading of the plan.
+The cases DR-10 to DR-14 come from a second reading of the plan, and DR-15 to
+DR-17 from the reduction of the top's buffers and coefficient path
+(runs/top_size.rst).
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +151,31 @@ The cases DR-10 to DR-14 come from a second reading of the plan.
      - Profile writes, and writes of the strip, shell and time-step
        registers, are refused while a strip runs.
      - Bench run ``registers`` (every refusal while ``BUSY``).
+   * - DR-15
+     - high
+     - An output ring of three entries, sized for one beat a cycle,
+       overflows. After an issue hold, a lone shell step followed one cycle
+       later by a step to the other tile row returns an auxiliary and a
+       state beat in one cycle (bench run ``stalls`` with seed 1).
+     - The ring keeps four entries and takes two writes a cycle. A cycle
+       with two beats is never followed by another, so a hold raised at a
+       count of two sees at most three more beats.
+     - Output ring overflow assertion in every bench run, and bench runs
+       ``stalls``.
+   * - DR-16
+     - medium
+     - An input skid buffer of four beats cannot keep the stream at full
+       rate, because the material lookup and the registered decisions put
+       four edges between push and pop. The workload falls to 3.33 points a
+       cycle.
+     - Five beats, a head register and a ring of four.
+     - Bench runs ``workload`` and ``layered`` print 4.00.
+   * - DR-17
+     - medium
+     - ``mat_coef`` now holds the popped beat instead of the next head, so a
+       pop that came before the refill data reached its entry register would
+       hand the tiles stale coefficients.
+     - A beat counts as ready one cycle before its data arrives and is popped
+       two cycles after that at the earliest, so the entry is written first.
+     - Cache assertion that every entry of a popped beat holds its data.
+       Bench runs ``workload``, ``stalls`` (tables case) and ``edges``.

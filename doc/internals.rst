@@ -10,10 +10,13 @@ of its control registers.
 Clock gates
 -----------
 
-Each unit gates its own registers with ``kfdp_clock_gate``. The gate enable
-is always ``enable | ~rst_core_n`` so that a reset reaches gated registers,
-and the test enable is ``scan_en``. SRAM wrappers block writes in reset on
-their own.
+Each unit gates its own registers with ``kfdp_clock_gate``, and the test
+enable is always ``scan_en``. A gate in front of registers with a
+synchronous reset has the enable ``enable | ~rst_core_n`` so that a reset
+reaches them. Datapath registers have no reset, and each group of them that
+loads on one condition (a pipeline stage, a packet register, a buffer entry,
+an SRAM read register) takes its clock from a gate on that condition instead
+of a load multiplexer. SRAM wrappers block writes in reset on their own.
 
 Enables
 -------
@@ -24,7 +27,7 @@ replicated next to its consumers.
 ============= ===================================================================
 Signal        Meaning in the cycle in which it is high
 ============= ===================================================================
-``out_en``    the result path, the output assembly and the packet buses advance
+``out_en``    the result path, the output ring writes and the packet buses advance
 ``front_en``  the feeder fronts advance. Implies ``out_en``
 ``tile_en``   a tile advances. ``out_en`` and a step in flight in any tile
 ============= ===================================================================
@@ -64,21 +67,21 @@ whose end the packet registers take half A, and the last slot of a row issues
 ``FRONT_LATENCY + 1`` front cycles after its own last front cycle even when
 the next row has not started.
 
-Feeder outputs to the stall controller
---------------------------------------
+Feeder and buffer outputs to the stall controller
+-------------------------------------------------
 
 =================== ====== ===================================================
 Signal              Width  Meaning
 =================== ====== ===================================================
-``in_count``        3      beats in the input skid buffer (west)
+``in_count``        3      beats in the input skid buffer
 ``issue_next``      1      packets issue at the next front cycle (west),
                            formed from registers through a mux on ``front_en``
 ``issue_next_south`` 1     ... to the south tiles
 ``issue_next_shell`` 1     ... of a shell step
 ``out_hold_req``    1      the output skid buffer cannot take the beats that
-                           may still arrive before the hold acts (east)
+                           may still arrive before the hold acts
 ``out_idle``        1      no result in the east feeder and the output skid
-                           buffer is empty (east)
+                           buffer is empty
 =================== ====== ===================================================
 
 The stall controller loads ``front_en`` low for the next cycle when the next
@@ -93,16 +96,17 @@ Feeders and coefficient unit
 ============== ============ ======== ===================================================
 Signal         From         Width    Meaning
 ============== ============ ======== ===================================================
-``mat_push``   west feeder  1        a state beat of beat row 2 to ``N + 1`` entered the
+``mat_push``   input buffer 1        a state beat of beat row 2 to ``N + 1`` entered the
                                      input skid buffer
-``mat_index``  west feeder  32       its four material indices
+``mat_index``  input buffer 32       its four material indices
 ``mat_avail``  coefficient  2        ready beats at the head of the material queue,
                                      saturating at 2, not counting a pop in this cycle
 ``mat_pop``    stall        1        the head material beat is consumed in this cycle
-``mat_coef``   coefficient  512      the head beat's coefficients, lane ``l`` in bits
-                                     ``128 l + 127`` to ``128 l``, in the material word
-                                     order, valid in the cycle of ``mat_pop``. Each
-                                     feeder takes the 256 bits of its own lanes
+``mat_coef``   coefficient  512      the coefficients of the beat popped last, lane ``l``
+                                     in bits ``128 l + 127`` to ``128 l``, in the material
+                                     word order, from the cycle after ``mat_pop`` until
+                                     the next pop. Each feeder takes the 256 bits of its
+                                     own lanes in the slot's first cycle after its start
 ============== ============ ======== ===================================================
 
 Coefficient unit and stall controller

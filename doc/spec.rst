@@ -232,16 +232,18 @@ cycles from the first state-out beat to the last.
 Units
 -----
 
-============================ ================ ==========================================================
-Unit                         Module           Function
-============================ ================ ==========================================================
-West feeder                  ``kfdp_feeder``  input skid buffer, lanes 0 and 1: windows, ghosts, packets
-East feeder                  ``kfdp_feeder``  lanes 2 and 3 as above, output assembly and skid buffer
-Coefficient unit             ``kfdp_coef``    material cache and table, CPML profile table, broadcast
-Stall controller             ``kfdp_stall``   hold decisions, tile credits, row padding
-Register port                ``kfdp_regport`` bridge from ``cfg_clk``, configuration registers
-Tile                         ``kfdp_tile``    differences, CPML, multiplier pool, rounding
-============================ ================ ==========================================================
+============================ ======================== ======================================================
+Unit                         Module                   Function
+============================ ======================== ======================================================
+Input buffer, west end       ``kfdp_feeder_input``    input skid buffer, material indices to the cache
+West feeder                  ``kfdp_feeder``          lanes 0 and 1: windows, ghosts, packets
+East feeder                  ``kfdp_feeder``          lanes 2 and 3 as above
+Output buffer, east end      ``kfdp_feeder_output``   output skid buffer
+Coefficient unit             ``kfdp_coef``            material cache and table, CPML profile table, broadcast
+Stall controller             ``kfdp_stall``           hold decisions, tile credits, row padding
+Register port                ``kfdp_regport``         bridge from ``cfg_clk``, configuration registers
+Tile                         ``kfdp_tile``            differences, CPML, multiplier pool, rounding
+============================ ======================== ======================================================
 
 Lane ``l`` feeds tile column ``l``, that is the north tile ``l`` or the south
 tile ``4 + l``. All four lanes handle one group in the same cycle, and the
@@ -316,8 +318,7 @@ Coefficient unit
 ~~~~~~~~~~~~~~~~
 
 The material indices of a beat are looked up as the beat enters the input
-skid buffer, which holds six beats so that a refill a beat keeps up with the
-stream, in a cache of eight entries with four read ports. A miss
+skid buffer, in a cache of eight entries with four read ports. A miss
 allocates the next entry in turn and reads the table, one refill a cycle. An
 entry that a beat in flight still uses is never reallocated. The lookup waits
 instead. The refill engine and the table are never held by a stall. Every
@@ -336,8 +337,8 @@ The controller makes two decisions a cycle from registered conditions only.
 ============== ================================================ ==============================
 Decision       Raised by                                        Holds
 ============== ================================================ ==============================
-Output hold    output skid buffer filling                       tiles, result path, assembly,
-                                                                feeders, SRAM enables
+Output hold    output skid buffer filling                       tiles, result path, feeders,
+                                                                SRAM enables
 Issue hold     input beat missing, tile credit, row padding,    feeder front and packet issue
                material not yet in the cache, output hold
 ============== ================================================ ==============================
@@ -347,6 +348,26 @@ registers that are replicated, one copy for each tile and each feeder. The
 tile copy drives ``tile_en`` straight into the tile's entry clock gate, so no
 tile register changes at edge ``t + 2``. ``tile_en`` is also low while no step
 is in flight in any tile, so the tiles are gated when the stream is idle.
+
+Skid buffers
+~~~~~~~~~~~~
+
+The input skid buffer holds five beats: a head register and a ring of four.
+A beat pushed at edge ``t`` can be popped at edge ``t + 4`` at the earliest,
+because its material lookup, the registered ``mat_avail`` and the registered
+issue decision come first. At full rate four beats are therefore in the
+buffer, and ``si_ready`` is registered from the count after the edge, so it
+needs one place more. ``si_ready`` is high in a cycle only if fewer than
+five beats are held at its start.
+
+The output skid buffer is a ring of four beats, written straight from the
+lanes' result registers. ``out_hold_req`` is raised when the count after the
+next edge reaches two, and the output hold stops the result path two edges
+later, so two more cycles can push. A shell step followed one cycle later by
+a step to the other tile row returns an auxiliary and a state beat in one
+cycle, which happens after an issue hold. Such a cycle is never followed by
+another, so the two cycles push at most three beats, and the ring needs four.
+At full rate with ``so_ready`` high the count stays at one.
 
 Memories
 --------
@@ -446,4 +467,6 @@ Spine                             about 100 um          about 3,500 east-west ne
 Row minimum                       64 cycles             tile latency and feeder round trip with margin
 SRAM clock-to-output at SS        300 ps budget         typical 218 ps times 1.35 to 1.4
 Stall to tile held                2 cycles              decision register at ``t + 1``, gate at ``t + 2``
+Input skid buffer                 5 beats               push to pop 4 edges, plus the registered ``si_ready``
+Output skid buffer                4 beats               count of 1, then at most 3 beats in 2 cycles
 ================================= ===================== ====================================================

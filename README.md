@@ -16,7 +16,10 @@ edge, which faces the spine at the top level.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the RTL of commit 9ccdd47 (unchanged since) and the flow of commit cbf910e.
+Figures come from the runs named in the last column, on the RTL of commit 9ccdd47 and the flow of commit cbf910e.
+The top's RTL was then reduced in size (runs/top_size.rst). Its cell count is on the RTL of commit 9fd6f32,
+where the twelve bench runs pass under Verilator at 4.00 points a cycle; the placement, coverage and mutant
+figures of the top were not repeated on it.
 Nothing is signed off. Placement figures are at the slow corner with ideal
 clocks and rest on the typical-only SRAM views, so they are estimates.
 
@@ -31,7 +34,7 @@ clocks and rest on the typical-only SRAM views, so they are estimates.
 | Tile utilization | 58% at RTL freeze | 58.1% at floorplan, 64.1% after scan and repair | runs/placement.rst |
 | SLVT share | at most 28% of cells | 20.9% (tile, placed) | runs/placement.rst |
 | Tile cells | 24,000 planned, 72,000 allowed | 53,286 at synthesis | runs/pool_size.rst |
-| Top cells | 20,000 planned, 60,000 allowed | 144,704 at synthesis | runs/pool_size.rst |
+| Top cells | 20,000 planned, 60,000 allowed | 92,980 at synthesis (144,704 before) | runs/top_size.rst |
 | Top setup at placement | WNS -47 ps or better | -1,396 ps after global placement, before repair (scan ports) | runs/placement.rst |
 | Die aspect | about 1.3:1 | 1.30 (580.2 x 447.1 um) | runs/placement.rst |
 | Core clock, hold, skew, insertion | 943 ps, 100 ps, 600 ps | not measured: no clock tree | |
@@ -49,9 +52,11 @@ pins and power grid (runs/kfdp_top_floorplan.png).
 
 Open, each with its reason in signoff/pending:
 
-- The top is 144,704 cells at synthesis against the locked 60,000. The
-  skid buffers, the packet staging, the SRAM read registers and the material
-  cache's read ports are the largest parts.
+- The top is 92,980 cells at synthesis against the locked 60,000
+  (runs/top_size.rst). The packet registers and their staging, the column
+  records and the first and last windows of the lanes, the two stream rings
+  and the material cache's read ports are the largest parts. The timing of
+  the reduced RTL is not yet checked.
 - Placement of the top: global placement is done, repair is not. Setup is
   -1,396 ps before repair, all on scan-port paths (runs/placement.rst). The
   tiles' scan chains are not yet reachable from the top's ports.
