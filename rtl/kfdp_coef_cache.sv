@@ -40,7 +40,6 @@ module kfdp_coef_cache
   logic [2:0]          head;
   logic [2:0]          look;
   logic [2:0]          tail;
-  logic                queue_clk;
 
   // lookup
   logic [7:0]          look_index [LANES];
@@ -89,6 +88,7 @@ module kfdp_coef_cache
   kfdp_sram_256x128 u_table (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .read_en(table_read),
     .write_en(mat_we),
@@ -274,31 +274,52 @@ module kfdp_coef_cache
     end
   end
 
-  // queue contents
-  kfdp_clock_gate u_queue_gate (
-    .clk(clk),
-    .enable(look_valid | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(queue_clk)
-  );
+  // queue contents, through one gate per entry for the push and one for the lookup result
+  for (genvar q = 0; q < DEPTH; q++) begin : g_queue
+    logic               push_clk;
+    logic               resolve_clk;
+    logic [31:0]        index;
+    logic [5:0]         same;
+    logic [ENTRIES-1:0] use_mask;
+    logic [2:0]         slot [LANES];
 
-  always_ff @(posedge queue_clk) begin
-    if (mat_push) begin
-      beat_index[tail] <= mat_index;
-      beat_same[tail] <= push_same;
+    kfdp_clock_gate u_push_gate (
+      .clk(clk),
+      .enable(mat_push & (tail == 3'(q))),
+      .test_enable(scan_en),
+      .gated_clk(push_clk)
+    );
+
+    kfdp_clock_gate u_resolve_gate (
+      .clk(clk),
+      .enable(resolve & (look == 3'(q))),
+      .test_enable(scan_en),
+      .gated_clk(resolve_clk)
+    );
+
+    always_ff @(posedge push_clk) begin
+      index <= mat_index;
+      same <= push_same;
     end
-    if (resolve) begin
-      beat_use[look] <= hit_mask | (allocate ? ENTRIES'(1) << victim : '0);
+
+    always_ff @(posedge resolve_clk) begin
+      use_mask <= hit_mask | (allocate ? ENTRIES'(1) << victim : '0);
       for (int l = 0; l < LANES; l++) begin
-        beat_slot[look][l] <= lane_entry[l];
+        slot[l] <= lane_entry[l];
       end
+    end
+
+    assign beat_index[q] = index;
+    assign beat_same[q] = same;
+    assign beat_use[q] = use_mask;
+    for (genvar l = 0; l < LANES; l++) begin : g_slot
+      assign beat_slot[q][l] = slot[l];
     end
   end
 
   // head of the queue
-  // a beat counts as ready one cycle before its last table data arrives, because
-  // mat_coef is registered and a pop comes at the earliest one cycle after mat_avail.
-  // Arriving data goes to mat_coef past the entry register.
+  // A beat counts as ready one cycle before its last table data arrives, because a pop comes
+  // at the earliest one cycle after mat_avail, and the entry register is written by then.
   assign data_ready = data_valid | fill_write | fill_soon;
 
   for (genvar q = 0; q < DEPTH; q++) begin : g_ready
@@ -323,20 +344,17 @@ module kfdp_coef_cache
     end
   end
 
+  // the popped beat's coefficients, held until the next pop
   kfdp_clock_gate u_coef_gate (
     .clk(clk),
-    .enable((|queued) | ~rst_n),
+    .enable(mat_pop),
     .test_enable(scan_en),
     .gated_clk(coef_clk)
   );
 
   always_ff @(posedge coef_clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (fill_write[beat_slot[next_head][l]]) begin
-        mat_coef[128*l +: 128] <= table_data;
-      end else begin
-        mat_coef[128*l +: 128] <= data[beat_slot[next_head][l]];
-      end
+      mat_coef[128*l +: 128] <= data[beat_slot[head][l]];
     end
   end
 
@@ -345,6 +363,7 @@ module kfdp_coef_cache
     if (rst_n) begin
       assert (!(mat_push && queued[tail] && !(mat_pop && head == tail))) else $error("kfdp_coef_cache: material queue overflow");
       assert (!(mat_pop && !ready[head])) else $error("kfdp_coef_cache: pop of a beat that is not ready");
+      assert (!(mat_pop && |(beat_use[head] & ~data_valid))) else $error("kfdp_coef_cache: pop before the table data is in its entry");
       assert (!(mat_we && (|queued || fill_valid || fill_arrive))) else $error("kfdp_coef_cache: table write during a strip");
       assert (waiting_any == (queued[look] & ~held[look])) else $error("kfdp_coef_cache: lookup lost its place in the queue");
     end

@@ -33,31 +33,29 @@ module kfdp_feeder
   input  logic [11:0]         cfg_rows,
   input  logic [5:0]          cfg_shell,
 
-  // state in, west
-  // each end leaves the inputs of the other end unread
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                si_valid,
-  output logic                si_ready,
-  input  logic [SI_W-1:0]     si_data,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic [2:0]          in_count,
-  output logic                mat_push,
-  output logic [31:0]         mat_index,
+  // beats and coefficients of the two lanes
+  input  logic [255:0]        lane_beats,
   input  logic [255:0]        mat_coef,
+
+  // strip constants for the input buffer
+  output logic [7:0]          group_last,
+  output logic [3:0]          left_groups,
+  output logic [8:0]          right_group,
+  output logic [12:0]         row_count,
+  output logic [12:0]         shell_row,
+  output logic                shell_on,
 
   // issue status, west
   output logic                issue_next,
   output logic                issue_next_south,
   output logic                issue_next_shell,
 
-  // state out, east
-  output logic                so_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                so_ready,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic [SO_W-1:0]     so_data,
-  output logic                out_hold_req,
-  output logic                out_idle,
+  // results of the two lanes, and their beat flags in the east
+  output logic [1:0][127:0]   result_state,
+  output logic [1:0][127:0]   result_aux,
+  output logic                state_valid,
+  output logic                aux_valid,
+  output logic                results_pending,
 
   // tiles of the two lanes, north row and south row
   output logic [1:0]          north_pkt_valid,
@@ -68,14 +66,6 @@ module kfdp_feeder
   input  logic [2*RES_W-1:0]  north_res_data,
   input  logic [1:0]          south_res_valid,
   input  logic [2*RES_W-1:0]  south_res_data,
-
-  // west to east
-  /* verilator lint_off UNUSEDSIGNAL */
-  output logic [255:0]        beat_cross_out,
-  input  logic [255:0]        beat_cross_in,
-  output logic [511:0]        result_cross_out,
-  input  logic [511:0]        result_cross_in,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // neighbour exchange, both ways
   output logic [63:0]         x_cross_out,
@@ -89,17 +79,16 @@ module kfdp_feeder
   logic              front_clk;
   logic              out_clk;
   logic              strip_clk;
+  logic              s1_clk;
+  logic              s2_clk;
+  logic              record_clk;
+  logic              x_clk;
+  logic              y_clk;
 
-  logic [7:0]        group_last;
   logic [7:0]        group_before_last;
-  logic [3:0]        left_groups;
-  logic [8:0]        right_group;
-  logic [12:0]       row_count;
   logic [12:0]       flush_row;
   logic [12:0]       end_row;
-  logic [12:0]       shell_row;
   logic [12:0]       psi_row;
-  logic              shell_on;
   logic              shell_deep;
 
   logic              slot_first;
@@ -194,15 +183,12 @@ module kfdp_feeder
   logic [2:0][63:0]  far_y;
   logic [63:0]       own_x;
   logic [63:0]       own_y;
-  logic [255:0]      lane_beats;
 
   logic [12:0]       result_row;
   logic [7:0]        result_group;
   logic              result_last;
   logic              result_advance;
 
-  logic [1:0][127:0] result_state;
-  logic [1:0][127:0] result_aux;
   // each end reads only some of the lane flags
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]        result_valid;
@@ -283,53 +269,66 @@ module kfdp_feeder
     end
   end
 
-  always_ff @(posedge front_clk) begin
-    if (slot_start) begin
-      s1_group <= slot_group;
-      s1_side <= slot_row[0];
-      s1_first <= slot_first & ~slot_drain;
-      s1_last <= slot_last;
-      s1_macro <= ~slot_first & ~slot_last & ~slot_drain;
-      s1_shell <= slot_shell;
-      s1_flush <= slot_flush;
-      s1_issue <= slot_issue;
-      s1_south <= slot_south;
-      s1_velocity_zero <= slot_row >= row_count;
-      s1_stress_zero <= slot_row >= flush_row;
-      s1_q_above <= slot_row < 13'd4;
-      s1_r_zero <= slot_row == 13'd2;
-      s1_r_one <= slot_row == 13'd3;
-      s1_q_zero <= slot_row == 13'd4;
-      s1_q_one <= slot_row == 13'd5;
-      s1_returned_zero <= slot_row == end_row;
-      s1_psi_valid <= (slot_row >= 13'd4) & (slot_row <= flush_row) & (slot_left | slot_right | (shell_on & (slot_row >= psi_row)));
-      s1_xshell <= slot_left | slot_right;
-      s1_xside <= slot_right;
-      s1_xslot <= slot_left ? slot_group[2:0] : (slot_right ? right_offset : 3'd0);
-    end
-    if (s1_valid) begin
-      s2_group <= s1_group;
-      s2_side <= s1_side;
-      s2_first <= s1_first;
-      s2_last <= s1_last;
-      s2_macro <= s1_macro;
-      s2_shell <= s1_shell;
-      s2_flush <= s1_flush;
-      s2_issue <= s1_issue;
-      s2_south <= s1_south;
-      s2_velocity_zero <= s1_velocity_zero;
-      s2_stress_zero <= s1_stress_zero;
-      s2_q_above <= s1_q_above;
-      s2_r_zero <= s1_r_zero;
-      s2_r_one <= s1_r_one;
-      s2_q_zero <= s1_q_zero;
-      s2_q_one <= s1_q_one;
-      s2_returned_zero <= s1_returned_zero;
-      s2_psi_valid <= s1_psi_valid;
-      s2_xshell <= s1_xshell;
-      s2_xside <= s1_xside;
-      s2_xslot <= s1_xslot;
-    end
+  kfdp_clock_gate u_s1_gate (
+    .clk(front_clk),
+    .enable(slot_start),
+    .test_enable(scan_en),
+    .gated_clk(s1_clk)
+  );
+
+  kfdp_clock_gate u_s2_gate (
+    .clk(front_clk),
+    .enable(s1_valid),
+    .test_enable(scan_en),
+    .gated_clk(s2_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_group <= slot_group;
+    s1_side <= slot_row[0];
+    s1_first <= slot_first & ~slot_drain;
+    s1_last <= slot_last;
+    s1_macro <= ~slot_first & ~slot_last & ~slot_drain;
+    s1_shell <= slot_shell;
+    s1_flush <= slot_flush;
+    s1_issue <= slot_issue;
+    s1_south <= slot_south;
+    s1_velocity_zero <= slot_row >= row_count;
+    s1_stress_zero <= slot_row >= flush_row;
+    s1_q_above <= slot_row < 13'd4;
+    s1_r_zero <= slot_row == 13'd2;
+    s1_r_one <= slot_row == 13'd3;
+    s1_q_zero <= slot_row == 13'd4;
+    s1_q_one <= slot_row == 13'd5;
+    s1_returned_zero <= slot_row == end_row;
+    s1_psi_valid <= (slot_row >= 13'd4) & (slot_row <= flush_row) & (slot_left | slot_right | (shell_on & (slot_row >= psi_row)));
+    s1_xshell <= slot_left | slot_right;
+    s1_xside <= slot_right;
+    s1_xslot <= slot_left ? slot_group[2:0] : (slot_right ? right_offset : 3'd0);
+  end
+
+  always_ff @(posedge s2_clk) begin
+    s2_group <= s1_group;
+    s2_side <= s1_side;
+    s2_first <= s1_first;
+    s2_last <= s1_last;
+    s2_macro <= s1_macro;
+    s2_shell <= s1_shell;
+    s2_flush <= s1_flush;
+    s2_issue <= s1_issue;
+    s2_south <= s1_south;
+    s2_velocity_zero <= s1_velocity_zero;
+    s2_stress_zero <= s1_stress_zero;
+    s2_q_above <= s1_q_above;
+    s2_r_zero <= s1_r_zero;
+    s2_r_one <= s1_r_one;
+    s2_q_zero <= s1_q_zero;
+    s2_q_one <= s1_q_one;
+    s2_returned_zero <= s1_returned_zero;
+    s2_psi_valid <= s1_psi_valid;
+    s2_xshell <= s1_xshell;
+    s2_xside <= s1_xside;
+    s2_xslot <= s1_xslot;
   end
 
   // packet build
@@ -349,49 +348,74 @@ module kfdp_feeder
     end
   end
 
-  always_ff @(posedge front_clk) begin
-    if (s2_valid) begin
-      record_first <= s2_first;
-      record_last <= s2_last;
-      record_shell <= s2_shell;
-      record_issue <= s2_issue;
-      record_south <= s2_south;
-      record_stress_zero <= s2_stress_zero;
-      record_q_above <= s2_q_above;
-      record_r_zero <= s2_r_zero;
-      record_r_one <= s2_r_one;
-      record_q_zero <= s2_q_zero;
-      record_q_one <= s2_q_one;
-      record_returned_zero <= s2_returned_zero;
-      record_psi_valid <= s2_psi_valid;
-      record_bank <= s2_side;
-      record_xshell <= s2_xshell;
-      record_xside <= s2_xside;
-      record_xslot <= s2_xslot;
-    end
+  kfdp_clock_gate u_record_gate (
+    .clk(front_clk),
+    .enable(s2_valid),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_first <= s2_first;
+    record_last <= s2_last;
+    record_shell <= s2_shell;
+    record_issue <= s2_issue;
+    record_south <= s2_south;
+    record_stress_zero <= s2_stress_zero;
+    record_q_above <= s2_q_above;
+    record_r_zero <= s2_r_zero;
+    record_r_one <= s2_r_one;
+    record_q_zero <= s2_q_zero;
+    record_q_one <= s2_q_one;
+    record_returned_zero <= s2_returned_zero;
+    record_psi_valid <= s2_psi_valid;
+    record_bank <= s2_side;
+    record_xshell <= s2_xshell;
+    record_xside <= s2_xside;
+    record_xslot <= s2_xslot;
   end
 
   // issue status for the stall controller
-  assign pending_soon = s2_valid | (record_pending & ~arrive_y);
-  assign build_soon = (s1_valid | row_end[2]) & pending_soon;
-  assign issue_soon = s2_valid ? s2_issue : record_issue;
-  assign south_soon = s2_valid ? s2_south : record_south;
-  assign shell_soon = s2_valid ? s2_shell : record_shell;
-  assign issue_next = front_en ? (build_soon & issue_soon) : (arrive_y & record_pending & record_issue);
-  assign issue_next_south = front_en ? (build_soon & south_soon) : (arrive_y & record_pending & record_south);
-  assign issue_next_shell = front_en ? (build_soon & shell_soon) : (arrive_y & record_pending & record_shell);
+  // only the west copy is read
+  if (EAST) begin : g_issue_east
+    assign issue_next = 1'b0;
+    assign issue_next_south = 1'b0;
+    assign issue_next_shell = 1'b0;
+  end else begin : g_issue_west
+    assign pending_soon = s2_valid | (record_pending & ~arrive_y);
+    assign build_soon = (s1_valid | row_end[2]) & pending_soon;
+    assign issue_soon = s2_valid ? s2_issue : record_issue;
+    assign south_soon = s2_valid ? s2_south : record_south;
+    assign shell_soon = s2_valid ? s2_shell : record_shell;
+    assign issue_next = front_en ? (build_soon & issue_soon) : (arrive_y & record_pending & record_issue);
+    assign issue_next_south = front_en ? (build_soon & south_soon) : (arrive_y & record_pending & record_south);
+    assign issue_next_shell = front_en ? (build_soon & shell_soon) : (arrive_y & record_pending & record_shell);
+  end
 
   // neighbour exchange
   assign x_cross_out = {x_neighbour[1], x_neighbour[0]};
   assign y_cross_out = {y_neighbour[1], y_neighbour[0]};
 
-  always_ff @(posedge front_clk) begin
-    if (arrive_x) begin
-      far_x <= {far_x[1], far_x[0], x_cross_in};
-    end
-    if (arrive_y) begin
-      far_y <= {far_y[1], far_y[0], y_cross_in};
-    end
+  kfdp_clock_gate u_x_gate (
+    .clk(front_clk),
+    .enable(arrive_x),
+    .test_enable(scan_en),
+    .gated_clk(x_clk)
+  );
+
+  kfdp_clock_gate u_y_gate (
+    .clk(front_clk),
+    .enable(arrive_y),
+    .test_enable(scan_en),
+    .gated_clk(y_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    far_x <= {far_x[1], far_x[0], x_cross_in};
+  end
+
+  always_ff @(posedge y_clk) begin
+    far_y <= {far_y[1], far_y[0], y_cross_in};
   end
 
   // result order
@@ -426,11 +450,11 @@ module kfdp_feeder
       .front_clk(front_clk),
       .out_clk(out_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .test_mode(test_mode),
       .head_beat(lane_beats[128*l +: 128]),
       .mat_coef(mat_coef[128*l +: 128]),
-      .coef_take(slot_start),
-      .coef_valid(slot_issue & ~slot_flush),
+      .coef_valid(s1_issue & ~s1_flush),
       .x_read(x_read),
       .x_read_side(slot_row[0]),
       .x_read_addr(x_read_addr),
@@ -490,6 +514,7 @@ module kfdp_feeder
     ) u_packet (
       .clk(out_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .build(build),
       .build_south(record_south),
       .shell(record_shell),
@@ -529,13 +554,11 @@ module kfdp_feeder
     );
   end
 
-  // feeder ends
+  // beat flags for the output ring in the east
   if (EAST) begin : g_east
-    logic [SO_W-1:0] state_beat;
-    logic [SO_W-1:0] aux_beat;
-    logic            result_side;
-    logic            result_shell;
-    logic            result_shell_q;
+    logic result_side;
+    logic result_shell;
+    logic result_shell_q;
 
     // half 1 of a result makes an auxiliary beat only after a shell step
     assign result_side = (result_group < {4'd0, left_groups}) | ({1'b0, result_group} >= right_group);
@@ -549,68 +572,13 @@ module kfdp_feeder
       end
     end
 
-    assign lane_beats = beat_cross_in;
-    assign state_beat = {result_state[1], result_state[0], result_cross_in[383:256], result_cross_in[127:0]};
-    assign aux_beat = {result_aux[1], result_aux[0], result_cross_in[511:384], result_cross_in[255:128]};
-
-    kfdp_feeder_output u_output (
-      .clk(clk),
-      .out_clk(out_clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .out_en(out_en),
-      .state_valid(result_valid[0]),
-      .state_beat(state_beat),
-      .aux_valid(result_aux_valid[0] & result_shell_q),
-      .aux_beat(aux_beat),
-      .results_pending(|{result_arriving, result_valid, result_aux_valid}),
-      .so_valid(so_valid),
-      .so_ready(so_ready),
-      .so_data(so_data),
-      .out_hold_req(out_hold_req),
-      .out_idle(out_idle)
-    );
-
-    assign si_ready = 1'b0;
-    assign in_count = '0;
-    assign mat_push = 1'b0;
-    assign mat_index = '0;
-    assign beat_cross_out = '0;
-    assign result_cross_out = '0;
+    assign state_valid = result_valid[0];
+    assign aux_valid = result_aux_valid[0] & result_shell_q;
+    assign results_pending = |{result_arriving, result_valid, result_aux_valid};
   end else begin : g_west
-    logic            pop;
-    logic [SO_W-1:0] head_data;
-
-    assign pop = front_en & ~slot_flush & (slot_start | slot_aux);
-
-    kfdp_feeder_input u_input (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .strip_start(strip_start),
-      .group_last(group_last),
-      .left_groups(left_groups),
-      .right_group(right_group),
-      .row_count(row_count),
-      .shell_row(shell_row),
-      .shell_on(shell_on),
-      .si_valid(si_valid),
-      .si_ready(si_ready),
-      .si_data(si_data),
-      .pop(pop),
-      .head_data(head_data),
-      .in_count(in_count),
-      .mat_push(mat_push),
-      .mat_index(mat_index)
-    );
-
-    assign lane_beats = head_data[255:0];
-    assign beat_cross_out = head_data[511:256];
-    assign result_cross_out = {result_aux[1], result_state[1], result_aux[0], result_state[0]};
-    assign so_valid = 1'b0;
-    assign so_data = '0;
-    assign out_hold_req = 1'b0;
-    assign out_idle = 1'b1;
+    assign state_valid = 1'b0;
+    assign aux_valid = 1'b0;
+    assign results_pending = 1'b0;
   end
 
 endmodule

@@ -4,12 +4,12 @@ module kfdp_feeder_lane
   input  logic               front_clk,
   input  logic               out_clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               test_mode,
 
   // beat and coefficients of this lane
   input  logic [127:0]       head_beat,
   input  logic [127:0]       mat_coef,
-  input  logic               coef_take,
   input  logic               coef_valid,
 
   // reads issued in the front cycles of a slot
@@ -76,7 +76,6 @@ module kfdp_feeder_lane
 
   logic [127:0] beat_first;
   logic [111:0] beat_second;
-  logic [127:0] coef_first;
   logic [127:0] coef_second;
   logic [127:0] x_data [2];
   logic [127:0] x_first;
@@ -84,12 +83,12 @@ module kfdp_feeder_lane
   logic [127:0] x_window;
   logic [127:0] x_next;
   logic [127:0] x_stage;
-  logic [127:0] y_data [2];
+  logic [111:0] y_data [2];
   logic [111:0] y_first;
   logic [111:0] y_last;
   logic [111:0] y_window;
   logic [127:0] y_next;
-  logic [127:0] returned_data [2];
+  logic [63:0]  returned_data [2];
   logic [63:0]  returned_last;
   logic [63:0]  returned;
   logic         north_second;
@@ -108,6 +107,59 @@ module kfdp_feeder_lane
   logic         result_wait;
   logic [1:0]   returned_read_here;
   logic [1:0]   returned_write_here;
+  logic         s1_clk;
+  logic         s2_clk;
+  logic         x_first_clk;
+  logic         x_last_clk;
+  logic         y_first_clk;
+  logic         y_last_clk;
+  logic         returned_last_clk;
+  logic         queue_clk;
+
+  // stage clocks
+  // Each register group below takes its clock from a gate on its load condition, which
+  // replaces the load multiplexers.
+  kfdp_clock_gate u_s1_gate (
+    .clk(front_clk),
+    .enable(s1_valid),
+    .test_enable(scan_en),
+    .gated_clk(s1_clk)
+  );
+
+  kfdp_clock_gate u_s2_gate (
+    .clk(front_clk),
+    .enable(s2_valid),
+    .test_enable(scan_en),
+    .gated_clk(s2_clk)
+  );
+
+  kfdp_clock_gate u_x_first_gate (
+    .clk(front_clk),
+    .enable(s1_valid & s1_first),
+    .test_enable(scan_en),
+    .gated_clk(x_first_clk)
+  );
+
+  kfdp_clock_gate u_x_last_gate (
+    .clk(front_clk),
+    .enable(s1_valid & s1_last),
+    .test_enable(scan_en),
+    .gated_clk(x_last_clk)
+  );
+
+  kfdp_clock_gate u_y_first_gate (
+    .clk(front_clk),
+    .enable(s2_valid & s2_first),
+    .test_enable(scan_en),
+    .gated_clk(y_first_clk)
+  );
+
+  kfdp_clock_gate u_y_last_gate (
+    .clk(front_clk),
+    .enable(s2_valid & s2_last),
+    .test_enable(scan_en),
+    .gated_clk(y_last_clk)
+  );
 
   // beat and coefficient stages
   always_ff @(posedge front_clk) begin
@@ -115,13 +167,10 @@ module kfdp_feeder_lane
     beat_second <= {beat_first[127:32], beat_first[15:0]};
   end
 
-  always_ff @(posedge front_clk) begin
-    if (coef_take) begin
-      coef_first <= coef_valid ? mat_coef : '0;
-    end
-    if (s1_valid) begin
-      coef_second <= coef_first;
-    end
+  // mat_coef holds the coefficients of the last popped beat until the next pop, which comes
+  // at the earliest in this slot's first cycle after its start
+  always_ff @(posedge s1_clk) begin
+    coef_second <= coef_valid ? mat_coef : '0;
   end
 
   // velocity window, rows n-4 to n-1, one row in each 32 bits
@@ -135,6 +184,7 @@ module kfdp_feeder_lane
     kfdp_sram_256x128 u_mem (
       .clk(front_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .test_mode(test_mode),
       .read_en(read_here),
       .write_en(write_here),
@@ -156,15 +206,16 @@ module kfdp_feeder_lane
   assign x_next = {s1_velocity_zero ? 32'd0 : beat_first[31:0], x_window[127:32]};
   assign x_neighbour = x_window[95:64];
 
-  always_ff @(posedge front_clk) begin
-    if (s1_valid) begin
-      x_stage <= x_window;
-      if (s1_first) begin
-        x_first <= x_next;
-      end else if (s1_last) begin
-        x_last <= x_next;
-      end
-    end
+  always_ff @(posedge s1_clk) begin
+    x_stage <= x_window;
+  end
+
+  always_ff @(posedge x_first_clk) begin
+    x_first <= x_next;
+  end
+
+  always_ff @(posedge x_last_clk) begin
+    x_last <= x_next;
   end
 
   // stress window, new sxz of rows n-6 to n-4, szz of n-5 and n-4, sxx and buoyancy of n-4
@@ -175,9 +226,12 @@ module kfdp_feeder_lane
     assign read_here = y_read & (y_read_side == 1'(s));
     assign write_here = s2_valid & s2_macro & (s2_side != 1'(s));
 
-    kfdp_sram_256x128 u_mem (
+    kfdp_sram_256x128 #(
+      .READ_W(112)
+    ) u_mem (
       .clk(front_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .test_mode(test_mode),
       .read_en(read_here),
       .write_en(write_here),
@@ -188,7 +242,7 @@ module kfdp_feeder_lane
   end
 
   always_comb begin
-    y_window = y_data[s2_side][111:0];
+    y_window = y_data[s2_side];
     if (s2_first) begin
       y_window = y_first;
     end else if (s2_last) begin
@@ -196,24 +250,23 @@ module kfdp_feeder_lane
     end
   end
 
-  assign returned = s2_last ? returned_last : returned_data[s2_group[0]][63:0];
+  assign returned = s2_last ? returned_last : returned_data[s2_group[0]];
   assign y_next = {16'd0, returned[63:48], returned[15:0], returned[31:16], y_window[79:64], returned[47:32], y_window[47:32], y_window[31:16]};
   assign y_neighbour = {y_window[47:32], y_window[95:80]};
 
-  always_ff @(posedge front_clk) begin
-    if (s2_valid) begin
-      if (s2_first) begin
-        y_first <= y_next[111:0];
-      end else if (s2_last) begin
-        y_last <= y_next[111:0];
-      end
-    end
+  always_ff @(posedge y_first_clk) begin
+    y_first <= y_next[111:0];
+  end
+
+  always_ff @(posedge y_last_clk) begin
+    y_last <= y_next[111:0];
   end
 
   // velocity-side psi, kept for one row
   kfdp_sram_256x64 u_aux (
     .clk(front_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .read_en(aux_read),
     .write_en(s2_valid & s2_aux_beat),
@@ -223,16 +276,14 @@ module kfdp_feeder_lane
   );
 
   // column record
-  always_ff @(posedge front_clk) begin
-    if (s2_valid) begin
-      record_velocity <= x_stage;
-      record_new_velocity <= s2_velocity_zero ? 16'd0 : beat_second[15:0];
-      record_state <= s2_stress_zero ? 96'd0 : beat_second[111:16];
-      record_psi_stress <= s2_aux_beat ? beat_first[63:0] : 64'd0;
-      record_stress <= y_window;
-      record_returned <= returned[47:16];
-      record_coef <= coef_second;
-    end
+  always_ff @(posedge s2_clk) begin
+    record_velocity <= x_stage;
+    record_new_velocity <= s2_velocity_zero ? 16'd0 : beat_second[15:0];
+    record_state <= s2_stress_zero ? 96'd0 : beat_second[111:16];
+    record_psi_stress <= s2_aux_beat ? beat_first[63:0] : 64'd0;
+    record_stress <= y_window;
+    record_returned <= returned[47:16];
+    record_coef <= coef_second;
   end
 
   // result halves from the north and south tiles
@@ -266,10 +317,15 @@ module kfdp_feeder_lane
   // returned store
   assign result_stress = {result_q[143:128], result_q[79:64], result_q[63:48], result_q[47:32]};
 
-  always_ff @(posedge out_clk) begin
-    if (result_valid && result_last) begin
-      returned_last <= result_stress;
-    end
+  kfdp_clock_gate u_returned_last_gate (
+    .clk(out_clk),
+    .enable(result_valid & result_last),
+    .test_enable(scan_en),
+    .gated_clk(returned_last_clk)
+  );
+
+  always_ff @(posedge returned_last_clk) begin
+    returned_last <= result_stress;
   end
 
   // a result waits one cycle when its macro is being read, and that macro is never
@@ -285,12 +341,17 @@ module kfdp_feeder_lane
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    if (result_wait) begin
-      queue_macro <= result_macro;
-      queue_addr <= result_addr;
-      queue_data <= result_stress;
-    end
+  kfdp_clock_gate u_queue_gate (
+    .clk(out_clk),
+    .enable(result_wait),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_macro <= result_macro;
+    queue_addr <= result_addr;
+    queue_data <= result_stress;
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_returned
@@ -304,9 +365,12 @@ module kfdp_feeder_lane
     assign write_addr = from_queue ? queue_addr : result_addr;
     assign write_data = from_queue ? queue_data : result_stress;
 
-    kfdp_sram_256x128 u_mem (
+    kfdp_sram_256x128 #(
+      .READ_W(64)
+    ) u_mem (
       .clk(out_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .test_mode(test_mode),
       .read_en(returned_read_here[p]),
       .write_en(returned_write_here[p]),

@@ -1,18 +1,22 @@
-module kfdp_sram_256x128 (
+module kfdp_sram_256x128 #(
+  parameter int READ_W = 128
+) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
   input  logic         read_en,
   input  logic         write_en,
   input  logic [7:0]   addr,
   input  logic [127:0] write_data,
-  output logic [127:0] read_data
+  output logic [READ_W-1:0] read_data
 );
 
   logic         chip_en;
   logic         macro_we;
   logic [127:0] macro_out;
   logic         read_pending;
+  logic         read_clk;
 
   // writes are blocked in reset so a held stall cannot corrupt contents
   assign macro_we = write_en & rst_n & ~test_mode;
@@ -36,10 +40,16 @@ module kfdp_sram_256x128 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_out;
-    end
+  kfdp_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  // only the bits that the user stores are registered
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_out[READ_W-1:0];
   end
 
   // one access a cycle
