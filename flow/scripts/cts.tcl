@@ -107,6 +107,73 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 
+# chains by leaf
+# A scan link between two leaves of the tree fails hold at the fast corner wherever the capturing
+# leaf is later, and the first tree needed 9,159 hold buffers, most of them on such links. Each
+# chain is stitched again with the flops of one leaf together, leaves in the order the chain first
+# reached them and the last flop's leaf last, so that both ends stay where they were.
+proc next_flop {net depth} {
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getName] eq "SI" && [string match SDF* [[[$pin getInst] getMaster] getName]]} {
+      return [$pin getInst]
+    }
+  }
+  if {$depth > 0} {
+    foreach pin [$net getITerms] {
+      set cell [$pin getInst]
+      if {[[$pin getMTerm] getName] eq "A" && [string match BUF* [[$cell getMaster] getName]]} {
+        set found [next_flop [[$cell findITerm Y] getNet] [expr {$depth - 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc chain_members {net} {
+  set members {}
+  while {[set next [next_flop $net 3]] ne ""} {
+    lappend members $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $members
+}
+
+foreach port [get_ports scan_in*] {
+  set input [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
+    set cell [[lindex [$input getITerms] 0] getInst]
+    if {[string match BUF* [[$cell getMaster] getName]]} {
+      set input [[$cell findITerm Y] getNet]
+    }
+  }
+  if {$input eq "NULL"} continue
+  set members [chain_members $input]
+  if {[llength $members] < 2} continue
+  set groups {}
+  foreach inst $members {
+    dict lappend groups [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] $inst
+  }
+  set last [[[[[lindex $members end] findITerm CLK] getNet] getFirstOutput] getInst]
+  set ordered {}
+  dict for {leaf group} $groups {
+    if {$leaf ne $last} {
+      lappend ordered {*}$group
+    }
+  }
+  lappend ordered {*}[dict get $groups $last]
+  set net $input
+  foreach inst $ordered {
+    set pin [$inst findITerm SI]
+    $pin disconnect
+    $pin connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  puts "[get_full_name $port]: [llength $ordered] flops in [dict size $groups] leaf groups"
+}
+
 # sram clocks on the nearest leaf of the register tree
 foreach entry $held {
   lassign $entry pin old_net
