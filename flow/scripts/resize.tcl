@@ -91,13 +91,16 @@ foreach port {scan_en test_mode} {
 }
 
 # slew, capacitance and fanout
+# Buffers on long wires can land over a tile or in a channel between tiles, where the top has
+# no rows. A tile row is 173 um high, so such a cell may have to cross half of it to a row.
+set legalize {-max_displacement {200 100}}
 repair_design
-detailed_placement
+detailed_placement {*}$legalize
 
 # setup at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+detailed_placement {*}$legalize
 
 global_connect
 save_stage
