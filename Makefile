@@ -268,6 +268,24 @@ views: $(tile)/gds.stamp $(top)/gds.stamp abstract-tile
 	  $(handoff)/kfdp_tile/
 	@ls $(handoff)/*
 
+# own checks
+# What signoff does not measure: chains flushed on the final netlists, control outputs known
+# after reset in a four-state simulation of the RTL, and the figures below.
+.PHONY: scan-tile scan-top xcheck
+SCAN_JOBS = 3
+$(tile)/final.v: $(tile)/final.stamp ;
+$(top)/final.v: $(top)/final.stamp ;
+
+scan-tile: $(tile)/final.v
+	$(PYTHON) scripts/scan_shift.py kfdp_tile $(tile)/final.v --out $(BUILD)/scan/kfdp_tile --jobs $(SCAN_JOBS)
+
+scan-top: $(top)/final.v $(tile)/final.v
+	$(PYTHON) scripts/scan_shift.py kfdp_top $(top)/final.v --tile $(tile)/final.v --out $(BUILD)/scan/kfdp_top \
+	  --jobs $(SCAN_JOBS)
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py --out $(BUILD)/xcheck
+
 # sign-off
 # Each level's run goes to signoff's own folder, where the top's check of its levels finds the
 # tile's. make signoff runs every check and script, and fails if any of them fails.
