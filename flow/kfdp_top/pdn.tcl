@@ -1,6 +1,38 @@
 source $::env(FLOW_DIR)/scripts/stage.tcl
 open_stage
 
+# channel rows
+# Cutting the rows at the tiles leaves pieces in the channels between them, under the keep-outs.
+# They would carry only taps and edge cells, which the legality check refuses there, so the
+# pieces and their cells are removed.
+set block [ord::get_db_block]
+set keepouts [lmap blockage [$block getBlockages] {$blockage getBBox}]
+set pieces {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach keepout $keepouts {
+    if {[$box xMin] >= [$keepout xMin] && [$box xMax] <= [$keepout xMax] && [$box yMin] >= [$keepout yMin] \
+      && [$box yMax] <= [$keepout yMax]} {
+      dict lappend pieces [$box yMin] [list [$box xMin] [$box xMax]]
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+set removed [llength [concat {*}[dict values $pieces]]]
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  if {![dict exists $pieces $y]} continue
+  foreach piece [dict get $pieces $y] {
+    if {$x >= [lindex $piece 0] && $x < [lindex $piece 1]} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+puts "channel rows removed: $removed"
+
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

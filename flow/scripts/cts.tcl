@@ -27,10 +27,11 @@ if {[file exists $level_clock]} {
 # tree
 # The tree builder's own latency balancing padded whole gated branches to the slowest one and
 # left registers behind one gate level 300 ps ahead of those behind two, so it is turned off
-# and the leaves are balanced below.
+# and the leaves are balanced below. Its dummy loads are left out too, because they crowded the
+# broadcast registers' corner of the tile.
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_clustering_enable \
-  -repair_clock_nets -no_insertion_delay
+  -repair_clock_nets -no_insertion_delay -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -13,7 +13,7 @@ proc total_overflow {messages} {
   }
   return $overflow
 }
-tee -variable messages [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+tee -variable messages [list global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt]
 puts "overflow after global routing: [total_overflow $messages]"
 estimate_parasitics -global_routing

@@ -90,6 +90,12 @@ foreach port {scan_en test_mode} {
   fanout_tree [[$buffer findITerm Y] getNet] 24 BUFx4_ASAP7_75t_L
 }
 
+# A level may have nets of its own to place and buffer here.
+set level_resize $::env(FLOW_DIR)/$::env(LEVEL)/resize.tcl
+if {[file exists $level_resize]} {
+  source $level_resize
+}
+
 # slew, capacitance and fanout
 # Buffers on long wires can land over a tile or in a channel between tiles, where the top has
 # no rows. A tile row is 173 um high, so such a cell may have to cross half of it to a row.
