@@ -286,6 +286,40 @@ scan-top: $(top)/final.v $(tile)/final.v
 xcheck:
 	$(PYTHON) scripts/xcheck.py --out $(BUILD)/xcheck
 
+# flat timing, clock arrivals and threshold mix across the hierarchy
+# The tiles are read as their netlists, so every view of the tile's model is left out of the
+# corner's Liberty files. The SPEF paths default to the extraction of each level's sign-off run,
+# whose corners the kit names SS and FF.
+.PHONY: flat-timing clock-tree slvt check-floorplan-final
+TOP_NETLIST ?= $(top)/final.v
+TILE_NETLIST ?= $(tile)/final.v
+TOP_SPEF_SLOW ?= $(BUILD)/signoff/kfdp_top/parasitics/SS.spef
+TILE_SPEF_SLOW ?= $(BUILD)/signoff/kfdp_tile/parasitics/SS.spef
+TOP_SPEF_FAST ?= $(BUILD)/signoff/kfdp_top/parasitics/FF.spef
+TILE_SPEF_FAST ?= $(BUILD)/signoff/kfdp_tile/parasitics/FF.spef
+FLAT_JOBS = 2
+# ideal only while the levels have no clock tree
+FLAT_CLOCKS ?= propagated
+flat_liberty = $(filter-out %/kfdp_tile_slow.lib %/kfdp_tile_typical.lib %/kfdp_tile_fast.lib,$(call liberty,kfdp_top,$(1)))
+flat_sta = $(PYTHON) scripts/flat_sta.py --top-netlist '$(TOP_NETLIST)' --tile-netlist '$(TILE_NETLIST)' \
+  --top-spef-slow '$(TOP_SPEF_SLOW)' --tile-spef-slow '$(TILE_SPEF_SLOW)' \
+  --top-spef-fast '$(TOP_SPEF_FAST)' --tile-spef-fast '$(TILE_SPEF_FAST)' \
+  --liberty-slow '$(call flat_liberty,WC)' --liberty-fast '$(call flat_liberty,BC)' --jobs $(FLAT_JOBS) --clocks $(FLAT_CLOCKS)
+
+flat-timing:
+	$(flat_sta) --checks timing --out $(BUILD)/flat/timing
+
+clock-tree:
+	$(flat_sta) --checks clocks --modes func --out $(BUILD)/flat/clocks
+
+slvt:
+	$(PYTHON) scripts/slvt_share.py $(TOP_NETLIST) $(TILE_NETLIST)
+
+check-floorplan-final:
+	$(PYTHON) scripts/check_floorplan.py kfdp_tile $(tile) --odb $(tile)/final.odb
+	$(PYTHON) scripts/check_floorplan.py kfdp_top $(top) --odb $(top)/final.odb --lef $(tile)/kfdp_tile.lef \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
 # sign-off
 # Each level's run goes to signoff's own folder, where the top's check of its levels finds the
 # tile's. make signoff runs every check and script, and fails if any of them fails.

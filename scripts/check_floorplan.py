@@ -4,7 +4,9 @@ import argparse
 import json
 import os
 import re
+import subprocess
 import sys
+import tempfile
 
 TILE_UTILIZATION = (57.0, 59.0)
 DIE_ASPECT = (1.2, 1.4)
@@ -162,6 +164,8 @@ def check_top(pins, components, blockages, sizes, die, misses):
             misses.append(f"tile {name} in orientation {tile['orient']}, the target for the {row} row is {orient}")
     for row, boxes in rows.items():
         boxes.sort()
+        gaps = [right[0] - left[1] for left, right in zip(boxes, boxes[1:])]
+        notes.append(f"channels of the {row} row " + ", ".join(f"{gap:.2f}" for gap in gaps) + " um")
         for left, right in zip(boxes, boxes[1:]):
             gap = right[0] - left[1]
             if not 0.0 <= gap <= TILE_CHANNEL_MAX_UM:
@@ -190,17 +194,36 @@ def check_top(pins, components, blockages, sizes, die, misses):
     return notes
 
 
+def def_from_odb(odb, folder):
+    """Write a database's DEF with openroad, for the final databases that the flow keeps as .odb only."""
+    path = os.path.join(folder, "final.def")
+    script = os.path.join(folder, "write_def.tcl")
+    with open(script, "w") as file:
+        file.write(f"read_db {{{odb}}}\nwrite_def {{{path}}}\n")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script], capture_output=True, text=True,
+                            timeout=3600)
+    if result.returncode != 0 or not os.path.exists(path):
+        raise OSError(f"openroad could not write the DEF of {odb}: {result.stdout[-500:]}{result.stderr[-500:]}")
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level and its flow settings to the floorplan targets.")
     parser.add_argument("level", choices=sorted(TOP_LAYER))
     parser.add_argument("build", help="the level's build folder, holding placed.def and reports/floorplan.json")
-    parser.add_argument("--def", dest="def_file", help="a DEF in place of the build folder's placed.def")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--def", dest="def_file", help="a DEF in place of the build folder's placed.def")
+    source.add_argument("--odb", help="a database, such as final.odb, in place of the build folder's placed.def")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files that give the macro sizes")
     arguments = parser.parse_args()
 
     flow = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
     try:
-        die, pins, components, blockages = read_def(arguments.def_file or os.path.join(arguments.build, "placed.def"))
+        with tempfile.TemporaryDirectory() as folder:
+            layout = arguments.def_file or os.path.join(arguments.build, "placed.def")
+            if arguments.odb:
+                layout = def_from_odb(os.path.abspath(arguments.odb), folder)
+            die, pins, components, blockages = read_def(layout)
         settings = tcl_settings(os.path.join(flow, arguments.level, "settings.tcl"))
         misses = []
         check_layers(arguments.level, settings, pins, misses)
@@ -208,7 +231,7 @@ def main():
             notes = check_tile(arguments.build, pins, die, misses)
         else:
             notes = check_top(pins, components, blockages, lef_sizes(arguments.lef), die, misses)
-    except (OSError, AttributeError, KeyError, ValueError, json.JSONDecodeError) as error:
+    except (OSError, AttributeError, KeyError, ValueError, json.JSONDecodeError, subprocess.TimeoutExpired) as error:
         print(f"{arguments.level}: floorplan check cannot run: {error!r}")
         return 2
 
