@@ -100,7 +100,13 @@ if {[file exists $level_resize]} {
 # Buffers on long wires can land over a tile or in a channel between tiles, where the top has
 # no rows. A tile row is 173 um high, so such a cell may have to cross half of it to a row.
 set legalize {-max_displacement {200 100}}
+
+# The test enable trees' upper wires still span the die, and with no net left above 24 loads
+# repair_design can buffer them, so their case analysis is lifted while it runs.
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
 repair_design
+set_case_analysis 0 $held
 detailed_placement {*}$legalize
 
 # setup at the slow corner
