@@ -1,8 +1,9 @@
 Placement of both levels
 ========================
 
-Both levels were taken from synthesis through detailed placement with
-``make place-tile`` and ``make place-top`` on the RTL of commit cbf910e.
+Both levels were first taken from synthesis through detailed placement with
+``make place-tile`` and ``make place-top`` on the RTL of commit cbf910e. The
+later runs of the top are described under "Top, second RTL" below.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with the SDC of mode
 ``func`` as written: 5% derates early and late, 28 ps of setup uncertainty,
 ideal clocks and placement parasitics. Scan flops are swapped in and chains
@@ -13,15 +14,7 @@ budget, and are estimates.
 Runs
 ----
 
-==================== ====================== ======== ======== ====== ======== ====== ===================
-Run                  Stage reached          WNS ps   TNS ps   Hold   Overflow DRC    Area
-==================== ====================== ======== ======== ====== ======== ====== ===================
-tile, first RTL      detailed placement     0        0        n/a    n/a      n/a    60,265 cells, 66.0%
-tile, gated pipeline detailed placement     0        0        n/a    n/a      n/a    52,327 cells, 64.1%
-top                  global placement       -1,396   -141,900 n/a    n/a      n/a    144,704 cells at synthesis
-==================== ====================== ======== ======== ====== ======== ====== ===================
-
-Hold, overflow and DRC have no figure before the clock tree and routing.
+The table of every run, placement and later, is in ``runs/table.rst``.
 
 Tile
 ----
@@ -99,3 +92,79 @@ change before the top can reach -47 ps; the tiles' scan ports are tied off in
 the RTL, so their 64 chains cannot be reached from the top's ports; shift
 mode times ``clk`` and ``cfg_clk`` as one scan clock; no trial global route
 has been run, so the spine congestion of DR-7 is not measured.
+
+Top, second RTL
+---------------
+
+The top was placed again on the RTL of the size study (``runs/top_size.rst``,
+merged in commit 4059ade), 92,980 cells at synthesis, with the tiles' chains
+reachable from the top's scan ports (commit bbc5bae). Three runs decided the
+flow:
+
+* Global placement now runs for wire length alone. It took 227 s against
+  7,938 s when timing-driven, most of which went into two rounds of
+  repair_design inside the placer.
+* The resize stage stalled in repair_design for over half an hour. A stack
+  sample showed it building Steiner trees (``stt::SteinerTreeBuilder``,
+  ``pdr::primDijkstra``) for the nets of ``scan_en`` and ``test_mode``, which
+  reach 28,000 loads. The stage now builds a tree of BUFx4 for each itself, 24
+  loads a buffer, and runs repair_design afterwards. The stage then took 886 s.
+* Legalization failed on 86 cells (``DPL-0036``) that had been left over the
+  tile rows, and the placed database failed the legality check on the taps in
+  the row pieces of the channels under the keep-outs. Legalization may now
+  move a cell 200 um, and the row pieces and their taps are removed before
+  the power grid.
+
+The first placed run had a WNS of -1,066 ps. Every path of the first 40
+started at the core reset synchronizer, which placement had put beside the
+reset pin on the south edge, and reached ``so_valid``, ``si_ready``, SRAM
+enables and the tiles' ``rst_n`` through wires of 200 to 480 ps a segment. A
+top hook of the resize stage now moves the synchronizer and the cell between
+its stages to the middle of the spine and builds its tree of buffers, and the
+test enable trees are buffered by repair_design once built. Results at the
+slow corner with ideal clocks and placement parasitics, as reported by
+``make report-top`` (``reports/place_summary.txt``):
+
+==================================== =============== ===============
+Figure                               First placed    Reset at centre
+==================================== =============== ===============
+WNS                                  -1,001 ps       -352 ps
+TNS                                  -144.4 ns       -137.6 ns
+Cells placed                         106,692         106,685
+SLVT share                           17.8%           17.7%
+Utilization                          58.4%           58.4%
+==================================== =============== ===============
+
+The 943 failing endpoints of the second run, by group:
+
+================================ ========= ==========
+Endpoints                        Count     Worst ps
+================================ ========= ==========
+``so_data`` and ``so_valid``     513       -352.3
+``u_coef`` registers             289       -154.9
+SRAM address pins                104       -192.1
+SRAM enable pins                 13        -173.1
+``u_regs`` registers             10        -177.2
+feeders, input and output        11        -67.4
+``si_ready``                     1         -228.8
+``scan_out[0]``, ``scan_out[1]`` 2         -139.8
+================================ ========= ==========
+
+The worst ``so_data`` path runs from the output ring's read pointer through
+ten buffers of its 512-bit fanout (335 ps), the ring's read multiplexer, and
+two wire segments of 58 and 266 ps to the port buffer. The ring was placed
+towards the middle of the spine, between the west and east lanes that write
+it, and not at the east edge where the ``so_*`` pins are. The SRAM read
+paths of DR-9 have a worst slack of -154.9 ps, and the ``tile_en`` paths of
+DR-2 into the tiles +326.9 ps or more. The placed database still shows slew
+of up to 1,099 ps on the reset pins of the core reset synchronizer, whose
+wire from the reset pin now crosses to the spine. The picture
+``kfdp_top_placed.png`` shows the placed top, with the top's cells in the
+spine and between the macro columns, coloured by unit.
+
+Open from these runs, with the fixes that the paths call for: a region at the
+east edge for the output ring, or a register stage between the ring and the
+``so_*`` ports, and the same for ``si_ready``; the SRAM address and enable
+paths and the cache's read paths (DR-9); a buffered reset pin wire. The top
+has not been taken further than placement, since its clock tree needs the
+routed tile's insertion delay.

@@ -26,6 +26,13 @@ set core "$core_margin $core_margin [expr {$width - $core_margin}] [expr {$heigh
 initialize_floorplan -die_area "0 0 $width $height" -core_area $core -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# partial keep-outs
+# Global routing of the first tile overflowed on M3 and M5 in the 10 um along the pin edge, where
+# every signal enters and the port buffers sit, and in the broadcast registers' corner by the
+# broadcast pins at the east end. Cells are held to 40% of those areas.
+create_blockage -region "0 0 $width 10.0" -max_density 40
+create_blockage -region "[expr {$width - 14.0}] 10.0 $width 45.0" -max_density 50
+
 # record
 set utilization [expr {$cell_area / ($width * $height)}]
 puts [format "tile outline %.3f x %.3f um, cell area %.1f um2, utilization %.2f%%" $width $height $cell_area [expr {100 * $utilization}]]

@@ -1,0 +1,76 @@
+Clock tree of the tile
+======================
+
+The tile's tree is built by the ``cts`` stage (``flow/scripts/cts.tcl``) on
+the placed tile and timed at the slow corner for setup and the fast corner for
+hold, with placement parasitics and the clock wires estimated on M5. Figures
+are the mean clock arrival of the registers behind each leaf of the tree, at
+the slow corner, from the stage's log.
+
+First tree
+----------
+
+The first run used the tree builder with its own latency balancing, on the RTL
+in which the pipeline age gates sat behind the entry gate and the broadcast
+registers behind a gate of their own and then one gate each. Its report::
+
+    Clock clk
+      227.2         network latency u_update/rxz_partial_7[10]$_DFF_P_/CLK
+              538.5 network latency u_broadcast/g_x_profile[10].value[31]$_DFF_P_/CLK
+      227.2   538.5 latency
+              311.3 skew
+
+The clock path to the broadcast registers showed eight buffers that the
+builder had inserted between the root and the broadcast gate to match the
+slowest gated branch (``delaybuf_14_clk`` to ``delaybuf_21_clk``, 190 ps),
+followed by two gate levels with their own trees. Registers behind the entry
+gate alone arrived 190 ps before those behind an age gate. Hold repair at the
+fast corner then added 8,127 buffers, 7.7% of the area, and the HPWL grew by
+27% in legalization.
+
+Fix
+---
+
+Three changes followed, each for a cause seen in that run:
+
+* RTL (commit ef8e050): the age and result gates take the clock pin beside
+  the entry gate, with ``tile_en`` in their enables, and the broadcast gates
+  take the clock pin directly. Every register is one gate from the pin. The
+  enables are the products of the two gates that each pair replaced, so the
+  registers load in the same cycles, and the twelve bench runs pass.
+* The builder runs with ``-no_insertion_delay``, and the stage balances the
+  leaves itself: each cell that clocks registers gets a chain of BUFx4 at
+  its clock input until its registers arrive within 40 ps of the latest leaf.
+* The scan chains are stitched again after the tree, with the flops of one
+  leaf together, so that only the links between leaves can see skew. Each
+  chain keeps its first and last flop.
+
+Results
+-------
+
+============================== ================ ================ ============
+Run                            Leaf arrival ps  Balancing bufs   Hold buffers
+============================== ================ ================ ============
+first tree, builder balancing  227 to 538       22 (builder)     8,127
+one gate level, no restitch    289.7 to 342.0   1,196            9,159
+one gate level, restitch       289.7 to 342.0   1,196            4,699
+same, density 0.62, no dummies 282.9 to 333.5   1,056            4,464
+============================== ================ ================ ============
+
+Before balancing, the one-level tree spread from 218.0 to 342.0 ps. The run
+without restitching placed 9,159 hold buffers and failed legalization
+(``DPL-0036`` on two cells of the multiplier pool). With the chains grouped by
+leaf, each chain of 909 flops runs through 135 to 171 leaf groups, and hold
+repair needed 4,699 buffers. After repair the stage reported a worst setup
+slack of -18.4 ps (TNS -145.0 ps) and a worst hold slack of +2.5 ps, which
+the repair at global routing takes up.
+
+On the tile placed at a density of 0.62, whose tree has no dummy loads, the
+leaves spread from 212.3 to 333.5 ps before balancing, and the stage reported
+a worst setup slack of -24.5 ps (TNS -176.9 ps) and a worst hold slack of
+-0.5 ps after repair.
+
+The remaining hold buffers sit mostly on functional paths between registers
+of different leaves within the 52 ps spread, and on the links where a chain
+passes from one leaf to a later one. Ordering the leaf groups of a chain by
+arrival, latest first, would remove the second kind, and was not tried.

@@ -1,0 +1,70 @@
+Global routing of the tile
+==========================
+
+The ``groute`` stage (``flow/scripts/groute.tcl``) routes the tile on M2 to
+M6 after the clock tree. Detailed routing starts only from a global route
+without overflow, so the tile has not been detailed-routed yet.
+
+First route
+-----------
+
+On the tile of commit 7d8a016 (placement density 0.72, chains by leaf,
+4,699 hold buffers) the first global route at the platform's derating of
+0.25 ended with::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        273774   133611     48.80%        9 /  1 /  1465
+    M3        407127   275740     67.73%        1 / 18 / 10682
+    M4        308782    69338     22.46%        6 /  2 /   620
+    M5        300219   112126     37.35%        0 / 16 /  8698
+    M6        189154    10901      5.76%        4 /  1 /   284
+    Total    1479056   601716     40.68%       20 / 38 / 21749
+
+The stage's rounds of overflow repair ran for 40 minutes, disabling the
+non-default rules of the clock nets one by one, without converging, and were
+stopped. The same database routed with no derating still left 5,717 of
+overflow (3,284 on M3, 2,319 on M5), and with 0.10 left 12,764, so the
+derating was not the cause. Removing every clock net's non-default rule took
+the overflow from 21,749 to 16,849.
+
+The congestion report, summed over gcells, put 93% of the overflow within
+50 um of the south edge, which carries every signal pin, and 77% within the
+east 18 um. That corner held 6,117 instances: 1,833 of the multiplier pool,
+1,571 of the broadcast registers and their read multiplexers, 1,108 hold
+buffers, 730 clock cells (balancing buffers, leaf buffers and the tree
+builder's dummy loads) and 237 port buffers. The broadcast pins lie at the
+east end of the pin row.
+
+Second route
+------------
+
+Commit f771606 placed the tile at a density of 0.62, built the tree without
+dummy loads and derated routing by 0.15. The first global route left 11,191 of
+overflow, M3 6,048 and M5 4,583. By 8 x 10 um region (x across, y up from the
+pin edge):
+
+====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+y \\ x  0     8     16    24    32    40    48    56    64
+====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+40     0     0     0     0     0     0     0     1,160 0
+30     0     0     0     0     0     0     0     378   0
+20     0     0     0     0     0     0     0     248   261
+10     498   291   9     0     0     93    498   1,826 1,013
+0      981   756   317   6     16    306   1,334 2,056 658
+====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Rows above 50 um had less than 5 each. The overflow is now along the whole
+pin edge, where the 717 signal pins enter and their port buffers sit, and in
+the broadcast column at the east end. The repair rounds again did not
+converge and were stopped.
+
+Third route
+-----------
+
+The tile's floorplan now holds cells to 40% of the 10 um along the pin edge
+and to 50% of the broadcast corner (``flow/kfdp_tile/floorplan.tcl``). Its
+result is in ``runs/table.rst`` once the run ends.
+
+If the pin edge still overflows, the next fixes are the broadcast pins in the
+middle of the pin row, next to the packet, and port buffers placed away from
+the pins. The tile keeps its outline, fixed at 58% utilization.

@@ -1,0 +1,28 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Timing is at the slow
+corner for setup and the fast corner for hold, with placement parasitics or
+global routes as the stage gives them. Figures that involve the SRAMs rest on
+their typical-only views and are estimates. Hold has no figure before the
+clock tree, overflow none before global routing and DRC none before detailed
+routing. The record of each run is in the file named in the last column.
+
+============================== =================== ======== ========= ======== ======== ==== =================== ==================
+Run                            Stage reached       WNS ps   TNS ps    Hold ps  Overflow DRC  Area                Record
+============================== =================== ======== ========= ======== ======== ==== =================== ==================
+tile, first RTL                detailed placement  0        0         n/a      n/a      n/a  60,265 cells, 66.0% placement.rst
+tile, gated pipeline           detailed placement  0        0         n/a      n/a      n/a  52,327 cells, 64.1% placement.rst
+top, first RTL                 global placement    -1,396   -141,900  n/a      n/a      n/a  144,704 at synth    placement.rst
+tile, first tree               clock tree          -10.7    -62.6     +7.7     n/a      n/a  8,127 hold buffers  clock_tree.rst
+tile, one gate level           clock tree          failed legalization (DPL-0036) after 9,159 hold buffers   clock_tree.rst
+tile, chains by leaf           global route        -18.4    -145.0    +2.5     21,749   n/a  4,699 hold buffers  routing.rst
+top, second RTL                detailed placement  -1,001   -144,400  n/a      n/a      n/a  106,692 cells,58.4% placement.rst
+top, reset at centre           detailed placement  -352     -137,600  n/a      n/a      n/a  106,685 cells,58.4% placement.rst
+tile, density 0.62             global route        -24.5    -176.9    -0.5     11,191   n/a  4,464 hold buffers  routing.rst
+============================== =================== ======== ========= ======== ======== ==== =================== ==================
+
+The clock-tree figures are those of the ``cts`` stage's report after repair.
+The overflow is the total of the first global route of the stage, before
+its rounds of overflow repair, which were stopped because they did not
+converge (``runs/routing.rst``).
