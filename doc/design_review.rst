@@ -179,3 +179,30 @@ DR-17 from the reduction of the top's buffers and coefficient path
        two cycles after that at the earliest, so the entry is written first.
      - Cache assertion that every entry of a popped beat holds its data.
        Bench runs ``workload``, ``stalls`` (tables case) and ``edges``.
+   * - DR-18
+     - high
+     - With every signal pin of the tile on the south edge, global routing of
+       the placed tile overflows on M3 and M5 along that edge and in the
+       corner where the broadcast registers sit by their pins: 21,749 gcells
+       at a density of 0.72 and 11,191 at 0.62 (``runs/routing.rst``).
+     - The tile holds cells to 40% of the 10 um along the pin edge and to
+       50% of the broadcast corner. Open until global routing is clean.
+     - ``groute`` stage of the tile, which refuses detailed routing while
+       overflow remains.
+   * - DR-19
+     - high
+     - The output ring drives ``so_data`` through its 512-bit read
+       multiplexer, and placement puts the ring between the lanes that write
+       it, so the ``so_*`` outputs miss their 424 ps budget by up to 352 ps
+       at placement (``runs/placement.rst``).
+     - Open. A region for the ring at the east edge, or a register stage
+       before the ports.
+     - ``report`` stage of the top.
+   * - DR-20
+     - high
+     - Registers of one gate level arrived 190 ps before those of two, and
+       the tree builder padded the broadcast branch by 190 ps, a skew of
+       311 ps in the tile (``runs/clock_tree.rst``).
+     - Every tile register is one gate from the clock pin, the tree builder's
+       padding is off and the leaves are balanced by buffers.
+     - ``cts`` stage of the tile: leaves within 51 ps.

@@ -11,4 +11,13 @@ if {$place_routability} {
 }
 global_placement {*}$modes -density $place_density -pad_left 1 -pad_right 1
 
+# Partial keep-outs shape global placement only. Legalization and the legality check take any
+# blockage as a place without rows and refuse the taps under it, so the partial ones end here.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 save_stage

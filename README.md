@@ -16,54 +16,62 @@ edge, which faces the spine at the top level.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the RTL of commit 9ccdd47 and the flow of commit cbf910e.
-The top's RTL was then reduced in size (runs/top_size.rst). Its cell count is on the RTL of commit 9fd6f32,
-where the twelve bench runs pass under Verilator at 4.00 points a cycle; the placement, coverage and mutant
-figures of the top were not repeated on it.
-Nothing is signed off. Placement figures are at the slow corner with ideal
-clocks and rest on the typical-only SRAM views, so they are estimates.
+Nothing is signed off. The RTL of both levels is that of commit 4059ade (the
+tile's clock gates of commit ef8e050). Placement and clock-tree figures are
+at the slow corner with placement parasitics and rest on the typical-only
+SRAM views, so they are estimates. Each figure names the run behind it, and
+runs/table.rst lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Interior throughput | 4 points a cycle | 4.00 (workload), 4.00 (layered) | bench, runs/mutants.rst |
-| Bench, twelve runs | all pass | 12 of 12 pass | `signoff run --only bench`, top |
-| Coverage | 90% lines and branches | passed | `signoff run --only coverage`, top and tile |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | runs/mutants.rst |
-| Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile early-top` |
-| Tile setup at placement | WNS -47 ps or better | 0 ps (met, worst slack +1.6 ps) | runs/placement.rst |
-| Tile utilization | 58% at RTL freeze | 58.1% at floorplan, 64.1% after scan and repair | runs/placement.rst |
-| SLVT share | at most 28% of cells | 20.9% (tile, placed) | runs/placement.rst |
-| Tile cells | 24,000 planned, 72,000 allowed | 53,286 at synthesis | runs/pool_size.rst |
-| Top cells | 20,000 planned, 60,000 allowed | 92,980 at synthesis (144,704 before) | runs/top_size.rst |
-| Top setup at placement | WNS -47 ps or better | -1,396 ps after global placement, before repair (scan ports) | runs/placement.rst |
-| Die aspect | about 1.3:1 | 1.30 (580.2 x 447.1 um) | runs/placement.rst |
-| Core clock, hold, skew, insertion | 943 ps, 100 ps, 600 ps | not measured: no clock tree | |
+| Interior throughput | 4 points a cycle | 4.00 (workload), 4.00 (layered) | `signoff run --only bench`, top, commit 4059ade |
+| Bench, twelve runs | all pass | 12 of 12 pass | same run |
+| Coverage | 90% lines and branches | passed | `signoff run --only coverage`, top, commit 4059ade |
+| Mutants | 85% of 30, 70% of 20 control | passed | `signoff run --only mutants`, top, commit 4059ade |
+| Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` cycles | `make xcheck`, commit a311fc0 |
+| Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile early-top`, earlier RTL |
+| Tile setup at placement | WNS -47 ps or better | +0.1 ps (density 0.62) | runs/table.rst |
+| Tile clock tree | skew 100 ps, insertion 600 ps | leaves 283 to 334 ps after balancing (tile alone, placement estimate) | runs/clock_tree.rst |
+| Tile utilization | 58% at RTL freeze | 58.03% at floorplan | runs/placement.rst |
+| SLVT share | at most 28% of cells | 21.3% over both levels (placed netlists of an older top) | `make slvt`, estimate |
+| Tile cells | 24,000 planned, 72,000 allowed | 53,272 at synthesis | runs/pool_size.rst |
+| Top cells | 20,000 planned, 60,000 allowed | 92,980 at synthesis | runs/top_size.rst |
+| Top setup at placement | WNS -47 ps or better | -352 ps, 943 endpoints | runs/placement.rst |
+| DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst |
+| DR-9 SRAM reads | met | -154.9 ps at the top's placement | runs/placement.rst |
+| Tile global routing | no overflow | 11,191 gcells of overflow | runs/routing.rst |
+| Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um | `make check-floorplan`, runs/placement.rst |
+| Skew and insertion over both levels | 100 ps, 600 ps | not measured: no routed level | |
 | Static IR drop | 2.0% top, 1.0% tile | not measured: no routed grid | |
 | Idle power | at most 15% of full load | not measured | |
 | DRC, LVS | clean | not run: not routed | |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its tests, the RTL of
-both levels, the testbench with its twelve runs, coverage and mutants of the
-top and of the tile in its place, the constraints of both modes, the tile's
-flow from synthesis to detailed placement, and the top's floorplan, macros,
-pins and power grid (runs/kfdp_top_floorplan.png).
+Closed: the specification, the reference model and its tests, the RTL and
+testbench with its twelve runs, coverage and mutants of the top, the
+four-state reset check, the constraints of both modes, both levels placed at
+full size on the designed floorplan, the tile's clock tree, the scan chains
+of both levels reachable from the top's ports, and the flow's stages through
+GDS, the hand-off views and `make signoff` as scripts.
 
-Open, each with its reason in signoff/pending:
+Open, each with its reason and figure in signoff/pending:
 
+- The tile's global route overflows along its pin edge and in the broadcast
+  corner (DR-18, runs/routing.rst), so neither level is detailed-routed,
+  and no GDS, hand-off view or whole `signoff run` exists yet. The flow's
+  stages from global routing on have not run to their end.
 - The top is 92,980 cells at synthesis against the locked 60,000
-  (runs/top_size.rst). The packet registers and their staging, the column
-  records and the first and last windows of the lanes, the two stream rings
-  and the material cache's read ports are the largest parts. The timing of
-  the reduced RTL is not yet checked.
-- Placement of the top: global placement is done, repair is not. Setup is
-  -1,396 ps before repair, all on scan-port paths (runs/placement.rst). The
-  tiles' scan chains are not yet reachable from the top's ports.
-- Clock trees, routing, GDS, the hand-off views, `make signoff` and every
-  check that needs a routed database. RTL freeze is not declared.
-- Gate-level simulation, the scan shift simulation, flat timing, idle power,
-  skew and insertion, clock-path slew and IR drop are not written or not run.
+  (runs/top_size.rst), and misses setup at placement by 352 ps, mostly on
+  the `so_*` outputs (DR-19) and the SRAM paths of DR-9. Its clock tree waits
+  for the routed tile's insertion delay.
+- The tile's tree needs 4,464 hold buffers at the fast corner, and its setup
+  after the tree is -24.5 ps (runs/clock_tree.rst).
+- The scan shift simulation, flat timing, skew and insertion over both
+  levels, the SLVT share and the idle-power ratio are written or being
+  written but have not run on final netlists. Gate-level simulation, IR drop
+  and the crossing entries are not run. RTL freeze is not declared, because
+  DR-18 and DR-19 may call for RTL changes.
 - Only `POOL_SIZE` 8 is built. Pool sizes 6 and 7 miss the throughput target
   and 9 to 12 add multipliers for no throughput, so the bench runs at 8 only.
 
@@ -77,7 +85,7 @@ Open, each with its reason in signoff/pending:
 | model/ | Python reference model and case generator |
 | tests/ | model tests and generated bench cases |
 | flow/ | constraints by mode, synthesis settings and Tcl stages |
-| scripts/ | floorplan check and layout picture |
+| scripts/ | floorplan check, layout picture and the project's own checks |
 | signoff/ | sign-off configurations, locked limits, open items |
 | runs/ | run records and report excerpts |
 
@@ -97,6 +105,11 @@ with pytest.
 | `make test` | model tests |
 | `make bench` | signoff's lock, design, bench, coverage and mutants checks |
 | `make place-tile`, `make place-top` | the flow of a level through detailed placement |
+| `make route-tile`, `make route-top` | clock tree, routing, final database and GDS of a level |
+| `make views` | GDS, netlist, SPEF and SDC of both levels, the tile's LEF and Liberty, in build/handoff |
+| `make signoff` | every level to GDS, `signoff run` on both and the project's own scripts |
+| `make xcheck`, `make scan-tile`, `make scan-top` | four-state reset check, scan shift simulations |
+| `make flat-timing`, `make clock-tree`, `make slvt` | flat timing, skew and insertion, SLVT share over both levels |
 | `make check-floorplan` | holds the placed levels to the floorplan targets |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
 
