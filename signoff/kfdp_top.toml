@@ -33,6 +33,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# in func the scan ports carry chains through the tiles, whose ports are budgeted at 40% of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
 # in shift the stream and register ports are held with the scan ports' budget
 [[timing.port]]
 name = "*"
