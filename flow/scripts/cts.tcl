@@ -66,13 +66,13 @@ proc leaf_arrivals {} {
   return $means
 }
 
-proc delay_input {inst count cell} {
+proc delay_input {inst count cell round} {
   set block [ord::get_db_block]
   set pin [clock_input $inst]
   set input [$pin getNet]
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set name "[$inst getName]_skew_$index"
+    set name "[$inst getName]_skew_${round}_$index"
     regsub -all {[^A-Za-z0-9_]} $name _ name
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     set output [odb::dbNet_create $block "${name}_out"]
@@ -87,7 +87,10 @@ proc delay_input {inst count cell} {
   $pin connect $input
 }
 
+# The target is set in the first round, so that a leaf that a chain made later than the latest
+# does not raise it for the second.
 set block [ord::get_db_block]
+set targets {}
 for {set round 0} {$round < 2} {incr round} {
   set added 0
   dict for {clock leaves} [leaf_arrivals] {
@@ -95,10 +98,13 @@ for {set round 0} {$round < 2} {incr round} {
     set earliest [tcl::mathfunc::min {*}[dict values $leaves]]
     puts [format "leaf balancing, round %d, %s: %d leaves from %.1f to %.1f ps" $round $clock \
       [dict size $leaves] $earliest $latest]
+    if {![dict exists $targets $clock]} {
+      dict set targets $clock [expr {$latest - $skew_slack}]
+    }
     dict for {inst arrival} $leaves {
-      set count [expr {int(($latest - $skew_slack - $arrival) / $skew_step + 0.5)}]
+      set count [expr {int(([dict get $targets $clock] - $arrival) / $skew_step + 0.5)}]
       if {$count > 0} {
-        delay_input $inst $count $skew_buffer
+        delay_input $inst $count $skew_buffer $round
         incr added $count
       }
     }

@@ -30,10 +30,10 @@ runs/table.rst lists every run.
 | Mutants | 85% of 30, 70% of 20 control | passed | `signoff run --only mutants`, top, commit 4059ade |
 | Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` cycles | `make xcheck`, commit a311fc0 |
 | Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile early-top`, earlier RTL |
-| Tile setup at placement | WNS -47 ps or better | +0.1 ps (density 0.62) | runs/table.rst |
+| Tile setup at placement | WNS -47 ps or better | 0 ps (met, worst slack +7.2 ps), commit 77d60d9 | `make report-tile`, runs/table.rst |
 | Tile clock tree | skew 100 ps, insertion 600 ps | leaves 283 to 334 ps after balancing (tile alone, placement estimate) | runs/clock_tree.rst |
-| Tile utilization | 58% at RTL freeze | 58.03% at floorplan | runs/placement.rst |
-| SLVT share | at most 28% of cells | 21.3% over both levels (placed netlists of an older top) | `make slvt`, estimate |
+| Tile utilization | 58% at RTL freeze | 58.03% at floorplan, 63.9% placed | `make report-tile`, commit 77d60d9 |
+| SLVT share | at most 28% of cells | tile 20.5% placed; 21.3% over both levels on the placed netlists of an older top | `make report-tile`, `make slvt`, estimates |
 | Tile cells | 24,000 planned, 72,000 allowed | 53,272 at synthesis | runs/pool_size.rst |
 | Top cells | 20,000 planned, 60,000 allowed | 92,980 at synthesis | runs/top_size.rst |
 | Top setup at placement | WNS -47 ps or better | -352 ps, 943 endpoints | runs/placement.rst |
