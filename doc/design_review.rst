@@ -186,7 +186,8 @@ DR-17 from the reduction of the top's buffers and coefficient path
        corner where the broadcast registers sit by their pins: 21,749 gcells
        at a density of 0.72 and 11,191 at 0.62 (``runs/routing.rst``).
      - The tile holds cells to 40% of the 10 um along the pin edge and to
-       50% of the broadcast corner. Open until global routing is clean.
+       50% of the broadcast corner during global placement. Global routing
+       then ends with no overflow.
      - ``groute`` stage of the tile, which refuses detailed routing while
        overflow remains.
    * - DR-19

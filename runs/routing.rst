@@ -62,9 +62,30 @@ Third route
 -----------
 
 The tile's floorplan now holds cells to 40% of the 10 um along the pin edge
-and to 50% of the broadcast corner (``flow/kfdp_tile/floorplan.tcl``). Its
-result is in ``runs/table.rst`` once the run ends.
+and to 50% of the broadcast corner (``flow/kfdp_tile/floorplan.tcl``, commit
+77d60d9). The keep-outs shape global placement only, because legalization and
+the legality check refused the taps under them, and are removed once it has
+run. The placed tile meets setup (worst slack +7.2 ps) at 63.9% utilization.
 
-If the pin edge still overflows, the next fixes are the broadcast pins in the
-middle of the pin row, next to the packet, and port buffers placed away from
-the pins. The tile keeps its outline, fixed at 58% utilization.
+On that placement the tree of commit 80eef53 and the ``groute`` stage gave:
+
+========================== ==================== ====================
+Figure                     Clock tree           Global route
+========================== ==================== ====================
+Overflow                   n/a                  0 after 2 rounds
+Setup WNS, TNS             -5.6 ps, -41.0 ps    -1.1 ps, -1.4 ps
+Hold WNS (fast corner)     +4.1 ps              +8.8 ps
+Hold buffers               4,334                121 more
+========================== ==================== ====================
+
+The global route's log::
+
+    overflow after global routing: 0
+
+Detailed routing of this database was started (``make route-tile``) and had
+not finished when these records were written, so the tile has no DRC count,
+GDS or sign-off run yet.
+
+With the congestion cleared, the next fixes are for the tree: the leaf
+balancing overshot, taking the latest leaf from 348.0 to 393.4 ps, and
+``report_clock_skew`` still gives 270 ps between single register pins.

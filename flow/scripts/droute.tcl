@@ -10,9 +10,8 @@ if {$overflow != 0} {
   error "global routing left an overflow of $overflow, see $reports/congestion_timing.rpt"
 }
 
-lassign [split $signal_layers -] bottom top
-set arguments [list -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
-  -output_drc $reports/route_drc.rpt -drc_report_iter_step 10]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set arguments [list -verbose 1 -output_drc $reports/route_drc.rpt -drc_report_iter_step 10]
 detailed_route {*}$arguments
 
 # antennas

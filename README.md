@@ -31,7 +31,7 @@ runs/table.rst lists every run.
 | Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` cycles | `make xcheck`, commit a311fc0 |
 | Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile early-top`, earlier RTL |
 | Tile setup at placement | WNS -47 ps or better | 0 ps (met, worst slack +7.2 ps), commit 77d60d9 | `make report-tile`, runs/table.rst |
-| Tile clock tree | skew 100 ps, insertion 600 ps | leaves 283 to 334 ps after balancing (tile alone, placement estimate) | runs/clock_tree.rst |
+| Tile clock tree | skew 100 ps, insertion 600 ps | leaf means 295 to 393 ps after balancing; 270 ps between single pins (tile alone, placement estimate) | runs/routing.rst |
 | Tile utilization | 58% at RTL freeze | 58.03% at floorplan, 63.9% placed | `make report-tile`, commit 77d60d9 |
 | SLVT share | at most 28% of cells | tile 20.5% placed; 21.3% over both levels on the placed netlists of an older top | `make report-tile`, `make slvt`, estimates |
 | Tile cells | 24,000 planned, 72,000 allowed | 53,272 at synthesis | runs/pool_size.rst |
@@ -39,7 +39,7 @@ runs/table.rst lists every run.
 | Top setup at placement | WNS -47 ps or better | -352 ps, 943 endpoints | runs/placement.rst |
 | DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst |
 | DR-9 SRAM reads | met | -154.9 ps at the top's placement | runs/placement.rst |
-| Tile global routing | no overflow | 11,191 gcells of overflow | runs/routing.rst |
+| Tile global routing | no overflow | 0, setup -1.1 ps, hold +8.8 ps, commit 80eef53 | runs/routing.rst |
 | Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um | `make check-floorplan`, runs/placement.rst |
 | Skew and insertion over both levels | 100 ps, 600 ps | not measured: no routed level | |
 | Static IR drop | 2.0% top, 1.0% tile | not measured: no routed grid | |
@@ -57,16 +57,18 @@ GDS, the hand-off views and `make signoff` as scripts.
 
 Open, each with its reason and figure in signoff/pending:
 
-- The tile's global route overflows along its pin edge and in the broadcast
-  corner (DR-18, runs/routing.rst), so neither level is detailed-routed,
-  and no GDS, hand-off view or whole `signoff run` exists yet. The flow's
-  stages from global routing on have not run to their end.
+- The tile's global route is clean since its placement holds cells off the
+  pin edge (DR-18, runs/routing.rst), but its detailed routing had not
+  finished when this README was written. Neither level has a GDS, hand-off
+  view or whole `signoff run` yet, and the stages after detailed routing have
+  not run.
 - The top is 92,980 cells at synthesis against the locked 60,000
   (runs/top_size.rst), and misses setup at placement by 352 ps, mostly on
   the `so_*` outputs (DR-19) and the SRAM paths of DR-9. Its clock tree waits
   for the routed tile's insertion delay.
-- The tile's tree needs 4,464 hold buffers at the fast corner, and its setup
-  after the tree is -24.5 ps (runs/clock_tree.rst).
+- The tile's tree needs 4,334 hold buffers at the fast corner, and its
+  skew between single register pins is 270 ps by placement estimates
+  (runs/routing.rst), above the 100 ps target.
 - The scan shift simulation, flat timing, skew and insertion over both
   levels, the SLVT share and the idle-power ratio are written or being
   written but have not run on final netlists. Gate-level simulation, IR drop
