@@ -320,6 +320,20 @@ check-floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py kfdp_top $(top) --odb $(top)/final.odb --lef $(tile)/kfdp_tile.lef \
 	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
+# idle power
+# The ratio is taken on the final netlists of both levels. TOP_SPEF and TILE_SPEF name the typical
+# corner's extracted parasitics from a signoff run of each level, and may be left empty. The
+# gate-level build alone takes about 50 minutes and 7 GB on three threads.
+.PHONY: idle-power
+POWER_THREADS = 3
+TOP_SPEF ?=
+TILE_SPEF ?=
+
+idle-power: $(top)/final.v $(tile)/final.v
+	$(PYTHON) scripts/idle_power.py --top-netlist $(top)/final.v --tile-netlist $(tile)/final.v \
+	  $(if $(TOP_SPEF),--top-spef $(TOP_SPEF)) $(if $(TILE_SPEF),--tile-spef $(TILE_SPEF)) \
+	  --threads $(POWER_THREADS) --out $(BUILD)/power
+
 # sign-off
 # Each level's run goes to signoff's own folder, where the top's check of its levels finds the
 # tile's. make signoff runs every check and script, and fails if any of them fails.

@@ -43,7 +43,7 @@ runs/table.rst lists every run.
 | Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um | `make check-floorplan`, runs/placement.rst |
 | Skew and insertion over both levels | 100 ps, 600 ps | not measured: no routed level | |
 | Static IR drop | 2.0% top, 1.0% tile | not measured: no routed grid | |
-| Idle power | at most 15% of full load | not measured | |
+| Idle power | at most 15% of full load | 1.66% of standard-cell power on placed netlists of an older top, without clock trees or parasitics (estimate) | `scripts/idle_power.py`, development run |
 | DRC, LVS | clean | not run: not routed | |
 
 ## What is closed and what is open
@@ -112,6 +112,7 @@ with pytest.
 | `make signoff` | every level to GDS, `signoff run` on both and the project's own scripts |
 | `make xcheck`, `make scan-tile`, `make scan-top` | four-state reset check, scan shift simulations |
 | `make flat-timing`, `make clock-tree`, `make slvt` | flat timing, skew and insertion, SLVT share over both levels |
+| `make idle-power` | idle against workload standard-cell power at TT on the final netlists, gate-level |
 | `make check-floorplan` | holds the placed levels to the floorplan targets |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
 
