@@ -156,6 +156,11 @@ $(tile)/abstract_fast.stamp: view = fast
 $(tile)/abstract_fast.stamp: output = $(tile)/kfdp_tile_fast.lib
 $(tile)/abstract_fast.stamp: export LIB_FILES = $(call liberty,kfdp_tile,BC)
 $(tile)/kfdp_tile.lef $(tile)/kfdp_tile_slow.lib: $(tile)/abstract_slow.stamp ;
+# The top's netlist and floorplan take only the tile's outline and pins from the abstract, so a
+# new abstract with the same pins, as from the routed tile, leaves them as they are.
+$(tile)/kfdp_tile.pins: $(tile)/kfdp_tile.lef
+	@sed '/^  OBS/,/^  END/d' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 synth-tile: $(tile)/synth.stamp
 floorplan-tile: $(tile)/pins.stamp
@@ -168,14 +173,15 @@ abstract-tile: $(tile)/abstract_slow.stamp $(tile)/abstract_typical.stamp $(tile
 # top
 # The top reads the tile as a black box through the abstract of the tile's latest stage. Its
 # synthesis takes only the tile's pins from the abstract and maps without ABC, so it hashes the
-# LEF alone, and the tile's timing views reach the top's later stages when they run.
+# LEF's outline and pins alone, and the tile's timing views reach the top's later stages when
+# they run.
 top = $(BUILD)/kfdp_top
 top_common = flow/scripts/stage.tcl flow/plan.tcl flow/kfdp_top/settings.tcl flow/constraints/kfdp_top.func.sdc
 $(top)/%.stamp: level = kfdp_top
 $(top)/%.stamp: export LIB_FILES = $(call liberty,kfdp_top)
 
 $(top)/synth.stamp: $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/kfdp_top/config.mk flow/constraints/kfdp_top.func.sdc \
-  $(tile)/kfdp_tile.lef FORCE
+  $(tile)/kfdp_tile.pins FORCE
 	$(synth_recipe)
 
 $(top)/floorplan.stamp: flow/kfdp_top/floorplan.tcl $(top)/synth.stamp $(top_common)
@@ -187,7 +193,7 @@ $(top)/pins.stamp: flow/kfdp_top/pins.tcl $(top)/pdn.stamp $(top_common)
 $(top)/global_place.stamp: flow/scripts/global_place.tcl $(top)/pins.stamp $(top_common)
 $(top)/scan_stitch.stamp: flow/scripts/scan_stitch.tcl $(top)/global_place.stamp $(top_common)
 $(top)/resize.stamp: flow/scripts/resize.tcl $(top)/scan_stitch.stamp $(top_common) flow/kfdp_top/resize.tcl
-$(top)/placed.stamp: flow/scripts/detail_place.tcl $(top)/resize.stamp $(top_common)
+$(top)/placed.stamp: flow/kfdp_top/detail_place.tcl $(top)/resize.stamp $(top_common)
 $(top)/report.stamp: flow/scripts/report_place.tcl $(top)/placed.stamp $(top_common)
 $(top)/report.stamp: output = $(top)/reports/place_summary.txt
 

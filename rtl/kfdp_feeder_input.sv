@@ -5,6 +5,7 @@ module kfdp_feeder_input
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            port_rst_n,
   input  logic            scan_en,
   input  logic            strip_start,
   input  logic [7:0]      group_last,
@@ -62,9 +63,12 @@ module kfdp_feeder_input
     .gated_clk(input_clk)
   );
 
-  assign si_ready = ready_q & rst_n;
+  // si_ready falls with the asynchronous assertion of the reset port itself, so that the port
+  // is not timed from the synchronizer in the middle of the spine. ready_q is low from the first
+  // edge in reset until the synchronized reset ends, so the port reset's release never raises it.
+  assign si_ready = ready_q & port_rst_n;
   assign pop = front_en & ~slot_flush & (slot_start | slot_aux);
-  assign push = si_valid & si_ready;
+  assign push = si_valid & ready_q & rst_n;
 
   // beat classification
   assign beat_side = (beat_group < {4'd0, left_groups}) | ({1'b0, beat_group} >= right_group);

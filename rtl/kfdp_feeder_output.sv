@@ -3,6 +3,7 @@ module kfdp_feeder_output
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            port_rst_n,
   input  logic            scan_en,
   input  logic            out_en,
   input  logic            state_valid,
@@ -20,10 +21,14 @@ module kfdp_feeder_output
   localparam int DEPTH = 4;
 
   logic            ring_clk;
+  logic            out_clk;
   logic            push_state;
   logic            push_aux;
   logic            pop;
   logic            filled;
+  logic            out_full;
+  logic            out_full_next;
+  logic [SO_W-1:0] out_q;
   logic [2:0]      count;
   logic [2:0]      count_next;
   logic [1:0]      read_ptr;
@@ -35,13 +40,16 @@ module kfdp_feeder_output
   // always older than a state beat of the same cycle.
   assign push_aux = out_en & aux_valid;
   assign push_state = out_en & state_valid;
-  assign pop = so_valid & so_ready;
+  // The ring's head moves to the output register whenever that is empty or being emptied, so the
+  // ports see a register and the ring's read multiplexer stays a register-to-register path.
+  assign pop = filled & (~out_full | so_ready);
+  assign out_full_next = pop | (out_full & ~so_ready);
   assign count_next = count + {2'd0, push_aux} + {2'd0, push_state} - {2'd0, pop};
   assign second_ptr = write_ptr + 2'd1;
 
   kfdp_clock_gate u_gate (
     .clk(clk),
-    .enable(out_en | filled | ~rst_n),
+    .enable(out_en | filled | out_full | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(ring_clk)
   );
@@ -50,11 +58,13 @@ module kfdp_feeder_output
     if (!rst_n) begin
       count <= '0;
       filled <= 1'b0;
+      out_full <= 1'b0;
       read_ptr <= '0;
       write_ptr <= '0;
     end else begin
       count <= count_next;
       filled <= count_next != 3'd0;
+      out_full <= out_full_next;
       if (pop) begin
         read_ptr <= read_ptr + 2'd1;
       end
@@ -86,20 +96,36 @@ module kfdp_feeder_output
     assign ring[e] = entry;
   end
 
-  assign so_valid = filled & rst_n;
-  assign so_data = ring[read_ptr];
+  // output register
+  kfdp_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_q <= ring[read_ptr];
+  end
+
+  // so_valid falls with the asynchronous assertion of the reset port itself. out_full is low
+  // from the first edge in reset until the synchronized reset ends, so the port reset's release
+  // never raises it.
+  assign so_valid = out_full & port_rst_n;
+  assign so_data = out_q;
 
   // hold and idle status
   // The hold stops pushes from the second cycle after the count that raises it. Those two cycles
   // push at most three beats, because a cycle with an auxiliary and a state beat is never followed
-  // by another, so from a count of one the ring needs four entries.
+  // by another, so from a count of one the ring needs four entries. The output register only
+  // takes beats out of the ring earlier, so it never raises the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_hold_req <= 1'b0;
       out_idle <= 1'b1;
     end else begin
       out_hold_req <= count_next >= 3'd2;
-      out_idle <= ~results_pending & (count_next == 3'd0);
+      out_idle <= ~results_pending & (count_next == 3'd0) & ~out_full_next;
     end
   end
 

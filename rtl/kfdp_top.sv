@@ -275,6 +275,7 @@ module kfdp_top
   kfdp_feeder_input u_input (
     .clk(clk),
     .rst_n(rst_core_n),
+    .port_rst_n(rst_n),
     .scan_en(scan_en),
     .strip_start(strip_start),
     .group_last(group_last),
@@ -408,6 +409,7 @@ module kfdp_top
   kfdp_feeder_output u_output (
     .clk(clk),
     .rst_n(rst_core_n),
+    .port_rst_n(rst_n),
     .scan_en(scan_en),
     .out_en(out_en[1]),
     .state_valid(state_valid),

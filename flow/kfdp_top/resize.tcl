@@ -36,3 +36,34 @@ if {[llength $loads] == 1 && [string match INV* [[[[lindex $loads 0] getInst] ge
   set reset_net [[$inverter findITerm Y] getNet]
 }
 fanout_tree $reset_net 24 BUFx4_ASAP7_75t_L
+
+# reset port
+# The reset pin sits at the foot of the middle channel, which has no rows, so its port buffer is
+# legalized far away and the channel wire was left with 1.1 ns of slew. A strong buffer at the
+# channel's spine end drives the synchronizer and the stream handshakes instead.
+set reset_port_net [[$block findBTerm rst_n] getNet]
+set reset_buffer [[lindex [$reset_port_net getITerms] 0] getInst]
+if {[llength [$reset_port_net getITerms]] != 1 || ![string match BUF* [[$reset_buffer getMaster] getName]]} {
+  error "rst_n has no single port buffer"
+}
+$reset_buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+lassign [[$block findBTerm rst_n] getFirstPinLocation] found pin_x pin_y
+set spine_bottom [expr {round(($core_margin + [[[ord::get_db] findMaster kfdp_tile] getHeight] / double([$block getDbUnitsPerMicron]) + 1.0) * [$block getDbUnitsPerMicron])}]
+$reset_buffer setLocation $pin_x $spine_bottom
+$reset_buffer setPlacementStatus PLACED
+
+# coefficient table reads
+# The table's read register took its place between the macro and the broadcast, and the
+# derated read missed by 155 ps. Its flops go beside the macro's output pins, and the broadcast
+# wire gets the next cycle.
+foreach inst [$block getInsts] {
+  if {![string match {u_coef.u_bcast/u_table/read_data*} [$inst getName]]} continue
+  set data [[$inst findITerm D] getNet]
+  set source [lsearch -inline -glob [lmap pin [$data getITerms] {expr {[[[$pin getInst] getMaster] getName] eq "fakeram_256x64" ? $pin : ""}}] *]
+  if {$source eq ""} {
+    error "[$inst getName] is not fed by its table"
+  }
+  lassign [$source getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
