@@ -196,9 +196,12 @@ DR-17 from the reduction of the top's buffers and coefficient path
        multiplexer, and placement puts the ring between the lanes that write
        it, so the ``so_*`` outputs miss their 424 ps budget by up to 352 ps
        at placement (``runs/placement.rst``).
-     - Open. A region for the ring at the east edge, or a register stage
-       before the ports.
-     - ``report`` stage of the top.
+     - ``so_data`` comes from an output register that takes the ring's
+       oldest beat, and ``so_valid`` and ``si_ready`` are gated by the
+       ``rst_n`` port rather than by the synchronized reset in the middle
+       of the spine.
+     - Bench runs (all pass with the register), and the ``report`` stage
+       of the top.
    * - DR-20
      - high
      - Registers of one gate level arrived 190 ps before those of two, and

@@ -369,6 +369,14 @@ cycle, which happens after an issue hold. Such a cycle is never followed by
 another, so the two cycles push at most three beats, and the ring needs four.
 At full rate with ``so_ready`` high the count stays at one.
 
+``so_data`` comes from an output register behind the ring, which takes the
+ring's oldest beat whenever it is empty or being emptied. It adds one cycle
+from result to port and one place of storage, and it never holds back a
+beat that the ring would have handed out, so the count above is never
+higher. ``so_valid`` and ``si_ready`` are gated by the ``rst_n`` port
+itself, so they fall with its assertion without a path from the
+synchronizer in the middle of the spine.
+
 Memories
 --------
 
