@@ -36,3 +36,18 @@ the output assembly looks unreachable, since a state beat and an auxiliary
 beat are never pushed in one cycle, but no proof was run. Four control
 survivors remain: a bank-load condition, a cache tag compare, an SRAM
 wrapper's test-mode gate and its read-pending term.
+
+Run on the RTL of commit 3781b90
+--------------------------------
+
+``signoff run signoff/kfdp_top.toml --only coverage,mutants -j 6`` on the
+RTL with the output register of DR-19 caught 28 of 30 mutants over all
+modules (93.3%) and 16 of 20 in control logic (80.0%), and took 829 s.
+Coverage was 99.8% of lines and 99.8% of branches.
+
+The ``sxz`` shift compare at ``kfdp_tile_update.sv:97`` survives again. The
+second survivor over all modules is new to this draw: the cache's
+``ready[second_head]`` term at ``kfdp_coef_cache.sv:335`` stuck at 1 for
+entry 4, which the bench does not reach with a second head in entry 4 whose
+refill is still outstanding. The four control survivors are the same as
+before. None of the six has a new test yet.

@@ -1,0 +1,20 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 3781b90. Its last change put the state-out
+stream behind an output register and gated ``so_valid`` and ``si_ready`` by
+the ``rst_n`` port (DR-19), because the top's placement missed the
+``so_*`` budget by 352 ps.
+
+On that RTL, ``signoff run signoff/kfdp_top.toml --only lock,design,bench``
+passed 16 of 16 bench items in 56 s, with 4.00 interior points a cycle in
+the workload and layered runs, and ``--only coverage,mutants`` passed with
+99.8% of lines, 99.8% of branches, 28 of 30 mutants over all modules and
+16 of 20 in control logic (runs/mutants.rst). Coverage and mutants are part
+of ``make ci``.
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit and in doc/design_review.rst.
+
+Known open items at freeze: the top is 93,976 cells at synthesis against
+the allowed 60,000 (runs/top_size.rst), and six mutants survive.
