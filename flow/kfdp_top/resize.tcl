@@ -56,10 +56,22 @@ $reset_buffer setPlacementStatus PLACED
 # The table's read register took its place between the macro and the broadcast, and the
 # derated read missed by 155 ps. Its flops go beside the macro's output pins, and the broadcast
 # wire gets the next cycle.
+# The scan flops have only QN, so an inverter may stand between the macro and D.
+proc macro_source {net} {
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {[$pin isOutputSignal] && [$master isBlock]} {
+      return $pin
+    }
+    if {[$pin isOutputSignal] && [regexp {^(INV|BUF)} [$master getName]]} {
+      return [macro_source [[[$pin getInst] findITerm A] getNet]]
+    }
+  }
+  return ""
+}
 foreach inst [$block getInsts] {
   if {![string match {u_coef.u_bcast/u_table/read_data*} [$inst getName]]} continue
-  set data [[$inst findITerm D] getNet]
-  set source [lsearch -inline -glob [lmap pin [$data getITerms] {expr {[[[$pin getInst] getMaster] getName] eq "fakeram_256x64" ? $pin : ""}}] *]
+  set source [macro_source [[$inst findITerm D] getNet]]
   if {$source eq ""} {
     error "[$inst getName] is not fed by its table"
   }
