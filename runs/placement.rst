@@ -168,3 +168,35 @@ east edge for the output ring, or a register stage between the ring and the
 paths and the cache's read paths (DR-9); a buffered reset pin wire. The top
 has not been taken further than placement, since its clock tree needs the
 routed tile's insertion delay.
+
+Top with the output register (commit 3781b90 and the resize hook fix)
+---------------------------------------------------------------------
+
+The RTL of the third run puts ``so_data`` behind an output register and
+gates ``so_valid`` and ``si_ready`` by the ``rst_n`` port (DR-19). The flow
+adds three things. The reset port's buffer is a BUFx16f at the spine end of
+the middle channel, which has no rows. The coefficient table's 64 read
+flops are moved beside the table's output pins after global placement. The
+placed stage repairs slew and setup once more after the first legalization,
+because buffers that repair had put over a tile or an SRAM were legalized up
+to 200 um away and left long unbuffered wires.
+
+==================================== =============== ===============
+``make place-top report-top``        second run      third run
+==================================== =============== ===============
+WNS                                  -352 ps         -56.3 ps
+TNS                                  -137.6 ns       -0.44 ns
+Failing endpoints                    943             11
+Cells placed                         106,685         108,090
+SLVT share                           17.7%           17.1%
+Utilization                          58.4%           58.5%
+==================================== =============== ===============
+
+The 11 failing endpoints are ``scan_out[0]`` (-56.3 ps, the func-mode
+budget of 377 ps), seven ``u_regs`` profile address flops and its write
+enable (-46.4 ps), one input of ``scan_in`` and two SRAM enable and address
+pins of the east feeder (-24.8 ps). Each of the worst paths still has one
+wire of 130 to 380 ps where a buffer was legalized away from the Steiner
+tree. The placed database also showed 633 ps of slew on the constant pins
+of the core reset synchronizer, whose tie cell stayed where the flops had
+been placed, so the placed stage now gives every tie load its own tie cell.

@@ -1,6 +1,14 @@
 source $::env(FLOW_DIR)/scripts/stage.tcl
 open_stage
 
+# tie cells
+# Synthesis shares a tie cell among many loads, and the reset synchronizer moved away from its
+# own after placement, leaving 630 ps of slew on its constant pins. Every load gets a tie beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+
 # second repair
 # Repair puts buffers on the Steiner trees, and those over a tile or an SRAM were legalized up to
 # 200 um away, which left wires of up to 1.1 ns of slew and 400 ps of delay. One more round on
