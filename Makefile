@@ -156,6 +156,7 @@ $(tile)/abstract_fast.stamp: view = fast
 $(tile)/abstract_fast.stamp: output = $(tile)/kfdp_tile_fast.lib
 $(tile)/abstract_fast.stamp: export LIB_FILES = $(call liberty,kfdp_tile,BC)
 $(tile)/kfdp_tile.lef $(tile)/kfdp_tile_slow.lib: $(tile)/abstract_slow.stamp ;
+$(tile)/kfdp_tile_fast.lib: $(tile)/abstract_fast.stamp ;
 # The top's netlist and floorplan take only the tile's outline and pins from the abstract, so a
 # new abstract with the same pins, as from the routed tile, leaves them as they are.
 $(tile)/kfdp_tile.pins: $(tile)/kfdp_tile.lef
@@ -199,7 +200,9 @@ $(top)/report.stamp: output = $(top)/reports/place_summary.txt
 
 # clock tree, routing and the final database
 # The top's tree for the tiles is balanced against the routed tile's insertion delay.
-top_backend = $(top_common) flow/scripts/corners.tcl flow/kfdp_top/backend.tcl
+# The tile's timing views are read from the clock tree on, so their content belongs to these stages.
+top_backend = $(top_common) flow/scripts/corners.tcl flow/kfdp_top/backend.tcl $(tile)/kfdp_tile_slow.lib \
+  $(tile)/kfdp_tile_fast.lib
 $(tile)/clock_insertion.tcl: $(tile)/final.stamp ;
 $(top)/cts.stamp: flow/scripts/cts.tcl $(top)/placed.stamp $(top_backend) flow/kfdp_top/clock.tcl \
   $(tile)/clock_insertion.tcl

@@ -4,9 +4,11 @@ open_stage
 # tie cells
 # Synthesis shares a tie cell among many loads, and the reset synchronizer moved away from its
 # own after placement, leaving 630 ps of slew on its constant pins. Every load gets a tie beside it.
-foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
-  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
-  repair_tie_fanout -separation 1.0 $library/$cell/$port
+foreach flavor {L R SL} {
+  foreach {cell port} [list TIELOx1_ASAP7_75t_$flavor L TIEHIx1_ASAP7_75t_$flavor H] {
+    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation 1.0 $library/$cell/$port
+  }
 }
 
 # second repair

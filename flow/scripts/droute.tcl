@@ -28,7 +28,16 @@ if {![design_is_routed]} {
 }
 
 # filler
-filler_placement $fill_cells
+# The rows take each cell's implant, so every threshold flavour needs fillers of its own. The
+# routed database is written first, so that a failed fill does not cost the routing.
+write_db $::env(BUILD_DIR)/route_unfilled.odb
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavor {R L SL} {
+    lappend fillers [regsub {_ASAP7_75t_[A-Z]+$} $cell _ASAP7_75t_$flavor]
+  }
+}
+filler_placement [lsort -unique $fillers]
 global_connect
 check_placement -verbose
 

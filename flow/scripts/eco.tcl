@@ -79,7 +79,13 @@ if {$setup >= 0.0 && $hold >= 0.0} {
   if {![design_is_routed]} {
     error "unrouted nets remain after the eco"
   }
-  filler_placement $fill_cells
+  set fillers {}
+  foreach cell $fill_cells {
+    foreach flavor {R L SL} {
+      lappend fillers [regsub {_ASAP7_75t_[A-Z]+$} $cell _ASAP7_75t_$flavor]
+    }
+  }
+  filler_placement [lsort -unique $fillers]
   global_connect
   check_placement -verbose
 
