@@ -263,6 +263,35 @@ def tables():
     return case
 
 
+def misses():
+    # one beat a row with four new indices, late enough in the row that the beats ahead of it
+    # issue at full rate, and at a different place in the eight-beat lookup queue in every row
+    shifts = {"vx": 11, "vz": 9, "sxx": 10, "szz": 13, "sxz": 7, "rxx": 14, "rzz": 13, "rxz": 12}
+    case = Case("misses", 64, 8, 0, seed=112, shifts=shifts)
+    chosen = case.rng.sample(range(256), 40)
+    case.materials = {k: material(case.rng.random(), case.rng.random()) for k in chosen}
+    home, new = chosen[:8], chosen[8:]
+    for j in range(8):
+        group = 8 + (4 + 5 * j) % 8
+        case.index[j] = [home[j]] * 64
+        case.index[j][4 * group:4 * group + 4] = new[4 * j:4 * j + 4]
+    case.smooth_state()
+    return case
+
+
+def staggered():
+    # lanes 0 to 2 take a new material every beat and lane 3 the one before, so every beat
+    # has one miss and one hit that no other lane of the beat shares
+    case = Case("staggered", 1024, 4, 0, seed=113, shifts={**DEFAULT_SHIFTS, "sxz": 9})
+    case.materials = {k: material(k / 15, density=1 - k / 15) for k in range(16)}
+    for j in range(4):
+        for c in range(1024):
+            beat = 256 * j + c // 4
+            case.index[j][c] = (beat - (c % 4 == 3 and beat > 0)) % 16
+    case.smooth_state()
+    return case
+
+
 def short():
     case = Case("short", 8, 2, 0, seed=110, cm=-2000)
     case.materials = {9: material(1.0), 10: material(0.0)}
@@ -284,7 +313,7 @@ def extremes():
 
 
 def main():
-    for build in (workload, layered, shell, fullshell, oddgroups, narrow, surface_rigid, surface, tables, short, extremes):
+    for build in (workload, layered, shell, fullshell, oddgroups, narrow, surface_rigid, surface, tables, misses, staggered, short, extremes):
         build().write()
 
 

@@ -74,3 +74,26 @@ The remaining hold buffers sit mostly on functional paths between registers
 of different leaves within the 52 ps spread, and on the links where a chain
 passes from one leaf to a later one. Ordering the leaf groups of a chain by
 arrival, latest first, would remove the second kind, and was not tried.
+
+Top, first tree
+---------------
+
+The top's first tree was built on the third top placement, with the tiles'
+clock pins on the H-tree of ``flow/kfdp_top/clock.tcl``. The routed tile did
+not exist yet, so the H-tree was balanced against the tile's mean register
+arrival read from its global-route database with placement parasitics
+(321.1 ps slow, 182.0 ps fast), and the tile's views were those of the placed
+tile.
+
+The tree builder's leaves spread from 333.0 to 870.1 ps. Leaf balancing, set
+as in the tile to 40 ps below the latest leaf, put chains of 28,043 buffers on
+the 3,274 leaves, and the second round read the leaves from 832.6 to
+2,061.5 ps, because the chains, stacked at their leaves and legalized apart,
+loaded and lengthened the branches they hung on. The tile clock balancing
+then read the top's registers at 1,430 to 1,596 ps and the tiles' at
+1,547 ps, and repair started on 9,727 endpoints with a worst setup slack of
+-1,143 ps. The run was stopped there.
+
+The top builds no chains now (``skew_slack`` 10,000 ps in
+``flow/kfdp_top/backend.tcl``). Where its raw spread of 537 ps comes from has
+not been traced yet.

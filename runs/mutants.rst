@@ -51,3 +51,34 @@ second survivor over all modules is new to this draw: the cache's
 entry 4, which the bench does not reach with a second head in entry 4 whose
 refill is still outstanding. The four control survivors are the same as
 before. None of the six has a new test yet.
+
+Tests for the survivors
+-----------------------
+
+Four survivors got tests, and the RTL is unchanged. The ``misses`` case
+(edges run) has one beat in each row with four new materials, landing on a
+different queue slot each row, which must wait for its refills. The
+``staggered`` case (layered run) sets the ``sxz`` scale shift to 9, which
+none of the other cases used, and gives lane 3 the previous beat's material
+in every beat, so each beat has exactly one miss and the strip must keep
+4.00 points a cycle (figure ``bench_staggered_points_per_cycle``). Both
+resets runs end with table writes in shift mode, which must be lost because
+the SRAMs are disabled there.
+
+``signoff run signoff/kfdp_top.toml --only coverage,mutants -j 3`` then
+caught 30 of 30 mutants over all modules and 18 of 20 in control logic, with
+99.84% of lines and 99.79% of branches covered. The two control survivors
+are taken to be equivalent by reasoning, and no proof was run:
+
+- ``kfdp_coef_bcast.sv:129``, ``bank_load`` stuck at 1. The stall controller
+  changes ``bank_row`` only on the edge that raises ``bank_load`` and not
+  again until ``bank_done`` returns six or more cycles later, and the
+  coefficient unit reads the row only in the next two cycles, so loading it
+  every cycle gives the same value whenever it is used.
+- ``kfdp_sram_256x64.sv:37``, ``~write_en`` stuck at 1 in ``read_pending`` of
+  a west auxiliary store. It differs only when a read and a write meet in one
+  cycle, and in the auxiliary store the write comes two front cycles after a
+  shell slot's first cycle while the read comes in its second, so they never
+  meet. The wrapper's one-access assertion never fired.
+
+The bench with these additions passes 16 of 16 items in 53 s.

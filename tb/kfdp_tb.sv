@@ -63,6 +63,8 @@ module kfdp_tb;
   logic [11:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
   logic [15:0] scan_out;
 
   kfdp_top dut (
@@ -82,8 +84,8 @@ module kfdp_tb;
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -971,6 +973,8 @@ module kfdp_tb;
     run_case("surface", FLOW_FULL, FLOW_RANDOM);
     run_case("surface_rigid", FLOW_FULL, FLOW_FULL);
     run_case("tables", FLOW_RANDOM, FLOW_RANDOM);
+    // a beat whose refills are still out must wait behind the beat that issues before it
+    run_case("misses", FLOW_FULL, FLOW_FULL);
   endtask
 
   task automatic test_layered();
@@ -978,6 +982,10 @@ module kfdp_tb;
     // DR-8 layered model
     run_case("layered", FLOW_FULL, FLOW_FULL);
     check_rate("layered_points_per_cycle");
+
+    // one miss a beat costs nothing, so a lane that hits alone must not count as a miss
+    run_case("staggered", FLOW_FULL, FLOW_FULL);
+    check_rate("staggered_points_per_cycle");
   endtask
 
   task automatic test_registers();
@@ -1097,6 +1105,17 @@ module kfdp_tb;
     join
   endtask
 
+  // the bridge may not answer in shift mode, so each write ends with a register reset
+  task automatic shift_write(logic [11:0] address, logic [31:0] data);
+    fork
+      reg_try(1'b1, address, data);
+      begin
+        cfg_wait(24);
+        cfg_reset_now(CFG_RESET_CYCLES);
+      end
+    join
+  endtask
+
   task automatic expect_core_defaults(string label);
     reg_expect(REG_STATUS, 32'h0, label);
     reg_expect(REG_ROWS, 32'd8, label);
@@ -1125,6 +1144,7 @@ module kfdp_tb;
 
   task automatic test_resets();
     int strip_cycles;
+    int material;
 
     load_case("short");
     in_mode = FLOW_FULL;
@@ -1232,6 +1252,25 @@ module kfdp_tb;
       end
     join
     ack_in_reset_check = 1'b0;
+    short_strip(1'b1);
+
+    // table writes in shift mode are lost, because the SRAMs are disabled there
+    load_case("shell");
+    apply_config(1'b1);
+    material = 0;
+    for (int m = 255; m >= 0; m--) if (material_used[m]) material = m;
+    checks_on = 1'b0;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    shift_write(PROFILE_BASE + 12'd1, ~profile_shadow[0][63:32]);
+    shift_write(MATERIAL_BASE + 12'(4 * material + 3), ~material_shadow[material][127:96]);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      cfg_reset(CFG_RESET_CYCLES);
+    join
+    checks_on = 1'b1;
     short_strip(1'b1);
   endtask
 

@@ -5,9 +5,11 @@ set clock_root BUFx12_ASAP7_75t_L
 
 # One BUFx4 with its short wire takes about 20 ps at the slow corner, the step of the leaf
 # balancing, which leaves the latest 40 ps of leaves as they are.
+# At the top, leaves spread from 333 to 870 ps, and chains to the latest leaf took 28,043 buffers
+# and moved the latest to 2,061 ps, so the top builds no chains.
 set skew_buffer BUFx4_ASAP7_75t_L
 set skew_step 20.0
-set skew_slack 40.0
+set skew_slack 10000.0
 
 # repair
 # Hold inside the tile reads a few ps worse in flat timing at the top than alone, so the tile
