@@ -210,3 +210,13 @@ DR-17 from the reduction of the top's buffers and coefficient path
      - Every tile register is one gate from the clock pin, the tree builder's
        padding is off and the leaves are balanced by buffers.
      - ``cts`` stage of the tile: leaves within 51 ps.
+   * - DR-21
+     - high
+     - The top's tree from the tree builder clocks the top's registers
+       between about 490 and 1,070 ps (a setup skew of 551 ps at the slow
+       corner), so hold repair put in 26,286 buffers and still missed by
+       435 ps, and setup missed by 418 ps (``runs/clock_tree.rst``).
+     - Open. A trunk from the clock pin along the spine to both macro ends,
+       with the tree builder below each tap, as the tiles' clock pins
+       already have.
+     - ``cts`` stage of the top.

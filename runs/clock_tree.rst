@@ -97,3 +97,16 @@ then read the top's registers at 1,430 to 1,596 ps and the tiles' at
 The top builds no chains now (``skew_slack`` 10,000 ps in
 ``flow/kfdp_top/backend.tcl``). Where its raw spread of 537 ps comes from has
 not been traced yet.
+
+The second tree, without chains, kept the builder's leaves at 333.0 to
+870.1 ps. Balancing against the tile put three rounds of delay on the top's
+register branch (top registers 754.5, 824.6 and 823.6 ps against the tiles'
+806.4, 800.4 and 823.3 ps). The stage's report then gave a setup skew of
+551.2 ps between a lane register of the east feeder at 1,070.8 ps and a
+stall register at 490.8 ps. Hold repair inserted 26,286 buffers and left a
+worst hold slack of -434.6 ps; the worst setup slack was -418.4 ps (TNS
+-35.1 ns). A read of every register's clock arrival on the database put the
+median at 916 ps and the 10th and 90th percentiles at 730 and 1,038 ps, with
+the east feeder's lanes latest. The insertion is over the 600 ps target and
+the spread over the 100 ps skew target, so the top was not routed on this
+tree (DR-21).

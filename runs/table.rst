@@ -22,6 +22,8 @@ top, reset at centre           detailed placement  -352     -137,600  n/a      n
 tile, density 0.62             global route        -24.5    -176.9    -0.5     11,191   n/a  4,464 hold buffers  routing.rst
 tile, partial keep-outs        global route        -1.1     -1.4      +8.8     0        n/a  52,582 placed, 4,455 hold buffers routing.rst
 top, output register           detailed placement  -56.3    -437.8    n/a      n/a      n/a  108,090 cells,58.5% placement.rst
+top, first tree                clock tree          stopped in repair at -1,143 ps after 28,043 chain buffers     clock_tree.rst
+top, builder's tree            clock tree          -418.4   -35,108   -434.6   n/a      n/a  26,286 hold buffers clock_tree.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
