@@ -209,11 +209,8 @@ $(top)/cts.stamp: flow/scripts/cts.tcl $(top)/placed.stamp $(top_backend) flow/k
 $(top)/groute.stamp: flow/scripts/groute.tcl $(top)/cts.stamp $(top_backend)
 $(top)/route.stamp: flow/scripts/droute.tcl $(top)/groute.stamp $(top_backend)
 $(top)/route.stamp: private THREADS = 8
-# The last setup and hold misses are repaired on the routed database.
-$(top)/eco.stamp: flow/scripts/eco.tcl $(top)/route.stamp $(top_backend)
-$(top)/eco.stamp: private THREADS = 8
-$(top)/final.stamp: flow/scripts/final.tcl $(top)/eco.stamp $(top_backend)
-$(top)/cts.stamp $(top)/groute.stamp $(top)/route.stamp $(top)/eco.stamp $(top)/final.stamp: \
+$(top)/final.stamp: flow/scripts/final.tcl $(top)/route.stamp $(top_backend)
+$(top)/cts.stamp $(top)/groute.stamp $(top)/route.stamp $(top)/final.stamp: \
   private export FAST_LIB_FILES = $(call liberty,kfdp_top,BC)
 
 $(top)/gds.stamp: $(top)/final.stamp $(tile)/gds.stamp

@@ -2,6 +2,16 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 open_corners
 set reports $::env(BUILD_DIR)/reports
 
+# net names
+# Verilog keeps nets and instances in one name space, and the test enable and reset trees named
+# each buffer and its output net alike, so those nets take a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # database and hand-off views
 # These come ahead of extraction, which drops the router's patches from the database.
 save_stage
@@ -17,8 +27,11 @@ write_spef $::env(BUILD_DIR)/final.spef
 file delete $reports/final_summary.txt
 foreach corner {slow fast} {
   tee -quiet -append -file $reports/final_summary.txt [list puts "corner $corner"]
-  tee -quiet -append -file $reports/final_summary.txt [list report_worst_slack -max -corner $corner -digits 1]
-  tee -quiet -append -file $reports/final_summary.txt [list report_worst_slack -min -corner $corner -digits 1]
+  foreach check {max min} {
+    set path [find_timing_paths -path_delay $check -corner $corner]
+    tee -quiet -append -file $reports/final_summary.txt \
+      [list puts [format "worst slack %s %.1f" $check [get_property $path slack]]]
+  }
 }
 tee -quiet -append -file $reports/final_summary.txt {report_tns -digits 1}
 tee -quiet -append -file $reports/final_summary.txt {report_clock_skew -digits 1}
