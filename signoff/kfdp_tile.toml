@@ -57,3 +57,8 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no SRAM, and test_mode reaches it only so that every tile keeps the top's test interface; scan_en alone opens its clock gates"

@@ -1,0 +1,51 @@
+Sign-off runs
+=============
+
+kfdp_tile, first whole run
+--------------------------
+
+``signoff run signoff/kfdp_tile.toml -j 8 --record`` on the routed tile of
+commit 18688a6 (the RTL of the freeze, routed with the flow of that commit)
+ended in SIGNOFF FAIL and wrote its figures to runs/signoff.csv. Detailed
+routing had ended with no violation, and the final stage streamed the GDS.
+
+=========== ======================================================================
+Check       Result
+=========== ======================================================================
+drc         0 violations in the 36 windows the deck ran on, 15,800 stock markers not judged
+lvs         metal and vias traced to every pin (ASAP7 has no LVS deck)
+routing     0 router violations, 312,412 um of signal wire, 618,872 vias
+equiv, rtl  final netlist proved equal to the synthesized one and matched to the RTL
+crossings   passed (one clock)
+power, ir   13.97 mW on the workload, static drop 0.19% (limit 1.0%)
+clocks      latency 293 ps and skew 109 ps at SS, clock slew 52 ps
+slack       setup -6.5 ps at SS on 3 of 14,570 endpoints, hold +1.0 ps (SS), +4.0 ps (FF)
+electrical  47 pins over the 320 ps slew limit at SS, worst 351 ps
+gatesim     every bench run fails from an all-ones start, on the synthesized netlist
+structure   ``test_mode`` unread; listed under [[allow]] since, and ``--only structure`` then passed
+=========== ======================================================================
+
+Every other check that failed did so only because its row in
+signoff/pending named a miss that no longer exists, and those rows were
+removed. The worst setup path runs from ``u_broadcast/scale[22]`` to
+``u_update/rxx_partial_10[32]``, the broadcast's fanout to the multiplier
+pool, and the slew misses are on the broadcast's own scale and x-profile
+flops. From ones, the RTL output ring's overflow assertion in
+``kfdp_feeder_output`` fires before the core reset reaches the ring, so the
+gate-level runs stop at once. No ECO has been made: the ECO stage stopped
+with EST-0104 on the routed tile and is not part of the flow.
+
+The flow's own final report read a hold slack of -35.6 ps at the fast
+corner on the tile's broadcast-to-update paths, where signoff reads +4.0 ps.
+The two differ in their treatment of the fast corner and were not
+reconciled.
+
+The tile's own floorplan check on the final database passed (utilization
+58.03% of the floorplan's cell area), and ``make scan-tile`` flushed all
+eight chains of 903 to 909 flops on the final netlist.
+
+kfdp_top
+--------
+
+The top has no whole run: it was placed and its clock tree was built
+(runs/clock_tree.rst, DR-21), but it was not routed.

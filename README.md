@@ -16,67 +16,72 @@ edge, which faces the spine at the top level.
 
 ## Targets and results
 
-Nothing is signed off. The RTL of both levels is that of commit 4059ade (the
-tile's clock gates of commit ef8e050). Placement and clock-tree figures are
-at the slow corner with placement parasitics and rest on the typical-only
-SRAM views, so they are estimates. Each figure names the run behind it, and
-runs/table.rst lists every run.
+Nothing is signed off. The RTL is frozen at commit 3781b90 (runs/freeze.rst),
+and the bench additions of commit 6e3fd98 run on it. Placement and
+clock-tree figures are at the slow corner with placement parasitics and rest
+on the typical-only SRAM views, so they are estimates. Each figure names the
+run behind it, and runs/table.rst lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Interior throughput | 4 points a cycle | 4.00 (workload), 4.00 (layered) | `signoff run --only bench`, top, commit 4059ade |
-| Bench, twelve runs | all pass | 12 of 12 pass | same run |
-| Coverage | 90% lines and branches | passed | `signoff run --only coverage`, top, commit 4059ade |
-| Mutants | 85% of 30, 70% of 20 control | passed | `signoff run --only mutants`, top, commit 4059ade |
+| Interior throughput | 4 points a cycle | 4.00 (workload), 4.00 (layered), 4.00 (staggered) | `signoff run --only bench`, top, commit 6e3fd98 |
+| Bench, twelve runs | all pass | 16 of 16 items pass, 53 s | same run |
+| Coverage | 90% lines and branches | 99.84% lines, 99.79% branches | `signoff run --only coverage,mutants`, top, bench of commit 6e3fd98 |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | same run, runs/mutants.rst |
 | Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` cycles | `make xcheck`, commit a311fc0 |
-| Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile early-top`, earlier RTL |
-| Tile setup at placement | WNS -47 ps or better | 0 ps (met, worst slack +7.2 ps), commit 77d60d9 | `make report-tile`, runs/table.rst |
-| Tile clock tree | skew 100 ps, insertion 600 ps | leaf means 295 to 393 ps after balancing; 270 ps between single pins (tile alone, placement estimate) | runs/routing.rst |
+| Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile early-top`, RTL before freeze |
+| Tile setup at placement | WNS -47 ps or better | 0 ps (met, worst slack +7.2 ps) | `make report-tile`, commit 77d60d9 |
+| Tile global routing | no overflow | 0, setup -1.1 ps, hold +8.8 ps | runs/routing.rst, commit 80eef53 |
+| Tile detailed routing | no violation | 0 router violations, 0 DRC violations, IR drop 0.19% | `signoff run` (whole), tile, commit 18688a6, runs/signoff.rst |
+| Tile timing at sign-off | setup and hold met at every corner | setup -6.5 ps at SS (3 endpoints), hold +1.0 ps; 47 pins over the slew limit | same run |
+| Tile clocks at sign-off | skew 100 ps, insertion 600 ps | skew 109 ps, latency 293 ps at SS | same run |
+| Tile power | no limit of its own | 13.97 mW on the workload | same run |
+| Top setup at placement | WNS -47 ps or better | -56.3 ps, 11 endpoints, TNS -0.44 ns | `make report-top`, commit 1865a90, runs/placement.rst |
+| Top clock tree | skew 100 ps, insertion 600 ps | registers from about 490 to 1,070 ps, setup skew 551 ps, 26,286 hold buffers (DR-21) | `cts` stage of the top, commit 6e3fd98, runs/clock_tree.rst |
+| DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst, before freeze |
+| DR-9 SRAM reads | met | table read flops beside the macro; east feeder SRAM enable and address pins -24.8 ps at placement | runs/placement.rst, commit 1865a90 |
 | Tile utilization | 58% at RTL freeze | 58.03% at floorplan, 63.9% placed | `make report-tile`, commit 77d60d9 |
-| SLVT share | at most 28% of cells | tile 20.5% placed; 21.3% over both levels on the placed netlists of an older top | `make report-tile`, `make slvt`, estimates |
+| SLVT share | at most 28% of cells | tile 20.5% placed; top 17.0% placed | `make report-tile`, `make report-top` (estimates) |
 | Tile cells | 24,000 planned, 72,000 allowed | 53,272 at synthesis | runs/pool_size.rst |
-| Top cells | 20,000 planned, 60,000 allowed | 92,980 at synthesis | runs/top_size.rst |
-| Top setup at placement | WNS -47 ps or better | -352 ps, 943 endpoints | runs/placement.rst |
-| DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst |
-| DR-9 SRAM reads | met | -154.9 ps at the top's placement | runs/placement.rst |
-| Tile global routing | no overflow | 0, setup -1.1 ps, hold +8.8 ps, commit 80eef53 | runs/routing.rst |
+| Top cells | 40,000 planned, 60,000 allowed | 93,976 at synthesis | `make place-top`, commit 3781b90, runs/top_size.rst |
 | Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um | `make check-floorplan`, runs/placement.rst |
-| Skew and insertion over both levels | 100 ps, 600 ps | not measured: no routed level | |
-| Static IR drop | 2.0% top, 1.0% tile | not measured: no routed grid | |
+| Skew and insertion over both levels | 100 ps, 600 ps | not measured: the top is not routed | |
+| Static IR drop | 2.0% top, 1.0% tile | tile 0.19% at the workload's power; top not routed | `signoff run` (whole), tile, commit 18688a6 |
 | Idle power | at most 15% of full load | 1.66% of standard-cell power on placed netlists of an older top, without clock trees or parasitics (estimate) | `scripts/idle_power.py`, development run |
-| DRC, LVS | clean | not run: not routed | |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its tests, the RTL and
-testbench with its twelve runs, coverage and mutants of the top, the
-four-state reset check, the constraints of both modes, both levels placed at
-full size on the designed floorplan, the tile's clock tree, the scan chains
-of both levels reachable from the top's ports, and the flow's stages through
+testbench with its twelve runs, coverage and mutants of the top, RTL freeze,
+the four-state reset check, the constraints of both modes, both levels
+placed at full size on the designed floorplan, the tile routed to GDS with no routing or DRC violation and its LEF and Liberty views written one corner a session, the tile passing signoff's equivalence, RTL, crossing, grid, IR, power, LVS, corner, parasitic, clock and constraint checks, the scan chains of
+both levels reachable from the top's ports, and the flow's stages through
 GDS, the hand-off views and `make signoff` as scripts.
 
 Open, each with its reason and figure in signoff/pending:
 
-- The tile's global route is clean since its placement holds cells off the
-  pin edge (DR-18, runs/routing.rst), but its detailed routing had not
-  finished when this README was written. Neither level has a GDS, hand-off
-  view or whole `signoff run` yet, and the stages after detailed routing have
-  not run.
-- The top is 92,980 cells at synthesis against the locked 60,000
-  (runs/top_size.rst), and misses setup at placement by 352 ps, mostly on
-  the `so_*` outputs (DR-19) and the SRAM paths of DR-9. Its clock tree waits
-  for the routed tile's insertion delay.
-- The tile's tree needs 4,334 hold buffers at the fast corner, and its
-  skew between single register pins is 270 ps by placement estimates
-  (runs/routing.rst), above the 100 ps target.
-- The scan shift simulation, flat timing, skew and insertion over both
-  levels, the SLVT share and the idle-power ratio are written or being
-  written but have not run on final netlists. Gate-level simulation, IR drop
-  and the crossing entries are not run. RTL freeze is not declared, because
-  DR-18 and DR-19 may call for RTL changes.
+- The tile's whole `signoff run` fails on three checks (runs/signoff.rst):
+  setup misses by 6.5 ps on three endpoints of the broadcast's fanout, 47
+  pins exceed the slew limit by up to 31 ps, and every gate-level bench run
+  stops from an all-ones start on the output ring's overflow assertion. The
+  ECO stage that should take the last misses stopped with EST-0104 on the
+  routed tile and is not part of the flow.
+- The top is placed at -56.3 ps with 11 failing endpoints, but its clock
+  tree from the tree builder spreads its registers over 490 to 1,070 ps
+  (DR-21), so hold repair needed 26,286 buffers and the top was not routed.
+  Its GDS, hand-off views, whole sign-off run and `make signoff` are open.
+- The top is 93,976 cells at synthesis against the allowed 60,000
+  (runs/top_size.rst).
+- Flat timing, skew and insertion over both levels, the SLVT share and the
+  idle-power ratio need the routed top and have not run on final netlists.
+  The top's crossing entries are not written.
+- The flow's final report reads -35.6 ps of hold at the fast corner in the
+  tile where signoff reads +4.0 ps, and the difference is not explained.
+- The routed tile's insertion (205 ps slow in its final report) is well
+  below the 321 ps that its global-route database gave with placement
+  parasitics, which the top's tree was balanced against.
 - Only `POOL_SIZE` 8 is built. Pool sizes 6 and 7 miss the throughput target
   and 9 to 12 add multipliers for no throughput, so the bench runs at 8 only.
-
 ## Layout
 
 | Path | Content |
