@@ -24,6 +24,7 @@ tile, partial keep-outs        global route        -1.1     -1.4      +8.8     0
 top, output register           detailed placement  -56.3    -437.8    n/a      n/a      n/a  108,090 cells,58.5% placement.rst
 top, first tree                clock tree          stopped in repair at -1,143 ps after 28,043 chain buffers     clock_tree.rst
 top, builder's tree            clock tree          -418.4   -35,108   -434.6   n/a      n/a  26,286 hold buffers clock_tree.rst
+tile, routed (signoff)         GDS, sign-off       -6.5     -12.2     +1.0     0        0    59,257 cells, 69.6% signoff.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
