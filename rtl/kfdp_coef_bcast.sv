@@ -227,12 +227,25 @@ module kfdp_coef_bcast
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a clock edge inside reset, because the reset synchronizer can start high
+  // before reset has cleared anything. The flag is initialised in its declaration, so that a
+  // random start of the simulator leaves it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one job at a time, and no table write during a job
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(bank_load && (stage_active || bank_active))) else $error("kfdp_coef_bcast: bank load while the bus is busy");
       assert (!(prof_we && (stage_active || bank_active))) else $error("kfdp_coef_bcast: profile write during a broadcast");
     end
   end
+`endif
 
 endmodule

@@ -358,9 +358,21 @@ module kfdp_coef_cache
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a clock edge inside reset, because the reset synchronizer can start high
+  // before reset has cleared anything. The flag is initialised in its declaration, so that a
+  // random start of the simulator leaves it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // queue hazards
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(mat_push && queued[tail] && !(mat_pop && head == tail))) else $error("kfdp_coef_cache: material queue overflow");
       assert (!(mat_pop && !ready[head])) else $error("kfdp_coef_cache: pop of a beat that is not ready");
       assert (!(mat_pop && |(beat_use[head] & ~data_valid))) else $error("kfdp_coef_cache: pop before the table data is in its entry");
@@ -368,5 +380,6 @@ module kfdp_coef_cache
       assert (waiting_any == (queued[look] & ~held[look])) else $error("kfdp_coef_cache: lookup lost its place in the queue");
     end
   end
+`endif
 
 endmodule

@@ -172,12 +172,25 @@ module kfdp_feeder_input
     assign ring[e] = entry;
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a clock edge inside reset, because the reset synchronizer can start high
+  // before reset has cleared anything. The flag is initialised in its declaration, so that a
+  // random start of the simulator leaves it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // buffer hazards
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(pop && !head_valid)) else $error("kfdp_feeder_input: pop of an empty buffer");
       assert (!(ring_push && ring_count == 3'(RING))) else $error("kfdp_feeder_input: ring overflow");
     end
   end
+`endif
 
 endmodule

@@ -380,12 +380,25 @@ module kfdp_feeder_lane
     );
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a clock edge inside reset, because the reset synchronizer can start high
+  // before reset has cleared anything. The flag is initialised in its declaration, so that a
+  // random start of the simulator leaves it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // returned store hazards
   always_ff @(posedge out_clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(queue_valid && result_write && !result_wait && queue_macro == result_macro)) else $error("kfdp_feeder_lane: two result writes to one macro");
       assert (!(queue_valid && returned_read_here[queue_macro])) else $error("kfdp_feeder_lane: queued result meets a read");
     end
   end
+`endif
 
 endmodule

@@ -129,11 +129,24 @@ module kfdp_feeder_output
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a clock edge inside reset, because the reset synchronizer can start high
+  // before reset has cleared anything. The flag is initialised in its declaration, so that a
+  // random start of the simulator leaves it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ring hazards
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (count_next <= 3'(DEPTH)) else $error("kfdp_feeder_output: output buffer overflow");
     end
   end
+`endif
 
 endmodule

@@ -315,11 +315,24 @@ module kfdp_feeder_packet
     south_data <= (build && build_south) ? half_a : half_b;
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a clock edge inside reset, because the reset synchronizer can start high
+  // before reset has cleared anything. The flag is initialised in its declaration, so that a
+  // random start of the simulator leaves it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // alternate tile rows
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(build && staged_valid && build_south == staged_south)) else $error("kfdp_feeder_packet: two packets to one tile row");
     end
   end
+`endif
 
 endmodule

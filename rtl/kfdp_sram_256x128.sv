@@ -52,11 +52,24 @@ module kfdp_sram_256x128 #(
     read_data <= macro_out[READ_W-1:0];
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a clock edge inside reset, because the reset synchronizer can start high
+  // before reset has cleared anything. The flag is initialised in its declaration, so that a
+  // random start of the simulator leaves it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one access a cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(read_en && write_en)) else $error("kfdp_sram_256x128: read and write in one cycle");
     end
   end
+`endif
 
 endmodule

@@ -463,9 +463,21 @@ module kfdp_stall
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a clock edge inside reset, because the reset synchronizer can start high
+  // before reset has cleared anything. The flag is initialised in its declaration, so that a
+  // random start of the simulator leaves it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // own hazards
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(front_q && !out_q)) else $error("kfdp_stall: front runs while the output is held");
       assert (out_en[0] || tile_en == '0) else $error("kfdp_stall: tile enabled while the output is held");
       assert (!(popping && in_count == 3'd0)) else $error("kfdp_stall: pop from an empty input buffer");
@@ -476,5 +488,6 @@ module kfdp_stall
       assert (!(busy && coming_issue) || (issue_next_south == coming_south && issue_next_shell == coming_shell)) else $error("kfdp_stall: feeder and controller disagree on a tile row");
     end
   end
+`endif
 
 endmodule

@@ -29,11 +29,24 @@ module kfdp_stall_credit
 
   assign free_next = ~issue & ((count == '0) | ((count == COUNT_W'(1)) & tile_en));
 
+`ifndef SYNTHESIS
+  // The checks wait for a clock edge inside reset, because the reset synchronizer can start high
+  // before reset has cleared anything. The flag is initialised in its declaration, so that a
+  // random start of the simulator leaves it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no tile row takes a packet inside its window
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(issue && count != '0)) else $error("kfdp_stall_credit: issue before the credit returned");
     end
   end
+`endif
 
 endmodule

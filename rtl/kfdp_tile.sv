@@ -159,12 +159,25 @@ module kfdp_tile
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a clock edge inside reset, because the reset synchronizer can start high
+  // before reset has cleared anything. The flag is initialised in its declaration, so that a
+  // random start of the simulator leaves it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge tile_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // pool booking
   always_ff @(posedge tile_clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(pkt_valid && (valid_at[1] || (valid_at[2] && shell_at[2]) || (valid_at[3] && shell_at[3])))) else $error("kfdp_tile: packet books a multiplier window twice");
     end
   end
+`endif
 
   // chains are stitched by the flow
   assign scan_out = '0;

@@ -594,8 +594,15 @@ module kfdp_top
     // feeder moves on while the tile stays gated
     always_ff @(posedge clk) begin
       if (rst_core_n && pkt_valid[k]) begin
-        assert (!out_en[0] || tile_en[k]) else $error("kfdp_top: packet to gated tile %0d", k);
-        assert (!tile_en[k] || since >= 3'(shell ? STEP_SHELL : STEP_INTERIOR)) else $error("kfdp_top: tile %0d booked twice", k);
+`ifndef SYNTHESIS
+        // The checks wait for the output ring's flag, which sees reset on the same clock. The
+        // condition above stays visible to synthesis, because without it the frontend numbers
+        // later cells differently and the netlist maps to other cells.
+        if (u_output.reset_seen) begin
+          assert (!out_en[0] || tile_en[k]) else $error("kfdp_top: packet to gated tile %0d", k);
+          assert (!tile_en[k] || since >= 3'(shell ? STEP_SHELL : STEP_INTERIOR)) else $error("kfdp_top: tile %0d booked twice", k);
+        end
+`endif
       end
     end
   end
