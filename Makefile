@@ -30,13 +30,19 @@ orfs_var = $(shell $(call orfs,$(1)) print-$(2) | sed -n 's/^$(2): //p')
 # file dates, because a fresh checkout dates every source anew while build/ keeps its results.
 inputs = $(filter-out FORCE,$^)
 
+# A synthesis whose netlist matches the last one, source line attributes aside, keeps its stamp,
+# so that a change to assertions or comments in the RTL does not place and route the level again.
+netlist_hash = sed -E 's/src = "[^"]*"//g' $(1) | sha256sum | cut -d' ' -f1
+
 define synth_recipe
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@stage_hash=$$( (echo '$(DONT_USE)'; cat $(inputs)) | sha256sum | cut -d' ' -f1); \
-	if [ -f $@ ] && [ -f $(@D)/synth.odb ] && [ "$$(cat $@)" = "$$stage_hash" ]; then \
+	last_hash=$$(cat $(@D)/synth.inputs 2>/dev/null || cat $@ 2>/dev/null); \
+	if [ -f $@ ] && [ -f $(@D)/synth.odb ] && [ "$$last_hash" = "$$stage_hash" ]; then \
 	  echo "$(level) synth: unchanged"; \
 	else \
 	  echo "$(level) synth"; start=$$(date +%s); \
+	  old_netlist=$$( [ -f $(@D)/synth.v ] && $(call netlist_hash,$(@D)/synth.v)); \
 	  results=$(@D)/orfs/results/asap7/$(level)/base; \
 	  $(call orfs,$(level)) clean_synth synth > $(@D)/logs/synth.log 2>&1 \
 	    || { tail -20 $(@D)/logs/synth.log; exit 1; }; \
@@ -44,7 +50,12 @@ define synth_recipe
 	  cp $$results/1_synth.odb $(@D)/synth.odb; \
 	  cp $(@D)/orfs/reports/asap7/$(level)/base/synth_stat.txt $(@D)/reports/synth_stat.txt; \
 	  echo "synth $$(( $$(date +%s) - start )) s" > $(@D)/logs/synth.time; \
-	  echo $$stage_hash > $@; \
+	  echo $$stage_hash > $(@D)/synth.inputs; \
+	  if [ -f $@ ] && [ "$$old_netlist" = "$$($(call netlist_hash,$(@D)/synth.v))" ]; then \
+	    echo "$(level) synth: same netlist, later stages kept"; \
+	  else \
+	    echo $$stage_hash > $@; \
+	  fi; \
 	fi
 	@awk '/^ +[0-9]+ +[0-9.E+]+ +cells$$/ {count = $$1} END {print "$(level) cells at synthesis: " count}' $(@D)/reports/synth_stat.txt
 endef

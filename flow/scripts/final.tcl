@@ -23,6 +23,12 @@ write_def $::env(BUILD_DIR)/final.def
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
 
+# The extraction annotates the session's first corner alone, which read the fast corner's hold
+# 40 ps off sign-off's, so each corner reads the SPEF back.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+}
+
 # timing on the extracted layout
 file delete $reports/final_summary.txt
 foreach corner {slow fast} {
@@ -57,10 +63,12 @@ if {[llength $srams] > 0} {
 tee -quiet -file $reports/final_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # insertion delay
-# The mean clock arrival at the registers, in ps at each corner, which a level above balances
-# its own tree against.
+# The mean clock arrival at the registers, in whole ps at each corner, which a level above
+# balances its own tree against. Rounding keeps the file, and the level above, unchanged by
+# repairs that leave the clock nets alone.
 set file [open $::env(BUILD_DIR)/clock_insertion.tcl w]
-puts $file "set block_insertion {slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]}"
+puts $file [format "set block_insertion {slow %.0f fast %.0f}" [mean_clock_arrival clk slow] \
+  [mean_clock_arrival clk fast]]
 close $file
 
 # constraints as read, with the tree's reference pins
