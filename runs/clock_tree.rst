@@ -110,3 +110,62 @@ median at 916 ps and the 10th and 90th percentiles at 730 and 1,038 ps, with
 the east feeder's lanes latest. The insertion is over the 600 ps target and
 the spread over the 100 ps skew target, so the top was not routed on this
 tree (DR-21).
+
+Top, second tree
+----------------
+
+A trace of the first top tree at the slow corner showed three causes for the
+spread, read from the clock paths of a cache gate, a stall gate and the
+latest SRAM read register (``build/kfdp_top/cts.odb`` of commit c3c167c):
+
+* The port's driving cell carried the 180 um from the die edge to the root,
+  and two balancing buffers stood at the root, so the root buffer switched at
+  322 ps.
+* 82 of the 131 clock gates sit behind a feeder's front or output gate. Each
+  of them started a second tree below the first, and the lane gates were
+  clocked at 750 to 1,040 ps, against 550 to 620 ps for gates on the root.
+* The stage hung each SRAM on the nearest leaf of any tree. Twenty of the 30
+  SRAMs came to hang on another gate's tree, which gates their clock with a
+  foreign enable, and a leaf's wire to a pin on the macro's edge took up to
+  370 ps.
+
+``flow/kfdp_top/clock.tcl`` now takes each of them in turn:
+
+* Each nested gate takes its parent's clock, with an AND of both enables at
+  its enable pin. Both latches are open in the same phase and share the scan
+  enable, so each register sees the same edges. Sign-off's equivalence check
+  proves clock gates as enables.
+* With every gate one level below the root, the builder's own latency
+  balancing runs at the top (147 delay buffers). The shared stage keeps
+  ``-no_insertion_delay`` for the tile.
+* Each SRAM gets a chain of buffers from the buffer below its own clock net
+  whose arrival, plus the chain, comes closest to that net's leaves.
+* A chain of two BUFx16f runs from the clock pin to the root.
+
+The variants were built on the placed top of commit 1865a90 up to the tile
+clocks, without repair, and read at the slow corner with placement
+parasitics:
+
+====================================== ================ ===============
+Tree                                   Registers 1-99%  SRAMs
+====================================== ================ ===============
+first tree, builder without balancing  about 490-1,070  not read
+gates flattened, no balancing          459-766          not read
+gates flattened, builder balancing     657-776          592-1,171
+SRAMs back under their own gate        621-721          592-1,113
+one buffer beside each SRAM            657-762          601-922
+SRAM chains from the closest buffer    623-718          616-834
+====================================== ================ ===============
+
+In the last variant the tile clock pins switch at 330 ps, which with the
+tile's insertion of 293 ps from its final report puts the tiles' registers
+at 623 ps, against a mean of 625 ps for the top's. The final stage reads its
+SPEF for each corner now. The 205 ps of insertion that it gave before came
+from a session that annotated one corner alone.
+
+A second round that rebuilt the chains of SRAMs more than 25 ps off their
+leaves, with the stage delay that the first chain showed, left the latest
+SRAM at 834 ps, so the east feeder's lane 1 memories remain the latest sinks.
+Before repair, the worst hold slack was -153 ps, on the data inputs of that
+SRAM, and the worst setup slack -885 ps, from the core reset synchronizer to
+the enables of the flattened gates, whose clock pins now switch at the root.

@@ -5,8 +5,84 @@
 # with the top's.
 set block_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 80.0
+set macro_step 50.0
+set macro_stage_delay 38.0
+set macro_tolerance 25.0
+
+# nested clock gates
+# A gate behind another gate puts a second tree below the first, and the feeders' lane gates sat
+# 350 ps behind their front gates. Each such gate takes the parent's clock instead, with the
+# product of both enables, which passes the same edges because both latches are open in the same
+# phase and share the scan enable.
+proc source_net {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc parent_gate {gate} {
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [$driver getInst]
+  }
+  return ""
+}
+
+proc flatten_clock_gates {} {
+  set block [ord::get_db_block]
+  set and_cell [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+  set count 0
+  while {1} {
+    set nested {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set parent [parent_gate $inst]
+      if {$parent ne "" && [parent_gate $parent] eq ""} {
+        lappend nested [list $inst $parent]
+      }
+    }
+    if {$nested eq {}} break
+    foreach pair $nested {
+      lassign $pair gate parent
+      if {[source_net [[$gate findITerm SE] getNet]] ne [source_net [[$parent findITerm SE] getNet]]} {
+        error "[$gate getName] and [$parent getName] have different scan enables"
+      }
+      set name "[$gate getName]_enable"
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set product [odb::dbInst_create $block $and_cell $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      set enable [$gate findITerm ENA]
+      [$product findITerm A] connect [[$parent findITerm ENA] getNet]
+      [$product findITerm B] connect [$enable getNet]
+      [$product findITerm Y] connect $net
+      $enable disconnect
+      $enable connect $net
+      set clock [$gate findITerm CLK]
+      $clock disconnect
+      $clock connect [[$parent findITerm CLK] getNet]
+      lassign [$gate getLocation] x y
+      $product setLocation $x $y
+      $product setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "clock gates moved to their parents' clock: $count"
+}
 
 proc hold_block_clocks {} {
+  flatten_clock_gates
+
+  # builder balancing
+  # With every gate one level below the root, the builder's own latency balancing evens out the
+  # gated branches here, so the top drops the stage's -no_insertion_delay, which the tile needs.
+  rename ::clock_tree_synthesis ::clock_tree_builder
+  proc ::clock_tree_synthesis {args} {
+    ::clock_tree_builder {*}[lsearch -all -inline -not -exact $args -no_insertion_delay]
+  }
+
   set block [ord::get_db_block]
   set ::block_clock_pins {}
   foreach inst [$block getInsts] {
@@ -61,7 +137,145 @@ proc delay_loads {net loads count name} {
   }
 }
 
+# clock port
+# The port's driving cell would carry the 180 um from the die edge to the tree's root alone, so a
+# chain of wide buffers starts at the pin and ends at the root.
+proc buffer_clock_port {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port [$block findBTerm clk]
+  set net [$port getNet]
+  set loads [$net getITerms]
+  set box [$port getBBox]
+  set start_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set start_y [expr {max([$box yMax], 2.0 * $dbu)}]
+  lassign [center $loads] end_x end_y
+  set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / $dbu}]
+  set count [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  foreach load $loads {
+    $load disconnect
+  }
+  set input $net
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set x [expr {$start_x + $fraction * ($end_x - $start_x)}]
+    set y [expr {$start_y + $fraction * ($end_y - $start_y)}]
+    set input [add_buffer $::trunk_buffer clock_trunk_$index $x $y $input]
+  }
+  foreach load $loads {
+    $load connect $input
+  }
+  puts [format "clock port: %d buffers over %.0f um" $count $length]
+  return $input
+}
+
+# macro clocks
+# The stage hangs each SRAM on the nearest leaf of any tree, which can be a gated one, and a
+# leaf's wire to a pin on the macro's edge took up to 370 ps. Each SRAM instead gets a chain of
+# buffers from the buffer below its own clock net that brings it closest to that net's leaves.
+proc root_net {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc macro_chain {pin candidates target stage_delay name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_error 1e30
+  foreach candidate $candidates {
+    lassign $candidate buffer arrival
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set length [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}]
+    set stages [expr {max(1, int(ceil($length / $::macro_step)))}]
+    set error [expr {abs($arrival + $stages * $stage_delay - $target)}]
+    if {$error < $best_error} {
+      set best [list $buffer $stages $arrival]
+      set best_error $error
+    }
+  }
+  lassign $best buffer stages arrival
+  lassign [$buffer getLocation] start_x start_y
+  set input [[$buffer findITerm Y] getNet]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set input [add_buffer $::block_buffer ${name}_$stage [expr {$start_x + $fraction * ($x - 2000 - $start_x)}] \
+      [expr {$start_y + $fraction * ($y - $start_y)}] $input]
+  }
+  $pin disconnect
+  $pin connect $input
+  return $best
+}
+
+proc remove_macro_chain {pin name stages} {
+  set block [ord::get_db_block]
+  $pin disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [$block findInst ${name}_$stage]
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+proc rehook_macro_clocks {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[catch {pin_arrival "[[$driver getInst] getName]/Y" slow} arrival]} continue
+    set root [root_net $net]
+    dict lappend buffers $root [list [$driver getInst] $arrival]
+    if {[string match clkbuf_leaf* [[$driver getInst] getName]]} {
+      dict lappend leaves $root $arrival
+    }
+  }
+
+  # first chains, with a stage delay from the tree's own buffers
+  set chains {}
+  set index 0
+  foreach entry $::held {
+    lassign $entry pin old_net
+    $pin disconnect
+    if {![dict exists $leaves $old_net]} {
+      $pin connect $old_net
+      puts "[[$pin getInst] getName]/clk on [$old_net getName]"
+      continue
+    }
+    set times [dict get $leaves $old_net]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set name clock_macro_$index
+    incr index
+    set chosen [macro_chain $pin [dict get $buffers $old_net] $target $::macro_stage_delay $name]
+    lappend chains [list $pin $old_net $target $name {*}$chosen]
+  }
+  estimate_parasitics -placement
+
+  # second chains
+  # A chain's wires differ from the tree's, so each SRAM that is more than macro_tolerance off its
+  # leaves is built again with the stage delay that its first chain showed.
+  foreach chain $chains {
+    lassign $chain pin old_net target name buffer stages arrival
+    set macro_arrival [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
+    set stage_delay [expr {($macro_arrival - $arrival) / $stages}]
+    if {abs($macro_arrival - $target) > $::macro_tolerance} {
+      remove_macro_chain $pin $name $stages
+      set chosen [macro_chain $pin [dict get $buffers $old_net] $target $stage_delay ${name}_again]
+      lassign $chosen buffer stages arrival
+    }
+    puts [format "%s/clk below %s: %.1f ps against leaves at %.1f ps, then %d buffers from %s at %.1f ps" \
+      [[$pin getInst] getName] [$old_net getName] $macro_arrival $target $stages [$buffer getName] $arrival]
+  }
+}
+
 proc build_block_clocks {} {
+  rehook_macro_clocks
+  set ::block_clock_net [buffer_clock_port]
   # H-tree
   # A column's north and south tiles face each other across the spine, so one buffer in the
   # spine serves each column, one more each pair of columns, and the root both pairs.
@@ -102,7 +316,12 @@ proc build_block_clocks {} {
     set count [expr {int(abs($difference) / 20.0)}]
     if {$count == 0} break
     if {$difference > 0} {
-      set register_loads [lsearch -all -inline -not -exact [$::block_clock_net getITerms] $tile_load]
+      set register_loads {}
+      foreach load [$::block_clock_net getITerms] {
+        if {$load ne $tile_load && ![$load isOutputSignal]} {
+          lappend register_loads $load
+        }
+      }
       delay_loads $::block_clock_net $register_loads $count register_delay_$round
     } else {
       delay_loads $::block_clock_net [list $tile_load] $count tile_delay_$round
