@@ -14,8 +14,8 @@ kfdp_tile,excepted_endpoints,0
 kfdp_tile,exceptions,2
 kfdp_tile,hold_slack_ns,0.001016
 kfdp_tile,period_ns,0.943
-kfdp_tile,power_mw,13.9734
-kfdp_tile,setup_slack_ns,-0.006467
+kfdp_tile,power_mw,13.9737
+kfdp_tile,setup_slack_ns,0.006692
 kfdp_tile,synth_cells,53272
 kfdp_tile,timed_endpoints,29446
 kfdp_tile,wire_length_um,312412

@@ -44,6 +44,32 @@ The tile's own floorplan check on the final database passed (utilization
 58.03% of the floorplan's cell area), and ``make scan-tile`` flushed all
 eight chains of 903 to 909 flops on the final netlist.
 
+kfdp_tile, second whole run
+---------------------------
+
+The tile's ECO stage (runs/eco.rst) swapped nine cells to SLVT on the routed
+database, and the final stage now reads its SPEF back for each corner.
+``signoff run signoff/kfdp_tile.toml -j 6 --record`` on that database took
+30 minutes and ended in SIGNOFF FAIL with 24 checks passed:
+
+=========== ======================================================================
+Check       Result
+=========== ======================================================================
+slack       setup +6.7 ps at SS, hold +1.0 ps at SS and +4.0 ps at FF
+electrical  open: 9 pins over the 320 ps slew limit at SS, worst 328.5 ps, all on net3534
+gatesim     24 of 24 items, from three random starts and from all ones, on both netlists
+drc, lvs    passed, 15,800 stock markers in the 36 windows the deck ran on, not judged
+others      design, bench, coverage, mutants, size, equiv, rtl, structure, crossings,
+            placement, grid, routing, power (13.97 mW), ir, corners, parasitics, clocks,
+            sdc, constrained and exceptions passed
+=========== ======================================================================
+
+The slack check failed only on its row in signoff/pending, which named the
+setup miss that the ECO had closed. The row was removed, and
+``--only slack,electrical --record`` renewed those figures. Gate-level runs
+pass from all ones because the RTL's hazard checks now wait for a clock edge
+inside reset before they judge.
+
 kfdp_top
 --------
 

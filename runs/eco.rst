@@ -1,0 +1,66 @@
+ECO of the routed tile
+======================
+
+The tile's first whole sign-off run (commit 18688a6) missed setup by 6.5 ps
+at SS on three endpoints of the broadcast's scale fanout, and found 47 pins
+over the 320 ps slew limit at SS. The slew misses sit on four nets, each
+driven by a BUFx2 port buffer at the south edge and running about 90 um north
+to 21 flip-flop D pins (about 33 fF, of which 24 fF is wire).
+
+Stage
+-----
+
+``flow/scripts/eco.tcl`` runs between ``route`` and ``final``. It extracts
+the routed tile in a session of its own (``flow/scripts/extract.tcl``),
+because extraction rebuilds every wire without the router's patches, and
+reads the SPEF back for each corner. It then swaps masters between threshold
+flavours of the same cell, which keeps footprint and pins, so no placement or
+routing follows:
+
+* the driver of every net over the slew limit
+* the slowest cell on the worst setup path, until setup has 5 ps of margin
+
+Each swap is undone if it takes fast-corner hold below +2 ps or slow-corner
+hold below where it started. Cells that drive clock nets and registers keep
+their masters. Its changes go to ``reports/eco_changes.txt``:
+
+=================== ====================== ========================================
+Cell                Swap                   Reason
+=================== ====================== ========================================
+input3534           BUFx2 L to SL          slew on net3534
+input3574           BUFx2 L to SL          slew on net3574
+input3525           BUFx2 L to SL          slew on net3525
+input3524           BUFx2 L to SL          slew on net3524
+u_update/_19316_    OA211x2 L to SL        setup to rxx_partial_10[32]
+u_update/_19305_    OR3x1 R to SL          setup to rxx_partial_10[32]
+u_update/_19449_    AND3x1 R to SL         setup to rxx_partial_10[36]
+u_update/_19324_    OA211x2 R to SL        setup to rxx_partial_10[32]
+u_update/_19337_    XNOR2x2 R to SL        setup to rxx_partial_10[37]
+=================== ====================== ========================================
+
+Results
+-------
+
+From the final stage's report on a fresh extraction:
+
+====================== ============== ==============
+Figure                 Before         After
+====================== ============== ==============
+setup at SS            -6.5 ps        +6.7 ps
+hold at SS             +1.8 ps        +1.8 ps
+hold at FF             +4.0 ps        +4.0 ps
+pins over slew limit   47             9
+SLVT share             19.1%          19.2%
+clock insertion        293 / 169 ps   293 / 169 ps
+====================== ============== ==============
+
+The clock insertion is unchanged, so the top's tree stays balanced. The
+tile's LEF is unchanged, and its Liberty views change on the four swapped
+port buffers' inputs.
+
+The nine pins left are all on net3534: with the SLVT BUFx2, its wire still
+takes the slew at the far flip-flops to 321 to 329 ps. No stronger buffer has
+the BUFx2's width, and a BUFx3 or a buffer near the far loads needs placement
+and routing. A first ECO that inserted buffers and rerouted incrementally
+ended its second detailed-routing pass with 376 violations, 222 of them M1
+spacing that did not fall between passes, and was stopped.
