@@ -94,6 +94,27 @@ proc hold_block_clocks {} {
   }
 }
 
+# a buffer on a legal site that legalization leaves where it is
+proc fix_on_site {inst x y} {
+  set block [ord::get_db_block]
+  set best ""
+  set best_distance 1e30
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set column [expr {int(round(($x - [$box xMin]) / double($site)))}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
+  $inst setPlacementStatus FIRM
+}
+
 proc add_buffer {master name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -138,34 +159,42 @@ proc delay_loads {net loads count name} {
 }
 
 # clock port
-# The port's driving cell would carry the 180 um from the die edge to the tree's root alone, so a
-# chain of wide buffers starts at the pin and ends at the root.
+# The channel above the clock pin has no rows, and legalization moved a buffer placed at the pin
+# 160 um west. The first buffer of the trunk therefore stands fixed on the nearest site above the
+# pin, at the spine, and more follow to the root where it is far.
 proc buffer_clock_port {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port [$block findBTerm clk]
   set net [$port getNet]
   set loads [$net getITerms]
-  set box [$port getBBox]
-  set start_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set start_y [expr {max([$box yMax], 2.0 * $dbu)}]
-  lassign [center $loads] end_x end_y
-  set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / $dbu}]
-  set count [expr {max(1, int(ceil($length / $::trunk_step)))}]
   foreach load $loads {
     $load disconnect
   }
-  set input $net
-  for {set index 0} {$index < $count} {incr index} {
+  set box [$port getBBox]
+  set input [add_buffer $::trunk_buffer clock_trunk_0 [$box xMin] [$box yMax] $net]
+  set first [$block findInst clock_trunk_0]
+  fix_on_site $first [$box xMin] [$box yMax]
+  lassign [$first getLocation] start_x start_y
+  lassign [center $loads] end_x end_y
+  set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / $dbu}]
+  set count [expr {int(ceil($length / $::trunk_step))}]
+  for {set index 1} {$index < $count} {incr index} {
     set fraction [expr {double($index) / $count}]
     set x [expr {$start_x + $fraction * ($end_x - $start_x)}]
     set y [expr {$start_y + $fraction * ($end_y - $start_y)}]
     set input [add_buffer $::trunk_buffer clock_trunk_$index $x $y $input]
+    fix_on_site [$block findInst clock_trunk_$index] $x $y
   }
   foreach load $loads {
     $load connect $input
   }
-  puts [format "clock port: %d buffers over %.0f um" $count $length]
+
+  # Repair buffers on the pin's wire land where the channel has no rows and are legalized far
+  # off, so the wire keeps its port's drive.
+  $net setDoNotTouch 1
+  puts [format "clock port: first buffer at (%.1f, %.1f), %d more over %.0f um" [expr {$start_x / double($dbu)}] \
+    [expr {$start_y / double($dbu)}] [expr {max(0, $count - 1)}] $length]
   return $input
 }
 
@@ -273,7 +302,58 @@ proc rehook_macro_clocks {} {
   }
 }
 
+# chains by arrival
+# The stage keeps a chain's leaf groups in the order the chain first met them, and links into a
+# later leaf took 9,767 hold buffers at the top. The groups go latest first instead, so that each
+# link runs from a later leaf to an earlier one, and each chain keeps its first and last groups.
+proc order_chains {} {
+  set arrivals {}
+  dict for {clock leaves} [leaf_arrivals] {
+    set arrivals [dict merge $arrivals $leaves]
+  }
+  foreach port [get_ports scan_in*] {
+    set input [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
+      set cell [[lindex [$input getITerms] 0] getInst]
+      if {[string match BUF* [[$cell getMaster] getName]]} {
+        set input [[$cell findITerm Y] getNet]
+      }
+    }
+    if {$input eq "NULL"} continue
+    set members [chain_members $input]
+    if {[llength $members] < 2} continue
+    set groups {}
+    foreach inst $members {
+      dict lappend groups [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] $inst
+    }
+    set first [lindex [dict keys $groups] 0]
+    set last [[[[[lindex $members end] findITerm CLK] getNet] getFirstOutput] getInst]
+    set middle {}
+    dict for {leaf group} $groups {
+      if {$leaf ne $first && $leaf ne $last} {
+        lappend middle [list $leaf [expr {[dict exists $arrivals $leaf] ? [dict get $arrivals $leaf] : 0.0}]]
+      }
+    }
+    set ordered [dict get $groups $first]
+    foreach entry [lsort -real -decreasing -index 1 $middle] {
+      lappend ordered {*}[dict get $groups [lindex $entry 0]]
+    }
+    if {$last ne $first} {
+      lappend ordered {*}[dict get $groups $last]
+    }
+    set net $input
+    foreach inst $ordered {
+      set pin [$inst findITerm SI]
+      $pin disconnect
+      $pin connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    puts "[get_full_name $port]: [dict size $groups] leaf groups, latest first"
+  }
+}
+
 proc build_block_clocks {} {
+  order_chains
   rehook_macro_clocks
   set ::block_clock_net [buffer_clock_port]
   # H-tree

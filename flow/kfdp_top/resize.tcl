@@ -52,6 +52,10 @@ set spine_bottom [expr {round(($core_margin + [[[ord::get_db] findMaster kfdp_ti
 $reset_buffer setLocation $pin_x $spine_bottom
 $reset_buffer setPlacementStatus PLACED
 
+# A repair buffer on the channel wire was legalized 156 um east on the die's edge, and the reset
+# took 378 ps to come back to the spine, so the wire keeps the port's drive.
+$reset_port_net setDoNotTouch 1
+
 # coefficient table reads
 # The table's read register took its place between the macro and the broadcast, and the
 # derated read missed by 155 ps. Its flops go beside the macro's output pins, and the broadcast
