@@ -216,7 +216,19 @@ DR-17 from the reduction of the top's buffers and coefficient path
        between about 490 and 1,070 ps (a setup skew of 551 ps at the slow
        corner), so hold repair put in 26,286 buffers and still missed by
        435 ps, and setup missed by 418 ps (``runs/clock_tree.rst``).
-     - Open. A trunk from the clock pin along the spine to both macro ends,
-       with the tree builder below each tap, as the tiles' clock pins
-       already have.
-     - ``cts`` stage of the top.
+     - Each clock gate behind another takes its parent's clock with the
+       product of both enables, the tree builder balances the gated branches,
+       each SRAM hangs on a chain below its own clock net, and the clock pin
+       drives the root through a trunk that is fixed at the spine. Registers
+       spread over 623 to 718 ps (1st to 99th percentile) before repair.
+     - ``cts`` stage of the top; the top is not routed yet.
+   * - DR-22
+     - medium
+     - Gate-level bench runs from an all-ones start stop at time 0, because
+       the RTL's hazard checks judge state that reset has not yet cleared
+       (``kfdp_feeder_output``, sign-off's gatesim check on the tile).
+     - Each module's hazard checks wait for a clock edge inside reset, by a
+       simulation-only flag. The synthesized netlists of both levels are
+       unchanged apart from source line attributes.
+     - Sign-off's gatesim check on the tile: 24 of 24 items pass, from three
+       random starts and from all ones.

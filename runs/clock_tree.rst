@@ -169,3 +169,47 @@ SRAM at 834 ps, so the east feeder's lane 1 memories remain the latest sinks.
 Before repair, the worst hold slack was -153 ps, on the data inputs of that
 SRAM, and the worst setup slack -885 ps, from the core reset synchronizer to
 the enables of the flattened gates, whose clock pins now switch at the root.
+
+Top, second tree in the flow
+----------------------------
+
+The ``cts`` stage of commit 2cb7905 built this tree on the placed top, then
+repaired it. Read on its database at the slow corner with placement
+parasitics, every arrival had moved about 270 ps later than in the variant
+above, with the spread kept:
+
+================== ============= ======================
+Sinks              Before repair After repair
+================== ============= ======================
+registers 1-99%    623-718 ps    890-986 ps
+registers, median  666 ps        934 ps
+tile clock pins    330 ps        605 ps
+SRAMs              616-834 ps    818-1,102 ps
+================== ============= ======================
+
+A trace of the latest register's clock path showed why. The stage had placed
+the trunk's first buffer at the clock pin, where the channel between the
+south tiles has no rows, and legalization moved it to (131.8, 1.9) um, 157 um
+west of the pin, so the root switched at 457 ps. The reset took the same
+detour: a repair buffer on its pin's wire was legalized at (446.1, 5.7) um,
+and its stage alone took 378 ps, so ``rst_n`` reached ``so_valid`` after
+937 ps against 519 ps.
+
+The stage's report gave a setup slack of -418.4 ps (that reset path), a hold
+slack of -77.2 ps after 20,794 hold buffers on 14,388 endpoints, and a setup
+skew of 426 ps between a broadcast register and a tile clock pin. Setup
+repair took the gating checks of the clock gates from -343 to -152 ps, on 32
+endpoints, the enables of the output ring's gates among them. Of the 13,375
+buffers in hold chains that could be traced, 9,767 feed scan inputs, 1,870
+flip-flop D pins and 1,738 logic.
+
+Global routing then spent 22 minutes in pin access and over 70 minutes in
+overflow iterations, disabling the non-default rule of two clock nets, and
+was stopped before it printed its congestion. The top was not routed.
+
+Commit 7b6b4cd fixes the trunk's first buffer on the nearest site above the
+pin, at the spine, and marks the clock and reset pins' wires don't-touch, so
+that they keep the port's drive. It also orders each chain's leaf groups
+latest first, which cut the hold misses on scan inputs before repair from
+4,886 to 4,498 of 10,178 at the fast corner, so most of them are links within
+one leaf, not between leaves.

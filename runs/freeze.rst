@@ -18,3 +18,16 @@ failing test, named in its commit and in doc/design_review.rst.
 
 Known open items at freeze: the top is 93,976 cells at synthesis against
 the allowed 60,000 (runs/top_size.rst), and six mutants survive.
+
+Changes after freeze
+--------------------
+
+Commit 88cbec5 (DR-22) guards the RTL's hazard checks with a
+simulation-only flag that is set at a clock edge inside reset, because
+sign-off's gate-level runs from an all-ones start stopped at time 0 on the
+output ring's overflow check. Both levels' synthesized netlists are
+identical to those of the freeze apart from Yosys source attributes, so the
+layouts stand. On that RTL the top's bench passed 16 of 16 items with
+99.85% of lines and 99.60% of branches covered (``--only
+design,bench,coverage``), and the tile's whole run of commit 46bfadf passed
+its bench, coverage and mutants checks.

@@ -82,3 +82,12 @@ are taken to be equivalent by reasoning, and no proof was run:
   meet. The wrapper's one-access assertion never fired.
 
 The bench with these additions passes 16 of 16 items in 53 s.
+
+The tile's own draw
+-------------------
+
+The tile's whole run of commit 46bfadf, through the top's bench, caught 29
+of 30 mutants over all modules and 20 of 20 in control logic. The survivor
+is ``kfdp_tile_multiplier.sv:91``, bit 37 of the 39-bit ``sum_q`` of
+multiplier 0 stuck at 1. No test has been added for it yet, and whether any
+product in the bench's cases sets that bit has not been checked.

@@ -25,6 +25,9 @@ top, output register           detailed placement  -56.3    -437.8    n/a      n
 top, first tree                clock tree          stopped in repair at -1,143 ps after 28,043 chain buffers     clock_tree.rst
 top, builder's tree            clock tree          -418.4   -35,108   -434.6   n/a      n/a  26,286 hold buffers clock_tree.rst
 tile, routed (signoff)         GDS, sign-off       -6.5     -12.2     +1.0     0        0    59,257 cells, 69.6% signoff.rst
+top, gates flattened           clock tree          -418.4   -6,062    -77.2    n/a      n/a  20,794 hold buffers clock_tree.rst
+top, same                      global route        stopped after 70 minutes of overflow iterations             clock_tree.rst
+tile, ECO (signoff)            GDS, sign-off       +6.7     0         +1.0     0        0    9 threshold swaps   eco.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
