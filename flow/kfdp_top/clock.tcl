@@ -78,9 +78,12 @@ proc hold_block_clocks {} {
   # builder balancing
   # With every gate one level below the root, the builder's own latency balancing evens out the
   # gated branches here, so the top drops the stage's -no_insertion_delay, which the tile needs.
+  # Global routing dropped the double-spaced rule of the gated trees' root nets one net at a time,
+  # with a round of overflow iterations after each, and ran for over an hour, so the top's tree
+  # gets no such rule.
   rename ::clock_tree_synthesis ::clock_tree_builder
   proc ::clock_tree_synthesis {args} {
-    ::clock_tree_builder {*}[lsearch -all -inline -not -exact $args -no_insertion_delay]
+    ::clock_tree_builder {*}[lsearch -all -inline -not -exact $args -no_insertion_delay] -apply_ndr none
   }
 
   set block [ord::get_db_block]
