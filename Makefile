@@ -290,6 +290,18 @@ views: $(tile)/gds.stamp $(top)/gds.stamp abstract-tile
 	  $(handoff)/kfdp_tile/
 	@ls $(handoff)/*
 
+# congestion
+# A quick global route of the top's clock-tree database, summed over 40 um squares.
+.PHONY: congestion-top
+congestion-top: export LIB_FILES = $(call liberty,kfdp_top)
+congestion-top: export FAST_LIB_FILES = $(call liberty,kfdp_top,BC)
+congestion-top: $(top)/cts.stamp
+	LEVEL=kfdp_top BUILD_DIR=$(abspath $(top)) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=$(CURDIR)/flow/constraints/kfdp_top.func.sdc STAGE_INPUT=$(abspath $(top))/cts.odb \
+	  REPORT=$(abspath $(top))/reports/congestion_quick.rpt \
+	  openroad -no_init -exit -threads $(THREADS) scripts/congestion.tcl > $(top)/logs/congestion_quick.log 2>&1
+	$(PYTHON) scripts/congestion_squares.py $(top)/reports/congestion_quick.rpt
+
 # own checks
 # What signoff does not measure: chains flushed on the final netlists, control outputs known
 # after reset in a four-state simulation of the RTL, and the figures below.

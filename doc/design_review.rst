@@ -90,7 +90,10 @@ DR-17 from the reduction of the top's buffers and coefficient path
        3,500 nets at the cut beside each feeder.
      - Spine of about 100 um, tile pins on M3 and M5 along the spine edge.
      - Top floorplan and global route with overflow and the congestion map
-       at both spine cuts. Not run yet: the top is placed, not routed.
+       at both spine cuts. First global route (runs/routing.rst): no 40 um
+       square of the spine between the tiles is above 70 overflow, but the
+       ends beside the feeders' SRAMs carry most of 7,664, so the top is not
+       routed.
    * - DR-8
      - medium
      - A single-port material table serves one material a cycle, so a stall

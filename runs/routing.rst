@@ -89,3 +89,53 @@ GDS or sign-off run yet.
 With the congestion cleared, the next fixes are for the tree: the leaf
 balancing overshot, taking the latest leaf from 348.0 to 393.4 ps, and
 ``report_clock_skew`` still gives 270 ps between single register pins.
+
+Top, first global route
+-----------------------
+
+The top's ``groute`` stage on the clock tree of commit 2cb7905 spent 22
+minutes in pin access, then global routing dropped the double-spaced rule of
+one clock root net at a time (GRT-0273, 16 nets in 40 minutes), each with
+another round of overflow iterations, and was stopped before it printed a
+congestion total. The same database, with the non-default rules of its 307
+nets removed, was routed in a session of its own with the stage's layers and
+adjustment and two overflow iterations, the commands that
+``scripts/congestion.tcl`` holds (``make congestion-top``). Its global route
+took 2 minutes 51 seconds:
+
+====== ========= ========= ======== ========
+Layer  Resource  Demand    Usage    Overflow
+====== ========= ========= ======== ========
+M2     3,488,695 591,106   16.9%    277
+M3     4,436,698 1,172,823 26.4%    255
+M4     3,403,219 789,054   23.2%    4,580
+M5     3,669,278 744,264   20.3%    198
+M6     2,711,294 717,509   26.5%    2,219
+M7     2,726,100 192,626   7.1%     135
+Total  20,435,284 4,207,382 20.6%   7,664
+====== ========= ========= ======== ========
+
+Usage is low overall, and the overflow is local. Summed over 40 um squares
+of its 5,697 congested cells (``scripts/congestion_squares.py``, 7,630 in
+all), nearly all of it lies at the spine's height
+(y from 160 to 280 um) in the two ends, between the SRAM columns and the
+outer tile columns:
+
+=============== =============== ========
+Square x (um)   Square y (um)   Overflow
+=============== =============== ========
+440-480         200-240         1,460
+120-160         240-280         997
+440-480         160-200         836
+80-120          200-240         763
+440-480         240-280         720
+480-520         200-240         564
+480-520         240-280         494
+120-160         200-240         360
+=============== =============== ========
+
+The spine between the tiles, where DR-7 expected the cuts to crowd, shows
+no square above 70. The crowding is where each feeder's lanes sit between
+its SRAMs and the first tile column, mostly on the east-west layers M4 and
+M6. The top's tree now gets no non-default rule (commit dc598ce). The ends'
+floorplan is not changed yet, so the overflow in the ends is open.

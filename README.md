@@ -123,6 +123,7 @@ with pytest.
 | `make flat-timing`, `make clock-tree`, `make slvt` | flat timing, skew and insertion, SLVT share over both levels |
 | `make idle-power` | idle against workload standard-cell power at TT on the final netlists, gate-level |
 | `make check-floorplan` | holds the placed levels to the floorplan targets |
+| `make congestion-top` | a quick global route of the top's clock-tree database, overflow by 40 um square |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
 
 The test command is `bash .ci/run`.
