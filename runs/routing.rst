@@ -135,7 +135,14 @@ Square x (um)   Square y (um)   Overflow
 =============== =============== ========
 
 The spine between the tiles, where DR-7 expected the cuts to crowd, shows
-no square above 70. The crowding is where each feeder's lanes sit between
-its SRAMs and the first tile column, mostly on the east-west layers M4 and
-M6. The top's tree now gets no non-default rule (commit dc598ce). The ends'
-floorplan is not changed yet, so the overflow in the ends is open.
+no square above 70. The crowding is where each feeder's lanes sit beside
+its SRAMs, mostly on the east-west layers M4 and M6. In the west end the
+SRAMs stand in four columns 16.7 um wide with 9.5 um between them, in three
+rows at y from 50 to 134, 181 to 265 and 315 to 399 um, so the middle row
+fills the spine's band (173 to 274 um) and the lanes' logic and the spine's
+east-west wires share the gaps between columns. The east end mirrors it.
+
+The top's tree now gets no non-default rule (commit dc598ce). The ends'
+floorplan is not changed yet: moving the middle row of SRAMs out of the
+spine's band needs a new macro placement and every later stage, so the
+overflow in the ends is open.
