@@ -61,7 +61,9 @@ with its ECO stage, its LEF and Liberty views written one corner a session,
 and a whole `signoff run` (commit 46bfadf) in which every check but
 electrical passes, gate-level runs from all ones included. The scan chains
 of both levels are reachable from the top's ports, and the flow's stages
-through GDS, the hand-off views and `make signoff` are scripts.
+through GDS, the hand-off views and `make signoff` are scripts. `bash .ci/run`
+passed from a clean clone of commit fd99d3c with an empty HOME, in about 40
+minutes.
 
 Open, each with its reason and figure in signoff/pending:
 
