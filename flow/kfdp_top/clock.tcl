@@ -6,7 +6,7 @@
 set block_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_step 80.0
+set trunk_step 120.0
 set macro_step 50.0
 set macro_stage_delay 38.0
 set macro_tolerance 25.0
@@ -182,12 +182,23 @@ proc buffer_clock_port {} {
   lassign [center $loads] end_x end_y
   set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / $dbu}]
   set count [expr {int(ceil($length / $::trunk_step))}]
+  set previous [$first getLocation]
   for {set index 1} {$index < $count} {incr index} {
     set fraction [expr {double($index) / $count}]
     set x [expr {$start_x + $fraction * ($end_x - $start_x)}]
     set y [expr {$start_y + $fraction * ($end_y - $start_y)}]
-    set input [add_buffer $::trunk_buffer clock_trunk_$index $x $y $input]
-    fix_on_site [$block findInst clock_trunk_$index] $x $y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] clock_trunk_$index]
+    fix_on_site $buffer $x $y
+    if {[$buffer getLocation] eq $previous} {
+      odb::dbInst_destroy $buffer
+      break
+    }
+    set previous [$buffer getLocation]
+    set output [odb::dbNet_create $block clock_trunk_${index}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set input $output
   }
   foreach load $loads {
     $load connect $input
@@ -197,7 +208,7 @@ proc buffer_clock_port {} {
   # off, so the wire keeps its port's drive.
   $net setDoNotTouch 1
   puts [format "clock port: first buffer at (%.1f, %.1f), %d more over %.0f um" [expr {$start_x / double($dbu)}] \
-    [expr {$start_y / double($dbu)}] [expr {max(0, $count - 1)}] $length]
+    [expr {$start_y / double($dbu)}] [expr {$index - 1}] $length]
   return $input
 }
 
