@@ -213,3 +213,33 @@ that they keep the port's drive. It also orders each chain's leaf groups
 latest first, which cut the hold misses on scan inputs before repair from
 4,886 to 4,498 of 10,178 at the fast corner, so most of them are links within
 one leaf, not between leaves.
+
+Top, third tree in the flow
+---------------------------
+
+With the fixes of commits 7b6b4cd and dc598ce the top ran again from its
+resize stage. At placement the reset path to ``so_valid`` now met its budget
+by 39.7 ps (479.3 ps against 519 ps, read on the placed database with
+placement parasitics), where the repair buffer's detour had cost it 418 ps.
+
+The ``cts`` stage put the trunk's first buffer at (288.5, 173.3) um, where
+the channel meets the spine. The clock pin's own 173 um wire, driven by the
+port's BUFx2, then comes before it, and the stage read the top's registers
+at 745 ps before repair, against 626 ps in the unlegalized build above:
+
+========================== ==============================
+Figure                     After repair
+========================== ==============================
+setup, worst               -184.3 ps on 202 endpoints
+hold, worst                -78.4 ps, 19,819 hold buffers
+hold endpoints before      13,622
+========================== ==============================
+
+The worst setup paths are gating checks: the enables of the output ring's
+gates arrive from registers on the balanced tree, at about 775 ps, while
+the gates' own clock pins switch one whole gated tree earlier. The stage
+then stopped in its placement check (DPL-0033): the trunk's second buffer
+had been fixed on the same site as the first, because the root lay below
+the spine and the nearest row on the way was the same one. Commit 390c9e9
+spaces the trunk's buffers 120 um apart and skips a site already taken, and
+the stage was started again.

@@ -64,3 +64,19 @@ the BUFx2's width, and a BUFx3 or a buffer near the far loads needs placement
 and routing. A first ECO that inserted buffers and rerouted incrementally
 ended its second detailed-routing pass with 376 violations, 222 of them M1
 spacing that did not fall between passes, and was stopped.
+
+A wider buffer
+--------------
+
+A draft stage (not in the flow) replaced ``input3534`` on the ECO stage's
+output by a BUFx3 SLVT, which left no slew miss on net3534 with the routed
+extraction. No row neighbour of the buffer is a filler, so it removed the
+nearest run of three fillers, 2.0 um wide, and legalization moved the
+buffer 2.3 um into it with every other cell locked. Only ``bc_data[30]`` and
+net3534 lost their wires. Detailed routing still revisited the whole tile:
+its first pass took 20 minutes and left 386 violations (222 M1 spacing, 136
+M2 spacing), the second 359, and the run was stopped. The 222 M1 violations
+equal those of the earlier ECO that had removed every filler, so they most
+likely appear whenever the router reads the routed database again, and not
+from the edit. That was not confirmed: a DRC check of the unchanged ECO
+database was started and did not finish. The nine pins stay open.
