@@ -222,9 +222,10 @@ DR-17 from the reduction of the top's buffers and coefficient path
      - Each clock gate behind another takes its parent's clock with the
        product of both enables, the tree builder balances the gated branches,
        each SRAM hangs on a chain below its own clock net, and the clock pin
-       drives the root through a trunk that is fixed at the spine. Registers
-       spread over 623 to 718 ps (1st to 99th percentile) before repair.
-     - ``cts`` stage of the top; the top is not routed yet.
+       drives the root through a trunk that is fixed at the spine.
+     - ``cts`` stage of the top (commit 390c9e9): registers at 649 to 754 ps
+       (1st to 99th percentile) after repair, the tiles' at 727 ps. The
+       insertion is still over 600 ps, and the top is not routed yet.
    * - DR-22
      - medium
      - Gate-level bench runs from an all-ones start stop at time 0, because

@@ -243,3 +243,40 @@ had been fixed on the same site as the first, because the root lay below
 the spine and the nearest row on the way was the same one. Commit 390c9e9
 spaces the trunk's buffers 120 um apart and skips a site already taken, and
 the stage was started again.
+
+Top, fourth tree in the flow
+----------------------------
+
+The ``cts`` stage of commit 390c9e9 completed. Its trunk is one BUFx16f at
+(288.5, 173.3) um, 85 um from the root, and the stage read the top's
+registers at 726 ps and the tiles' at 724 ps before repair. Read on its
+database at the slow corner with placement parasitics after repair:
+
+=================== ==========================
+Sinks               Arrival
+=================== ==========================
+registers 1-99%     649-754 ps, median 701 ps
+latest register     773 ps
+tile clock pins     434 ps (registers 727 ps)
+SRAMs               620-878 ps
+=================== ==========================
+
+The stage's report after repair:
+
+============================ =========================================
+Figure                       Result
+============================ =========================================
+setup, worst                 -332.7 ps, ``scan_in[0]`` to ``u_regs``
+gating checks, worst         -180.2 ps, ``so_ready`` to the output gate
+reset to ``so_valid``        +39.3 ps
+hold, worst                  -79.1 ps, 19,723 hold buffers
+============================ =========================================
+
+The registers' spread of about 105 ps meets the skew target nearly, and
+the tiles' registers sit within it, but the insertion of about 700 ps is
+over the 600 ps target: the clock pin's 173 um wire from the port's BUFx2,
+before the first buffer can stand, takes about 120 ps of it. The worst
+setup paths are port paths in the functional mode (a scan input to the
+first flip-flop of its chain, far from the test pins) and the gating checks
+of the widest gates, whose enables come from input ports or the reset. Each
+is open.

@@ -28,6 +28,8 @@ tile, routed (signoff)         GDS, sign-off       -6.5     -12.2     +1.0     0
 top, gates flattened           clock tree          -418.4   -6,062    -77.2    n/a      n/a  20,794 hold buffers clock_tree.rst
 top, same                      global route        stopped after 70 minutes of overflow iterations             clock_tree.rst
 tile, ECO (signoff)            GDS, sign-off       +6.7     0         +1.0     0        0    9 threshold swaps   eco.rst
+top, pin wires kept            clock tree          stopped in its placement check (DPL-0033) after 19,819 hold buffers clock_tree.rst
+top, trunk at the spine        clock tree          -332.7   -4,875    -79.1    n/a      n/a  19,723 hold buffers clock_tree.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.

@@ -39,7 +39,7 @@ run behind it, and runs/table.rst lists every run.
 | Tile clocks at sign-off | skew 100 ps, insertion 600 ps | skew 109 ps, latency 293 ps at SS | `signoff run` (whole), tile, commit 18688a6 |
 | Tile power | no limit of its own | 13.97 mW on the workload | `signoff run` (whole), tile, commit 46bfadf |
 | Top setup at placement | WNS -47 ps or better | -56.3 ps, 11 endpoints, TNS -0.44 ns | `make report-top`, commit 1865a90, runs/placement.rst |
-| Top clock tree | skew 100 ps, insertion 600 ps | registers at 890 to 986 ps (1st to 99th percentile) after repair, 20,794 hold buffers (DR-21) | `cts` stage of the top, commit 2cb7905, runs/clock_tree.rst |
+| Top clock tree | skew 100 ps, insertion 600 ps | registers at 649 to 754 ps (1st to 99th percentile), tiles' registers at 727 ps, after repair with 19,723 hold buffers (DR-21) | `cts` stage of the top, commit 390c9e9, runs/clock_tree.rst |
 | DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst, before freeze |
 | DR-9 SRAM reads | met | table read flops beside the macro; east feeder SRAM enable and address pins -24.8 ps at placement | runs/placement.rst, commit 1865a90 |
 | Tile utilization | 58% at RTL freeze | 58.03% at floorplan, 63.9% placed | `make report-tile`, commit 77d60d9 |
@@ -71,15 +71,15 @@ Open, each with its reason and figure in signoff/pending:
   8.5 ps over the 320 ps slew limit at SS. Threshold swaps cannot close it,
   and a wider buffer needs an ECO with routing. The first such ECO did not
   converge in detailed routing (runs/eco.rst).
-- The top is not routed. Its second clock tree (DR-21, runs/clock_tree.rst)
-  keeps its registers within about 100 ps, but in the flow the trunk's first
-  buffer and a reset repair buffer were legalized far from the pins, which
-  put the registers at 890 to 986 ps and the reset path to `so_valid` at
-  937 ps against 519 ps. Global routing of that tree ran for over 70
-  minutes in overflow iterations and was stopped. Commit 7b6b4cd fixes both
-  pins' wires and runs the top again from its resize stage. The top's GDS,
-  hand-off views, whole sign-off run and `make signoff` are open, and its
-  crossing entries are not written.
+- The top is not routed. Its clock tree (DR-21, runs/clock_tree.rst) now
+  keeps its registers within about 105 ps of each other, the tiles'
+  registers among them, but their insertion is about 700 ps, the gating
+  checks of the widest clock gates miss setup by up to 180 ps, a scan input
+  misses its functional-mode budget by 333 ps, and hold repair adds about
+  20,000 buffers, half of them on scan links. Its first global route (runs/routing.rst) left 7,664
+  overflow, nearly all in the two ends, where the middle row of SRAMs stands
+  in the spine's band (DR-7). The top's GDS, hand-off views, whole sign-off
+  run and `make signoff` are open, and its crossing entries are not written.
 - The top is 93,976 cells at synthesis against the allowed 60,000
   (runs/top_size.rst).
 - Flat timing, skew and insertion over both levels, the SLVT share and the
