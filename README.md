@@ -12,7 +12,8 @@ controller, a register port and 30 SRAM macros.
 
 The picture is the placed `kfdp_tile` (68.3 x 172.8 um), with the multiplier
 pool and the update sums in their own colours and the pins along the south
-edge, which faces the spine at the top level.
+edge, which faces the spine at the top level. The routed tile, with its
+fillers, is in runs/kfdp_tile_routed.png.
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ run behind it, and runs/table.rst lists every run.
 | DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst, before freeze |
 | DR-9 SRAM reads | met | table read flops beside the macro; east feeder SRAM enable and address pins -24.8 ps at placement | runs/placement.rst, commit 1865a90 |
 | Tile utilization | 58% at RTL freeze | 58.03% at floorplan, 63.9% placed | `make report-tile`, commit 77d60d9 |
-| SLVT share | at most 28% of cells | tile 20.5% placed; top 17.0% placed | `make report-tile`, `make report-top` (estimates) |
+| SLVT share | at most 28% of cells | tile 19.2% routed, after the ECO; top 17.0% placed | ECO stage report, tile, commit 46bfadf; `make report-top` (estimate) |
 | Tile cells | 24,000 planned, 72,000 allowed | 53,272 at synthesis | runs/pool_size.rst |
 | Top cells | 40,000 planned, 60,000 allowed | 93,976 at synthesis | `make place-top`, commit 3781b90, runs/top_size.rst |
 | Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um | `make check-floorplan`, runs/placement.rst |
