@@ -42,7 +42,6 @@ module kfdp_feeder_input
   logic [POINTER_W-1:0] ring_read;
   logic [POINTER_W-1:0] ring_write;
   logic [SO_W-1:0] ring [RING];
-  logic            head_clk;
   logic [2:0]      count_next;
   logic [12:0]     beat_row;
   logic [7:0]      beat_group;
@@ -142,31 +141,22 @@ module kfdp_feeder_input
     end
   end
 
-  kfdp_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_from_ring | head_from_port),
-    .test_enable(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_data <= head_from_ring ? ring[ring_read] : si_data[SO_W-1:0];
+  // The head and the ring take the port's beat through a register enable and not a clock gate,
+  // because an enable that follows si_valid arrives after the early clock of a gate whose
+  // registers span the spine.
+  always_ff @(posedge clk) begin
+    if (head_from_ring || head_from_port) begin
+      head_data <= head_from_ring ? ring[ring_read] : si_data[SO_W-1:0];
+    end
   end
 
-  // one clock gate per entry
   for (genvar e = 0; e < RING; e++) begin : g_ring
-    logic            entry_clk;
     logic [SO_W-1:0] entry;
 
-    kfdp_clock_gate u_entry_gate (
-      .clk(clk),
-      .enable(ring_push & (ring_write == POINTER_W'(e))),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= si_data[SO_W-1:0];
+    always_ff @(posedge clk) begin
+      if (ring_push && ring_write == POINTER_W'(e)) begin
+        entry <= si_data[SO_W-1:0];
+      end
     end
 
     assign ring[e] = entry;

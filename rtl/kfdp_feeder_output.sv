@@ -21,7 +21,6 @@ module kfdp_feeder_output
   localparam int DEPTH = 4;
 
   logic            ring_clk;
-  logic            out_clk;
   logic            push_state;
   logic            push_aux;
   logic            pop;
@@ -97,15 +96,12 @@ module kfdp_feeder_output
   end
 
   // output register
-  kfdp_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(pop),
-    .test_enable(scan_en),
-    .gated_clk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_q <= ring[read_ptr];
+  // It loads through a register enable and not a clock gate, because pop follows so_ready and
+  // arrives after the early clock of a gate whose registers span the spine.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      out_q <= ring[read_ptr];
+    end
   end
 
   // so_valid falls with the asynchronous assertion of the reset port itself. out_full is low

@@ -12,9 +12,10 @@ set skew_step 20.0
 set skew_slack 10000.0
 
 # repair
-# Hold inside the tile reads a few ps worse in flat timing at the top than alone, so the tile
-# keeps a margin.
-set hold_margin 10
+# A scan link inside one leaf has about 15 ps of hold slack at the fast corner (QN at 29 ps, SI
+# hold at 5.5 ps, 8 ps of uncertainty), so a margin of 10 ps put 14,000 hold buffers on links
+# that a few ps of leaf skew brought under it. A 4 ps margin leaves those links alone.
+set hold_margin 4
 
 # routing
 set route_adjustment 0.25

@@ -52,6 +52,18 @@ foreach name $tiles {
 # which is the east feeder's first lane in the east.
 # Pins face the core, so the west end is mirrored about y. Heights step by 2.16 um, which holds
 # both the rows and the M4 tracks of the macro pins.
+# No macro stands at the spine's height: with a row of them there, the lanes' logic and the
+# spine's east-west wires shared the gaps between the columns, and global routing overflowed by
+# over 7,000 in the ends. Each column puts two macros in one tile row's height and one in the
+# other, alternating, each beside the spine first, so the spine's band runs free to the die edge.
+set spine_bottom [expr {$core_margin + $tile_height}]
+set spine_top [expr {$die_height - $core_margin - $tile_height}]
+proc grid_down {value} {
+  return [expr {2.16 * floor($value / 2.16 + 1e-6)}]
+}
+proc grid_up {value} {
+  return [expr {2.16 * ceil($value / 2.16 - 1e-6)}]
+}
 set pitch [expr {($end_width - $end_edge_margin) / $macro_columns}]
 foreach end {west east} {
   set lines [macros fakeram_256x128 u_feeder_$end\[./\]*]
@@ -69,14 +81,36 @@ foreach end {west east} {
   set columns [list $outer [lrange $lines 0 2] [lrange $lines 3 5] [lrange $lines 6 8] [lrange $lines 9 11]]
   for {set column 0} {$column < $macro_columns} {incr column} {
     set names [lindex $columns $column]
-    set used 0.0
-    foreach name $names {
-      set used [expr {$used + [lindex [size [$block findInst $name]] 1]}]
-    }
-    set gap [expr {($die_height - $used) / ([llength $names] + 1)}]
-    set y $gap
-    foreach name $names {
+    # slots: below the spine, above it, then the far one in the half that takes two
+    set double [expr {$column % 2 == 0 ? "south" : "north"}]
+    set south_floor [expr {$core_margin + 1.6}]
+    set north_ceiling [expr {$die_height - $core_margin - 1.6}]
+    set south_top [expr {$spine_bottom - 0.5}]
+    set north_bottom [grid_up [expr {$spine_top + 0.5}]]
+    foreach name $names slot [list near_south near_north far_$double] {
       lassign [size [$block findInst $name]] width height
+      switch $slot {
+        near_south {
+          set y [grid_down [expr {$south_top - $height}]]
+          set south_top [expr {$y - 2.4}]
+        }
+        near_north {
+          set y $north_bottom
+          set north_bottom [grid_up [expr {$y + $height + 2.4}]]
+        }
+        far_south {
+          set y [grid_down [expr {$south_top - $height}]]
+          if {$y < $south_floor} {
+            error "$name does not fit below the spine in column $column"
+          }
+        }
+        far_north {
+          set y $north_bottom
+          if {$y + $height > $north_ceiling} {
+            error "$name does not fit above the spine in column $column"
+          }
+        }
+      }
       if {$end eq "west"} {
         set x [expr {$end_edge_margin + $column * $pitch}]
         set orientation MY
@@ -85,8 +119,7 @@ foreach end {west east} {
         set orientation R0
       }
       set x [expr {0.054 * round($x / 0.054)}]
-      place_macro -macro_name $name -location "$x [expr {2.16 * round($y / 2.16)}]" -orientation $orientation
-      set y [expr {$y + $height + $gap}]
+      place_macro -macro_name $name -location "$x $y" -orientation $orientation
     }
   }
 }
