@@ -312,8 +312,23 @@ def extremes():
     return case
 
 
+def shear():
+    # vx and vz alternate in sign at full range, so exz comes near 112 * 32767, and cq is full range
+    # with the opposite sign. a multiplier's carry-save sum keeps bit 37 set unless the product is
+    # about this large, so no other case reaches that bit through cq * exz.
+    case = Case("shear", 16, 4, 0, seed=114)
+    case.materials = {50: material(0.25), 51: material(0.75)}
+    case.materials[50][6] = 32767
+    case.materials[51][6] = -32767
+    case.index = [[50 + (c + j) % 2 for c in range(16)] for j in range(4)]
+    case.smooth_state()
+    for name in model.VELOCITIES:
+        case.state[name] = [[32767 * (-1) ** (c + j) for c in range(16)] for j in range(4)]
+    return case
+
+
 def main():
-    for build in (workload, layered, shell, fullshell, oddgroups, narrow, surface_rigid, surface, tables, misses, staggered, short, extremes):
+    for build in (workload, layered, shell, fullshell, oddgroups, narrow, surface_rigid, surface, tables, misses, staggered, short, extremes, shear):
         build().write()
 
 

@@ -970,6 +970,7 @@ module kfdp_tb;
       fail($sformatf("narrow: state-out beats %0d cycles apart, a row takes at least 64", closest_state_beats));
     end
     run_case("extremes", FLOW_RANDOM, FLOW_FULL);
+    run_case("shear", FLOW_FULL, FLOW_FULL);
     run_case("surface", FLOW_FULL, FLOW_RANDOM);
     run_case("surface_rigid", FLOW_FULL, FLOW_FULL);
     run_case("tables", FLOW_RANDOM, FLOW_RANDOM);
