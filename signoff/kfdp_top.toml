@@ -33,6 +33,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# register port handshake
+# The request and acknowledge are levels of a four-phase handshake, each taken through a
+# two-stage synchroniser into the other clock's domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_level", "u_regs.ack_level"]
+reason = "four-phase request and acknowledge levels between cfg_clk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.q", "u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core reset asserted asynchronously and released through its synchroniser in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.q", "u_cfg_reset_sync.stage1"]
+modes = ["func"]
+reason = "register port reset asserted asynchronously and released through its synchroniser in the cfg_clk domain"
+
+# The request fields stay still from before req_level rises until the acknowledge has been seen,
+# and the core loads them only on the synchronised request's rising edge. The read data is held
+# by the core while ack_level is high and loaded on the synchronised acknowledge.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.req_we", "u_regport.req_wdata", "u_regport.req_addr"]
+to = ["u_regs.access_we", "u_regs.access_wdata", "u_regs.access_addr"]
+reason = "request fields held during the handshake and loaded on the synchronised req_level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata"]
+to = ["u_regport.reg_rdata"]
+reason = "read data held while ack_level is high and loaded on the synchronised acknowledge"
+
 # in func the scan ports carry chains through the tiles, whose ports are budgeted at 40% of the period
 [[timing.port]]
 name = "scan_*"
