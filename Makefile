@@ -219,9 +219,12 @@ top_backend = $(top_common) flow/scripts/corners.tcl flow/kfdp_top/backend.tcl $
 $(tile)/clock_insertion.tcl: $(tile)/final.stamp ;
 $(top)/cts.stamp: flow/scripts/cts.tcl $(top)/placed.stamp $(top_backend) flow/kfdp_top/clock.tcl \
   $(tile)/clock_insertion.tcl
+# Pin access and detailed routing of the top run on more threads, each count fixed so that a
+# rerun gives the same result.
 $(top)/groute.stamp: flow/scripts/groute.tcl $(top)/cts.stamp $(top_backend)
+$(top)/groute.stamp: private THREADS = 8
 $(top)/route.stamp: flow/scripts/droute.tcl $(top)/groute.stamp $(top_backend)
-$(top)/route.stamp: private THREADS = 8
+$(top)/route.stamp: private THREADS = 12
 $(top)/final.stamp: flow/scripts/final.tcl $(top)/route.stamp $(top_backend)
 $(top)/cts.stamp $(top)/groute.stamp $(top)/route.stamp $(top)/final.stamp: \
   private export FAST_LIB_FILES = $(call liberty,kfdp_top,BC)
