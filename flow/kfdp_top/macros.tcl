@@ -46,16 +46,18 @@ foreach name $tiles {
 }
 
 # sram ends
-# Each end holds five columns of three. The feeder's twelve line buffers fill the four inner
-# columns, and the outer column holds the auxiliary stores and the coefficient table of that end.
-# The lane whose tiles lie further from the end takes the innermost columns: lane 1 in the west,
-# which is the east feeder's first lane in the east.
+# Each end holds five columns of three. The outer column holds the auxiliary stores and the
+# coefficient table of that end, and each of the four inner columns one lane's pair of carried
+# stores (x or y) with one of its returned stores. The x pair, whose address paths are the
+# longest, stands innermost, and the lane whose tiles lie further from the end takes the inner
+# two columns: lane 1 in the west, which is the east feeder's first lane in the east.
 # Pins face the core, so the west end is mirrored about y. Heights step by 2.16 um, which holds
 # both the rows and the M4 tracks of the macro pins.
 # No macro stands at the spine's height: with a row of them there, the lanes' logic and the
 # spine's east-west wires shared the gaps between the columns, and global routing overflowed by
 # over 7,000 in the ends. Each column puts two macros in one tile row's height and one in the
-# other, alternating, each beside the spine first, so the spine's band runs free to the die edge.
+# other, alternating. A pair stands on both sides of the spine, so that its shared address
+# reaches both macros, and the returned store goes to the far slot.
 set spine_bottom [expr {$core_margin + $tile_height}]
 set spine_top [expr {$die_height - $core_margin - $tile_height}]
 proc grid_down {value} {
@@ -64,21 +66,39 @@ proc grid_down {value} {
 proc grid_up {value} {
   return [expr {2.16 * ceil($value / 2.16 - 1e-6)}]
 }
+proc lane_store {end lane store} {
+  set found {}
+  foreach name [macros fakeram_256x128 u_feeder_$end*] {
+    set plain [string map [list "\\" ""] $name]
+    if {[string match "u_feeder_$end?g_lane?$lane?.u_lane/$store.u_mem/u_macro" $plain]} {
+      lappend found $name
+    }
+  }
+  if {[llength $found] != 1} {
+    error "$end end: expected one $store of lane $lane, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
 set pitch [expr {($end_width - $end_edge_margin) / $macro_columns}]
 foreach end {west east} {
-  set lines [macros fakeram_256x128 u_feeder_$end\[./\]*]
-  if {$end eq "east"} {
-    set lines [lreverse $lines]
-  }
+  set far_lane [expr {$end eq "west" ? 1 : 0}]
+  set near_lane [expr {1 - $far_lane}]
   if {$end eq "west"} {
     set outer [concat [macros fakeram_256x128 u_coef\[./\]*] [macros fakeram_256x64 u_feeder_west\[./\]*]]
   } else {
     set outer [concat [macros fakeram_256x64 u_coef\[./\]*] [macros fakeram_256x64 u_feeder_east\[./\]*]]
   }
-  if {[llength $lines] != 12 || [llength $outer] != 3} {
-    error "$end end: expected 12 line buffers and 3 other macros, found [llength $lines] and [llength $outer]"
+  if {[llength $outer] != 3} {
+    error "$end end: expected 3 macros in the outer column, found [llength $outer]"
   }
-  set columns [list $outer [lrange $lines 0 2] [lrange $lines 3 5] [lrange $lines 6 8] [lrange $lines 9 11]]
+  set columns [list $outer]
+  foreach lane [list $near_lane $far_lane] {
+    foreach pair {y x} returned {1 0} {
+      lappend columns [list [lane_store $end $lane g_${pair}?0?] [lane_store $end $lane g_${pair}?1?] \
+        [lane_store $end $lane g_returned?$returned?]]
+    }
+  }
   for {set column 0} {$column < $macro_columns} {incr column} {
     set names [lindex $columns $column]
     # slots: below the spine, above it, then the far one in the half that takes two
