@@ -236,3 +236,15 @@ DR-17 from the reduction of the top's buffers and coefficient path
        unchanged apart from source line attributes.
      - Sign-off's gatesim check on the tile: 24 of 24 items pass, from three
        random starts and from all ones.
+   * - DR-23
+     - high
+     - The clock gates of the input ring, the input head and the output
+       register take enables that follow ``si_valid`` and ``so_ready``, and
+       their clocks arrive about 320 ps before their registers, which span
+       the spine. The gating checks miss setup by up to 169 ps in the top's
+       ``cts`` stage of commit 390c9e9 (``runs/clock_tree.rst``).
+     - These 3,072 registers load through register enables on the ungated
+       clock. The clock gates of both rings' control and of the output
+       ring's entries stay.
+     - Bench runs (16 of 16 pass), coverage and mutants (30 of 30, 19 of 20
+       in control logic) on commit d9896e0.

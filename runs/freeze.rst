@@ -31,3 +31,14 @@ layouts stand. On that RTL the top's bench passed 16 of 16 items with
 99.85% of lines and 99.60% of branches covered (``--only
 design,bench,coverage``), and the tile's whole run of commit 46bfadf passed
 its bench, coverage and mutants checks.
+
+Commit d9896e0 (DR-23) loads the input ring, the input head and the output
+register through register enables in place of three kinds of clock gate,
+because the top's clock-tree stage of commit 390c9e9 reported gating checks
+of -142, -138 and -169 ps on them. On that RTL ``signoff run
+signoff/kfdp_top.toml --only lock,design,bench,coverage`` passed 16 of 16
+bench items with 4.00 interior points a cycle, and ``--only mutants`` caught
+30 of 30 over all modules and 19 of 20 in control logic in 2,000 s. The
+mutants run compiled the bench while the ``shear`` case of commit d6bcdca
+was being added, so which bench it used is not certain. The tile's RTL is
+unchanged.
