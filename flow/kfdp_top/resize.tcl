@@ -83,3 +83,9 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# long wires
+# At placement single gates drove 200 to 300 um of wire at up to 270 ps a stage, on the stall
+# slots' paths to the east SRAMs and the stream handshakes' enables, with slews still under the
+# limit, so repair_design left them alone. Those wires get a buffer every 100 um here.
+repair_design -max_wire_length 100
