@@ -78,5 +78,33 @@ its first pass took 20 minutes and left 386 violations (222 M1 spacing, 136
 M2 spacing), the second 359, and the run was stopped. The 222 M1 violations
 equal those of the earlier ECO that had removed every filler, so they most
 likely appear whenever the router reads the routed database again, and not
-from the edit. That was not confirmed: a DRC check of the unchanged ECO
-database was started and did not finish. The nine pins stay open.
+from the edit.
+
+The fillers are not the cause. The earlier ECO read 61,179 components into
+the router with every filler removed, and the draft 113,936 with all but
+three in place, and both first passes ended with 222 M1 spacing markers. The
+router's check of the routed database before and after filling
+(``route_unfilled.odb`` and ``route.odb``) over the two southern bands of the
+tile, 0 to 34.6 um, found the same 111 markers in each, mostly end-of-line
+keep-out on M2 and M3 and one M1 spacing. A check of the whole tile in one
+call ran out of memory after 19 minutes.
+
+============================ ================ ================
+Check                        Unfilled         Filled
+============================ ================ ================
+markers, 0 to 17.3 um        59               59
+markers, 17.3 to 34.6 um     52               52
+============================ ================ ================
+
+The draft run again at 6 threads on the ECO stage's output gave the same
+first pass (32 minutes, 386 markers: 222 M1 and 136 M2 spacing, 6 M5 spacing,
+14 shorts, 5 cut spacing, 3 keep-out).
+
+Its second pass left 359 (222 M1 and 136 M2 spacing, one cut spacing). Of
+those markers, 358 name a clock net, mostly the root nets (``clknet_0_*``)
+that carry the tree's double-spacing rule, against VDD, VSS or a clock
+buffer. The wire check then found 2,227 clock nets with a changed wire
+record (segment count or length), and the run stopped on that check.
+Whether the router moved those wires or only wrote them anew was not
+checked. Rerouting signal nets cannot clear
+these markers, and the nine pins stay open.
