@@ -200,3 +200,52 @@ wire of 130 to 380 ps where a buffer was legalized away from the Steiner
 tree. The placed database also showed 633 ps of slew on the constant pins
 of the core reset synchronizer, whose tie cell stayed where the flops had
 been placed, so the placed stage now gives every tie load its own tie cell.
+
+Top with the spine's band free (commits d9896e0 to 0ebe7ae)
+-----------------------------------------------------------
+
+The ends' SRAMs no longer stand at the spine's height. Each column of three
+puts two macros in one tile row's height and one in the other, and a lane's
+x and y pairs stand on both sides of the spine with the x pair innermost
+(``flow/kfdp_top/macros.tcl``). The RTL loads the stream rings through
+register enables (DR-23), which adds 5,794 cells at synthesis, and the
+resize stage buffers every wire longer than 100 um, which added 15,600
+buffers on 5,810 nets.
+
+A first placement with the pairs split between a near and a far slot
+missed by 260 ps on the east feeder's x store addresses, and was stopped
+after its resize stage. With the pairs beside the spine (``make place-top
+report-top``, commit 0ebe7ae):
+
+==================================== =============== ===============
+Figure                               commit 3781b90  commit 0ebe7ae
+==================================== =============== ===============
+Cells at synthesis                   93,976          99,770
+WNS                                  -56.3 ps        -125.9 ps
+TNS                                  -0.44 ns        -108.8 ns
+Cells placed                         108,090         118,373
+SLVT share                           17.1%           18.1%
+Utilization                          58.5%           59.0%
+==================================== =============== ===============
+
+The failing endpoints, read on the placed database with placement
+parasitics and ideal clocks:
+
+========================================== ========= ========
+Group                                      Endpoints Worst ps
+========================================== ========= ========
+``si_valid`` to the input ring's entries   2,019     -45.3
+``so_ready`` to the output register        510       -125.9
+``si_valid`` to the input head             480       -49.6
+material cache head to ``mat_coef``        59        -36.2
+stall slots to west y store addresses      16        -12.4
+others                                     28        -122.8
+========================================== ========= ========
+
+The enables from the stream ports now reach 3,072 registers. The input
+unit lies within 100 um of its ports at the west edge, but the output ring
+and register spread from x 100 to 500 um, between the lanes that feed them
+and the ``so_*`` ports at the east edge, so ``so_ready`` has to reach 512
+registers across most of the spine. A region that holds the output unit at
+the spine's east end is the fix that these paths call for. It was not in
+this run.
