@@ -91,3 +91,19 @@ of 30 mutants over all modules and 20 of 20 in control logic. The survivor
 is ``kfdp_tile_multiplier.sv:91``, bit 37 of the 39-bit ``sum_q`` of
 multiplier 0 stuck at 1. No test has been added for it yet, and whether any
 product in the bench's cases sets that bit has not been checked.
+
+The ``shear`` case (commit d6bcdca) answers it. Bit 37 of the carry-save
+sum is 0 only for a ``cq * exz`` product above about 2^34.8, which needs
+full-range velocities of alternating sign and a full-range ``cq`` of the
+opposite sign. In the ``edges`` run the case fails on that mutant (six
+``rxz`` beats of tile 0 at +32767 where -32768 is expected) and passes on
+the RTL. ``signoff run signoff/kfdp_tile.toml --only mutants -j 4`` on
+commit 81f3afc then caught 30 of 30 over all modules and 20 of 20 in control
+logic, in 282 s.
+
+On the RTL of commit d9896e0 (DR-23), ``signoff run signoff/kfdp_top.toml
+--only mutants -j 2`` caught 30 of 30 over all modules and 19 of 20 in
+control logic, in 2,000 s. The control survivor is ``kfdp_coef_bcast.sv:129``
+(``bank_load`` stuck at 1), taken to be equivalent above. That run compiled
+its bench while the ``shear`` case was being added, so which bench it used
+is not certain.
