@@ -146,3 +146,27 @@ The top's tree now gets no non-default rule (commit dc598ce). The ends'
 floorplan is not changed yet: moving the middle row of SRAMs out of the
 spine's band needs a new macro placement and every later stage, so the
 overflow in the ends is open.
+
+Top, spine's band free
+----------------------
+
+With the ends' SRAMs out of the spine's band (commits d9896e0 to 0ebe7ae,
+``runs/placement.rst``) and the tree of that placement, the ``groute``
+stage's first global route, with the stage's layers and an adjustment of
+0.25, left no overflow. It took 8 minutes 41 seconds after pin access:
+
+====== ========== ========== ======== ========
+Layer  Resource   Demand     Usage    Overflow
+====== ========== ========== ======== ========
+M2     3,479,435  673,700    19.4%    0
+M3     4,425,097  1,298,305  29.3%    0
+M4     3,396,245  850,575    25.0%    0
+M5     3,663,013  760,972    20.8%    0
+M6     2,707,658  567,754    21.0%    0
+M7     2,722,470  104,632    3.8%     0
+Total  20,393,918 4,255,938  20.9%    0
+====== ========== ========== ======== ========
+
+The DR-7 cut at the spine, with 143,087 nets routed over 2.71 m of wire,
+leaves every layer under 30% used, so the spine carries its east-west
+buses with room to spare.
