@@ -70,6 +70,17 @@ setup miss that the ECO had closed. The row was removed, and
 pass from all ones because the RTL's hazard checks now wait for a clock edge
 inside reset before they judge.
 
+kfdp_tile, third whole run
+--------------------------
+
+``signoff run signoff/kfdp_tile.toml -j 6 --record`` on commit 90119d8, with
+the tile's layout of commit 46bfadf and the bench with the ``shear`` case,
+took 34 minutes and ended in SIGNOFF OPEN: 25 checks passed and the one
+failure, electrical (9 pins on net3534), is on the pending list. Its
+figures equal those of the second run, so runs/signoff.csv is unchanged.
+The mutants check caught 30 of 30 over all modules and 20 of 20 in control
+logic, and gatesim passed from all four starts.
+
 kfdp_top
 --------
 
