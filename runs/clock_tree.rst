@@ -280,3 +280,44 @@ setup paths are port paths in the functional mode (a scan input to the
 first flip-flop of its chain, far from the test pins) and the gating checks
 of the widest gates, whose enables come from input ports or the reset. Each
 is open.
+
+Top, fifth tree (commit 0ebe7ae)
+--------------------------------
+
+On the placement with the spine's band free (``runs/placement.rst``), with
+a hold margin of 4 ps in place of 10, the ``cts`` stage took 3,290 s. Its
+log read the top's registers at a mean of 740.5 ps and the tiles' at
+748.1 ps after the tile clocks' balancing, and 3,126 leaves from 534.8 to
+709.3 ps before repair. After repair, with the stage's placement parasitics:
+
+============================ =========================================
+Figure                       Result
+============================ =========================================
+setup, worst                 -372.8 ps (a scan input in the func mode)
+setup, TNS                   -337.3 ns
+hold, worst                  -85.2 ps
+hold buffers                 15,927 (19,723 in the fourth tree)
+============================ =========================================
+
+The gating checks of DR-23 are gone. The failing endpoints, read on the
+stage's database by group:
+
+========================================== ========= ========
+Group                                      Endpoints Worst ps
+========================================== ========= ========
+``si_valid`` to the input ring's entries   2,048     -167.3
+``so_ready`` to the output register        512       -213.7
+``si_valid`` to the input head             512       -171.8
+material cache head to ``mat_coef``        426       -117.2
+stall slots to SRAM addresses and enables  124       -130.8
+others, scan inputs in the func mode       about 60  -416.5
+========================================== ========= ========
+
+The stream paths lost 80 to 120 ps against placement. Their budgets count
+from the mean register arrival, and the input unit's registers at the
+spine's west end sit on leaves clocked ahead of that mean. Bringing the
+leaves of the stream ports' registers to the mean arrival, and holding the
+output unit at the spine's east end, are the fixes these paths call for.
+The scan inputs' func-mode paths end on SI pins, which sign-off's func mode
+disables by holding ``scan_en`` at 0, but the flow's constraints leave the
+enable free so that shift paths get hold repair.
