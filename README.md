@@ -32,7 +32,7 @@ the runs of earlier sessions.
 | Coverage | 90% lines and branches | 99.85% lines, 99.60% branches | same run |
 | Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | `signoff run --only mutants`, top, commit d9896e0, runs/mutants.rst |
 | Mutants, tile | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run` (whole), tile, commit 90119d8 |
-| Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` cycles | `make xcheck`, commit a311fc0 |
+| Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` and 196 `cfg_clk` cycles | `make xcheck`, commit ebefaab |
 | Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile early-top`, RTL before freeze |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, electrical open | `signoff run` (whole), tile, commit 90119d8, runs/signoff.rst |
 | Tile detailed routing | no violation | 0 router violations, 0 DRC violations, IR drop 0.19% | same run |
