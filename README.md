@@ -33,7 +33,7 @@ the runs of earlier sessions.
 | Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | `signoff run --only mutants`, top, commit d9896e0, runs/mutants.rst |
 | Mutants, tile | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run` (whole), tile, commit 90119d8 |
 | Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` and 196 `cfg_clk` cycles | `make xcheck`, commit ebefaab |
-| Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile early-top`, RTL before freeze |
+| Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3 (RTL before freeze); top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile`; `signoff run --early` on the top's synthesis netlist, commit ebefaab |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, electrical open | `signoff run` (whole), tile, commit 90119d8, runs/signoff.rst |
 | Tile detailed routing | no violation | 0 router violations, 0 DRC violations, IR drop 0.19% | same run |
 | Tile timing at sign-off | setup and hold met at every corner | setup +6.7 ps at SS, hold +1.0 ps (SS), +4.0 ps (FF); 9 pins over the slew limit, worst 328.5 ps | same run, after the ECO stage (runs/eco.rst) |
