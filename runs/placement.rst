@@ -249,3 +249,10 @@ and the ``so_*`` ports at the east edge, so ``so_ready`` has to reach 512
 registers across most of the spine. A region that holds the output unit at
 the spine's east end is the fix that these paths call for. It was not in
 this run.
+
+A trial in a separate build folder held the output unit (12,285 cells) to a
+region over the spine's east end, x from 385 um to the die edge, by an
+inclusive region and group made in the pins stage. Global placement diverged
+in that region (GPL-0307), and again with a maximum phi coefficient of 1.03
+in place of 1.04 (GPL-0305, an invalid step length). The region was not
+carried into the flow.
