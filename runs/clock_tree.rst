@@ -313,11 +313,21 @@ stall slots to SRAM addresses and enables  124       -130.8
 others, scan inputs in the func mode       about 60  -416.5
 ========================================== ========= ========
 
-The stream paths lost 80 to 120 ps against placement. Their budgets count
-from the mean register arrival, and the input unit's registers at the
-spine's west end sit on leaves clocked ahead of that mean. Bringing the
-leaves of the stream ports' registers to the mean arrival, and holding the
-output unit at the spine's east end, are the fixes these paths call for.
+The stream paths lost 80 to 120 ps against placement. The input ring's
+registers are not early: at SS their clock pins arrive at 736 to 763 ps
+(mean 749 ps), and the output register's at 739 to 829 ps, against a mean
+of 691 ps over all registers. The loss is the sign-off derates of 5% early
+and late on the clock paths. The port budget counts from a reference
+register whose clock path, derated late, reaches 779.6 ps, while the
+capturing register's own path, derated early, reaches 672 ps, and the two
+paths part at the root. A trial in a separate build folder that brought the
+leaves of every stream port register to the mean arrival moved 3 leaves
+with 5 buffers and left setup at -372.8 ps and TNS at -336.8 ns, so it was
+not carried into the flow. The paths themselves take about 490 ps from
+``si_valid`` to a ring entry, through twelve cells of enable decode and
+fanout to 2,560 registers. A registered stage at the stream ports, so that
+the enables start from flip-flops, and a shorter tree are the fixes these
+paths call for.
 The scan inputs' func-mode paths end on SI pins, which sign-off's func mode
 disables by holding ``scan_en`` at 0, but the flow's constraints leave the
 enable free so that shift paths get hold repair.
