@@ -78,10 +78,11 @@ Open, each with its reason and figure in signoff/pending:
   cannot clear (runs/eco.rst).
 - The top is not routed to GDS. After its clock tree it misses setup by up
   to 214 ps on the stream ports' paths: the enables from `si_valid` and
-  `so_ready` reach 3,072 registers, the output unit is spread over most of
-  the spine, and the input unit's leaves are clocked ahead of the mean that
-  the port budgets count from. Its insertion is about 740 ps, over the 600
-  ps target, and hold repair added 15,927 buffers. The top's whole sign-off
+  `so_ready` reach 3,072 registers through about twelve cells of decode and
+  fanout, the output unit is spread over most of the spine, and the 5%
+  clock derates over an insertion of about 740 ps take about 100 ps from
+  paths whose clocks part at the root. The insertion is over the 600 ps
+  target, and hold repair added 15,927 buffers. The top's whole sign-off
   run, hand-off views and `make signoff` are open.
 - The top is 99,770 cells at synthesis against the allowed 60,000
   (runs/top_size.rst).
