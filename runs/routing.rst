@@ -170,3 +170,11 @@ Total  20,393,918 4,255,938  20.9%    0
 The DR-7 cut at the spine, with 143,087 nets routed over 2.71 m of wire,
 leaves every layer under 30% used, so the spine carries its east-west
 buses with room to spare.
+
+The stage's setup repair on global-route parasitics took the worst slack
+from -372.7 to -270.7 ps (4,749 endpoints still failing, most of them the
+stream ports' paths and scan inputs in the func mode), and its hold repair
+then started on 4,737 endpoints, the worst -126.9 ps on a scan input. That
+repair had run for over an hour without a progress line when this record
+was written, so the stage has no summary yet and detailed routing has not
+started.

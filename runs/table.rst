@@ -30,9 +30,14 @@ top, same                      global route        stopped after 70 minutes of o
 tile, ECO (signoff)            GDS, sign-off       +6.7     0         +1.0     0        0    9 threshold swaps   eco.rst
 top, pin wires kept            clock tree          stopped in its placement check (DPL-0033) after 19,819 hold buffers clock_tree.rst
 top, trunk at the spine        clock tree          -332.7   -4,875    -79.1    n/a      n/a  19,723 hold buffers clock_tree.rst
+top, SRAM pairs split           resize              -259.1   -3,480    n/a      n/a      n/a  stopped, x stores  placement.rst
+top, spine band free           detailed placement  -125.9   -108,765  n/a      n/a      n/a  118,373 cells,59.0% placement.rst
+top, same                      clock tree          -372.8   -337,307  -85.2    n/a      n/a  15,927 hold buffers clock_tree.rst
+top, same                      global route        n/a      n/a       n/a      0        n/a  2.71 m of wire      routing.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
 The overflow is the total of the first global route of the stage, before
 its rounds of overflow repair, which were stopped because they did not
-converge (``runs/routing.rst``).
+converge (``runs/routing.rst``), except for the last top run, whose first
+global route left none.
