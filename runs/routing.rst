@@ -103,17 +103,17 @@ adjustment and two overflow iterations, the commands that
 ``scripts/congestion.tcl`` holds (``make congestion-top``). Its global route
 took 2 minutes 51 seconds:
 
-====== ========= ========= ======== ========
-Layer  Resource  Demand    Usage    Overflow
-====== ========= ========= ======== ========
-M2     3,488,695 591,106   16.9%    277
-M3     4,436,698 1,172,823 26.4%    255
-M4     3,403,219 789,054   23.2%    4,580
-M5     3,669,278 744,264   20.3%    198
-M6     2,711,294 717,509   26.5%    2,219
-M7     2,726,100 192,626   7.1%     135
-Total  20,435,284 4,207,382 20.6%   7,664
-====== ========= ========= ======== ========
+====== ========== ========== ======== ========
+Layer  Resource   Demand     Usage    Overflow
+====== ========== ========== ======== ========
+M2     3,488,695  591,106    16.9%    277
+M3     4,436,698  1,172,823  26.4%    255
+M4     3,403,219  789,054    23.2%    4,580
+M5     3,669,278  744,264    20.3%    198
+M6     2,711,294  717,509    26.5%    2,219
+M7     2,726,100  192,626    7.1%     135
+Total  20,435,284 4,207,382  20.6%    7,664
+====== ========== ========== ======== ========
 
 Usage is low overall, and the overflow is local. Summed over 40 um squares
 of its 5,697 congested cells (``scripts/congestion_squares.py``, 7,630 in

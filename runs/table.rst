@@ -15,28 +15,34 @@ tile, first RTL                detailed placement  0        0         n/a      n
 tile, gated pipeline           detailed placement  0        0         n/a      n/a      n/a  52,327 cells, 64.1% placement.rst
 top, first RTL                 global placement    -1,396   -141,900  n/a      n/a      n/a  144,704 at synth    placement.rst
 tile, first tree               clock tree          -10.7    -62.6     +7.7     n/a      n/a  8,127 hold buffers  clock_tree.rst
-tile, one gate level           clock tree          failed legalization (DPL-0036) after 9,159 hold buffers   clock_tree.rst
+tile, one gate level           clock tree          n/a      n/a       n/a      n/a      n/a  DPL-0036, stopped   clock_tree.rst
 tile, chains by leaf           global route        -18.4    -145.0    +2.5     21,749   n/a  4,699 hold buffers  routing.rst
 top, second RTL                detailed placement  -1,001   -144,400  n/a      n/a      n/a  106,692 cells,58.4% placement.rst
 top, reset at centre           detailed placement  -352     -137,600  n/a      n/a      n/a  106,685 cells,58.4% placement.rst
 tile, density 0.62             global route        -24.5    -176.9    -0.5     11,191   n/a  4,464 hold buffers  routing.rst
-tile, partial keep-outs        global route        -1.1     -1.4      +8.8     0        n/a  52,582 placed, 4,455 hold buffers routing.rst
+tile, partial keep-outs        global route        -1.1     -1.4      +8.8     0        n/a  4,455 hold buffers  routing.rst
 top, output register           detailed placement  -56.3    -437.8    n/a      n/a      n/a  108,090 cells,58.5% placement.rst
-top, first tree                clock tree          stopped in repair at -1,143 ps after 28,043 chain buffers     clock_tree.rst
+top, first tree                clock tree          n/a      n/a       n/a      n/a      n/a  stopped in repair   clock_tree.rst
 top, builder's tree            clock tree          -418.4   -35,108   -434.6   n/a      n/a  26,286 hold buffers clock_tree.rst
 tile, routed (signoff)         GDS, sign-off       -6.5     -12.2     +1.0     0        0    59,257 cells, 69.6% signoff.rst
 top, gates flattened           clock tree          -418.4   -6,062    -77.2    n/a      n/a  20,794 hold buffers clock_tree.rst
-top, same                      global route        stopped after 70 minutes of overflow iterations             clock_tree.rst
+top, same                      global route        n/a      n/a       n/a      n/a      n/a  stopped, 70 min     clock_tree.rst
 tile, ECO (signoff)            GDS, sign-off       +6.7     0         +1.0     0        0    9 threshold swaps   eco.rst
-top, pin wires kept            clock tree          stopped in its placement check (DPL-0033) after 19,819 hold buffers clock_tree.rst
+top, pin wires kept            clock tree          n/a      n/a       n/a      n/a      n/a  DPL-0033, stopped   clock_tree.rst
 top, trunk at the spine        clock tree          -332.7   -4,875    -79.1    n/a      n/a  19,723 hold buffers clock_tree.rst
-top, SRAM pairs split           resize              -259.1   -3,480    n/a      n/a      n/a  stopped, x stores  placement.rst
+top, SRAM pairs split          resize              -259.1   -3,480    n/a      n/a      n/a  stopped, x stores   placement.rst
 top, spine band free           detailed placement  -125.9   -108,765  n/a      n/a      n/a  118,373 cells,59.0% placement.rst
 top, same                      clock tree          -372.8   -337,307  -85.2    n/a      n/a  15,927 hold buffers clock_tree.rst
 top, same                      global route        n/a      n/a       n/a      0        n/a  2.71 m of wire      routing.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
+Runs marked stopped ended without a report: the tile's one-gate-level tree
+failed legalization after 9,159 hold buffers, the top's second global route
+was stopped after 70 minutes of overflow iterations, and the tree with the
+pin wires kept stopped in its placement check after 19,819 hold buffers.
+The top's first tree was stopped in repair at -1,143 ps after 28,043 chain
+buffers, and the tile with partial keep-outs had 52,582 cells placed.
 The overflow is the total of the first global route of the stage, before
 its rounds of overflow repair, which were stopped because they did not
 converge (``runs/routing.rst``), except for the last top run, whose first
