@@ -223,3 +223,12 @@ What was not checked
   every step, and not through ``signoff run``. The model tests (59 passed)
   were run once at the end. The model, the testbench and tests/cases did not
   change.
+
+Register enables of DR-23
+-------------------------
+
+Commit d9896e0 loads the input ring, the input head and the output register
+through register enables in place of their clock gates. ASAP7 has no
+enable flop, so each of the 3,072 registers gets a multiplexer, and the top
+grew from 93,976 to 99,770 cells at synthesis (``make place-top``). It stays
+open against the allowed 60,000.
