@@ -248,3 +248,20 @@ DR-17 from the reduction of the top's buffers and coefficient path
        ring's entries stay.
      - Bench runs (16 of 16 pass), coverage and mutants (30 of 30, 19 of 20
        in control logic) on commit d9896e0.
+   * - DR-24
+     - high
+     - With the enables of DR-23, ``si_valid`` still reaches 2,560 register
+       enables of the input ring and head through about twelve cells, and
+       ``so_ready`` the 512 enables of the output register across the spine.
+       After the top's tree these paths miss setup by up to 214 ps (``cts``
+       stage of commit 0ebe7ae, ``runs/clock_tree.rst``).
+     - ``si_valid`` and ``si_data`` load a port stage register, and the head
+       and ring load from it. ``si_ready`` counts the staged beat. Two output
+       registers take turns at ``so_data`` behind a pointer register, so
+       ``so_ready`` reaches only the pointer and two full flags, and the
+       output registers sit behind clock gates enabled from registers. The
+       input gains one cycle of latency.
+     - Bench runs (16 of 16 pass, 4.00 points a cycle), coverage (99.85% of
+       lines, 99.61% of branches), mutants (30 of 30, 18 of 20 in control
+       logic) and the four-state reset check on the RTL of this change. Not
+       yet synthesized or placed.

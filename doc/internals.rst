@@ -70,19 +70,19 @@ the next row has not started.
 Feeder and buffer outputs to the stall controller
 -------------------------------------------------
 
-=================== ====== ===================================================
-Signal              Width  Meaning
-=================== ====== ===================================================
-``in_count``        3      beats in the input skid buffer
-``issue_next``      1      packets issue at the next front cycle (west),
-                           formed from registers through a mux on ``front_en``
-``issue_next_south`` 1     ... to the south tiles
-``issue_next_shell`` 1     ... of a shell step
-``out_hold_req``    1      the output skid buffer cannot take the beats that
-                           may still arrive before the hold acts
-``out_idle``        1      no result in the east feeder and the output skid
-                           buffer is empty
-=================== ====== ===================================================
+==================== ====== ===================================================
+Signal               Width  Meaning
+==================== ====== ===================================================
+``in_count``         3      beats in the input skid buffer
+``issue_next``       1      packets issue at the next front cycle (west),
+                            formed from registers through a mux on ``front_en``
+``issue_next_south`` 1      ... to the south tiles
+``issue_next_shell`` 1      ... of a shell step
+``out_hold_req``     1      the output skid buffer cannot take the beats that
+                            may still arrive before the hold acts
+``out_idle``         1      no result in the east feeder and the output skid
+                            buffer is empty
+==================== ====== ===================================================
 
 The stall controller loads ``front_en`` low for the next cycle when the next
 front cycle would pop a beat that ``in_count`` cannot cover, would issue to a
@@ -97,7 +97,7 @@ Feeders and coefficient unit
 Signal         From         Width    Meaning
 ============== ============ ======== ===================================================
 ``mat_push``   input buffer 1        a state beat of beat row 2 to ``N + 1`` entered the
-                                     input skid buffer
+                                     input port stage
 ``mat_index``  input buffer 32       its four material indices
 ``mat_avail``  coefficient  2        ready beats at the head of the material queue,
                                      saturating at 2, not counting a pop in this cycle

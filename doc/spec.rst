@@ -22,18 +22,18 @@ A point ``(i, j)`` is column ``i`` and row ``j`` of the strip. Row 0 is the
 free surface and rows grow downwards. The grid is staggered. The fields of one
 point sit at these positions.
 
-======== ============= ==========================================
-Field    Position      Meaning
-======== ============= ==========================================
-``vx``   (i+1/2, j)    horizontal particle velocity
-``vz``   (i, j+1/2)    vertical particle velocity
-``sxx``  (i, j)        normal stress
-``szz``  (i, j)        normal stress
+======== ============== ==========================================
+Field    Position       Meaning
+======== ============== ==========================================
+``vx``   (i+1/2, j)     horizontal particle velocity
+``vz``   (i, j+1/2)     vertical particle velocity
+``sxx``  (i, j)         normal stress
+``szz``  (i, j)         normal stress
 ``sxz``  (i+1/2, j+1/2) shear stress
-``rxx``  (i, j)        memory variable of ``sxx``
-``rzz``  (i, j)        memory variable of ``szz``
+``rxx``  (i, j)         memory variable of ``sxx``
+``rzz``  (i, j)         memory variable of ``szz``
 ``rxz``  (i+1/2, j+1/2) memory variable of ``sxz``
-======== ============= ==========================================
+======== ============== ==========================================
 
 Every field is a 16-bit two's complement number. Each field ``f`` has a scale
 shift ``s_f`` from the ``SCALE`` register, which sets how many fraction bits
@@ -353,12 +353,15 @@ Skid buffers
 ~~~~~~~~~~~~
 
 The input skid buffer holds five beats: a head register and a ring of four.
-A beat pushed at edge ``t`` can be popped at edge ``t + 4`` at the earliest,
-because its material lookup, the registered ``mat_avail`` and the registered
-issue decision come first. At full rate four beats are therefore in the
-buffer, and ``si_ready`` is registered from the count after the edge, so it
-needs one place more. ``si_ready`` is high in a cycle only if fewer than
-five beats are held at its start.
+A beat taken at edge ``t`` waits in a port stage register and enters the
+buffer at edge ``t + 1``. The stage is loaded in every cycle in which a beat
+can arrive, so ``si_valid`` and ``si_data`` each drive one register, and the
+head and ring load from the stage. The beat can be popped at edge ``t + 4``
+at the earliest, because its material lookup, the registered ``mat_avail``
+and the registered issue decision come first. At full rate three beats are
+therefore in the buffer and one in the stage, and ``si_ready`` is registered,
+so it needs one place more. ``si_ready`` is high in a cycle only if fewer
+than five beats are held in the buffer and the stage together at its start.
 
 The output skid buffer is a ring of four beats, written straight from the
 lanes' result registers. ``out_hold_req`` is raised when the count after the
@@ -369,10 +372,13 @@ cycle, which happens after an issue hold. Such a cycle is never followed by
 another, so the two cycles push at most three beats, and the ring needs four.
 At full rate with ``so_ready`` high the count stays at one.
 
-``so_data`` comes from an output register behind the ring, which takes the
-ring's oldest beat whenever it is empty or being emptied. It adds one cycle
-from result to port and one place of storage, and it never holds back a
-beat that the ring would have handed out, so the count above is never
+``so_data`` comes from one of two output registers behind the ring, chosen
+by a pointer register. The register that is not presented takes the ring's
+oldest beat whenever it is free, and the pointer moves with each beat taken.
+So ``so_ready`` reaches only the pointer and the two full flags, and the
+registers load from registered state alone. The pair adds one cycle from
+result to port and two places of storage, and at full rate with ``so_ready``
+high it takes a beat from the ring every cycle, so the count above is never
 higher. ``so_valid`` and ``si_ready`` are gated by the ``rst_n`` port
 itself, so they fall with its assertion without a path from the
 synchronizer in the middle of the spine.
@@ -405,12 +411,12 @@ any logic. Every timing figure that rests on these views is an estimate.
 Clocks, resets and modes
 ------------------------
 
-========== ========== ============= ============ =========================
-Clock      Port       ``func``      ``shift``    Relation
-========== ========== ============= ============ =========================
-Core       ``clk``    943 ps        10 ns        
-Register   ``cfg_clk`` 5 ns         10 ns        asynchronous to ``clk``
-========== ========== ============= ============ =========================
+========== =========== ============= ============ =========================
+Clock      Port        ``func``      ``shift``    Relation
+========== =========== ============= ============ =========================
+Core       ``clk``     943 ps        10 ns        
+Register   ``cfg_clk`` 5 ns          10 ns        asynchronous to ``clk``
+========== =========== ============= ============ =========================
 
 Each clock has its own reset, ``rst_n`` and ``cfg_rst_n``, asserted
 asynchronously and released through a two-stage synchronizer in its own
@@ -486,6 +492,6 @@ Spine                             about 100 um          about 3,500 east-west ne
 Row minimum                       64 cycles             tile latency and feeder round trip with margin
 SRAM clock-to-output at SS        300 ps budget         typical 218 ps times 1.35 to 1.4
 Stall to tile held                2 cycles              decision register at ``t + 1``, gate at ``t + 2``
-Input skid buffer                 5 beats               push to pop 4 edges, plus the registered ``si_ready``
+Input skid buffer                 5 beats               3 at full rate, the staged beat, the registered ``si_ready``
 Output skid buffer                4 beats               count of 1, then at most 3 beats in 2 cycles
 ================================= ===================== ====================================================

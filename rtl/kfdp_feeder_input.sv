@@ -33,31 +33,42 @@ module kfdp_feeder_input
   logic            pop;
   logic            ready_q;
   logic            push;
+  logic            stage_valid;
+  logic [SI_W-1:0] stage_data;
   logic            head_valid;
   logic            head_free;
   logic            head_from_ring;
-  logic            head_from_port;
+  logic            head_from_stage;
   logic            ring_push;
   logic [2:0]      ring_count;
   logic [POINTER_W-1:0] ring_read;
   logic [POINTER_W-1:0] ring_write;
   logic [SO_W-1:0] ring [RING];
   logic [2:0]      count_next;
+  logic            room;
   logic [12:0]     beat_row;
   logic [7:0]      beat_group;
   logic            beat_aux;
-  logic            active;
   logic            beat_side;
   logic            beat_shell;
   logic            row_end;
-  logic            strip_end;
-  logic            advance;
+  logic            after_aux;
+  logic [7:0]      after_group;
+  logic [12:0]     after_row;
+  logic            port_aux;
+  logic [7:0]      port_group;
+  logic [12:0]     port_row;
+  logic            port_side;
+  logic            port_shell;
+  logic            port_last;
+  logic            port_material;
+  logic            active;
   logic            active_next;
 
-  // the clock runs while a beat can arrive or leave
+  // the clock runs while a beat can arrive, wait in the stage or leave
   kfdp_clock_gate u_gate (
     .clk(clk),
-    .enable(ready_q | pop | strip_start | mat_push | ~rst_n),
+    .enable(ready_q | stage_valid | pop | strip_start | mat_push | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(input_clk)
   );
@@ -69,32 +80,61 @@ module kfdp_feeder_input
   assign pop = front_en & ~slot_flush & (slot_start | slot_aux);
   assign push = si_valid & ready_q & rst_n;
 
-  // beat classification
+  // port stage
+  // The stage takes si_data in every enabled cycle and only stage_valid follows si_valid, so
+  // the port drives one register a bit and the enables of the head and the ring start from
+  // stage_valid.
+  always_ff @(posedge input_clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= push;
+    end
+  end
+
+  always_ff @(posedge input_clk) begin
+    stage_data <= si_data;
+  end
+
+  // staged beat classification
   assign beat_side = (beat_group < {4'd0, left_groups}) | ({1'b0, beat_group} >= right_group);
   assign beat_shell = beat_side | (shell_on & (beat_row >= shell_row));
   assign row_end = beat_group == group_last;
-  assign strip_end = row_end & (beat_row == row_count + 13'd1);
-  assign advance = push & (beat_aux | ~beat_shell);
-  assign active_next = active & ~(advance & strip_end);
+  assign after_aux = ~beat_aux & beat_shell;
+  assign after_group = after_aux ? beat_group : (row_end ? 8'd0 : beat_group + 8'd1);
+  assign after_row = (~after_aux & row_end) ? beat_row + 13'd1 : beat_row;
+
+  always_ff @(posedge input_clk) begin
+    if (!rst_n || strip_start) begin
+      beat_row <= '0;
+      beat_group <= '0;
+      beat_aux <= 1'b0;
+    end else if (stage_valid) begin
+      beat_row <= after_row;
+      beat_group <= after_group;
+      beat_aux <= after_aux;
+    end
+  end
+
+  // port beat classification
+  // The beat at the port comes after the staged one, so it is classified from the staged beat's
+  // successor. This keeps si_valid out of everything but the last gate before a few registers.
+  assign port_aux = stage_valid ? after_aux : beat_aux;
+  assign port_group = stage_valid ? after_group : beat_group;
+  assign port_row = stage_valid ? after_row : beat_row;
+  assign port_side = (port_group < {4'd0, left_groups}) | ({1'b0, port_group} >= right_group);
+  assign port_shell = port_side | (shell_on & (port_row >= shell_row));
+  assign port_last = (port_group == group_last) & (port_row == row_count + 13'd1) & (port_aux | ~port_shell);
+  assign port_material = ~port_aux & (port_row >= 13'd2);
+  assign active_next = active & ~(push & port_last);
 
   always_ff @(posedge input_clk) begin
     if (!rst_n) begin
-      beat_row <= '0;
-      beat_group <= '0;
-      beat_aux <= 1'b0;
       active <= 1'b0;
     end else if (strip_start) begin
-      beat_row <= '0;
-      beat_group <= '0;
-      beat_aux <= 1'b0;
       active <= 1'b1;
-    end else if (push) begin
-      beat_aux <= ~beat_aux & beat_shell;
+    end else begin
       active <= active_next;
-      if (advance) begin
-        beat_group <= row_end ? 8'd0 : beat_group + 8'd1;
-        beat_row <= row_end ? beat_row + 13'd1 : beat_row;
-      end
     end
   end
 
@@ -103,21 +143,22 @@ module kfdp_feeder_input
     if (!rst_n) begin
       mat_push <= 1'b0;
     end else begin
-      mat_push <= push & ~beat_aux & (beat_row >= 13'd2);
+      mat_push <= push & port_material;
     end
   end
 
   // read only in the cycle after a push, when mat_push is high
-  always_ff @(posedge input_clk) begin
-    mat_index <= si_data[SI_W-1:SO_W];
-  end
+  assign mat_index = stage_data[SI_W-1:SO_W];
 
   // head register and ring
   assign head_free = ~head_valid | pop;
   assign head_from_ring = head_free & (ring_count != 3'd0);
-  assign head_from_port = head_free & (ring_count == 3'd0) & push;
-  assign ring_push = push & ~head_from_port;
-  assign count_next = in_count + {2'd0, push} - {2'd0, pop};
+  assign head_from_stage = head_free & (ring_count == 3'd0) & stage_valid;
+  assign ring_push = stage_valid & ~head_from_stage;
+  assign count_next = in_count + {2'd0, stage_valid} - {2'd0, pop};
+  // A beat that si_ready lets in reaches the buffer two edges after it is taken, so the count
+  // after the edge, the staged beat of the next cycle and that beat must all fit.
+  assign room = push ? (count_next < 3'(RING)) : (count_next < 3'(RING + 1));
 
   always_ff @(posedge input_clk) begin
     if (!rst_n) begin
@@ -128,7 +169,7 @@ module kfdp_feeder_input
       in_count <= '0;
       ready_q <= 1'b0;
     end else begin
-      head_valid <= ~head_free | head_from_ring | head_from_port;
+      head_valid <= ~head_free | head_from_ring | head_from_stage;
       ring_count <= ring_count + {2'd0, ring_push} - {2'd0, head_from_ring};
       if (head_from_ring) begin
         ring_read <= (ring_read == POINTER_W'(RING - 1)) ? '0 : ring_read + 1'b1;
@@ -137,16 +178,13 @@ module kfdp_feeder_input
         ring_write <= (ring_write == POINTER_W'(RING - 1)) ? '0 : ring_write + 1'b1;
       end
       in_count <= count_next;
-      ready_q <= (active_next | strip_start) & (count_next < 3'(RING + 1));
+      ready_q <= (active_next | strip_start) & room;
     end
   end
 
-  // The head and the ring take the port's beat through a register enable and not a clock gate,
-  // because an enable that follows si_valid arrives after the early clock of a gate whose
-  // registers span the spine.
   always_ff @(posedge clk) begin
-    if (head_from_ring || head_from_port) begin
-      head_data <= head_from_ring ? ring[ring_read] : si_data[SO_W-1:0];
+    if (head_from_ring || head_from_stage) begin
+      head_data <= head_from_ring ? ring[ring_read] : stage_data[SO_W-1:0];
     end
   end
 
@@ -155,7 +193,7 @@ module kfdp_feeder_input
 
     always_ff @(posedge clk) begin
       if (ring_push && ring_write == POINTER_W'(e)) begin
-        entry <= si_data[SO_W-1:0];
+        entry <= stage_data[SO_W-1:0];
       end
     end
 

@@ -23,11 +23,13 @@ module kfdp_feeder_output
   logic            ring_clk;
   logic            push_state;
   logic            push_aux;
-  logic            pop;
+  logic            load;
+  logic            load_target;
   logic            filled;
   logic            out_full;
-  logic            out_full_next;
-  logic [SO_W-1:0] out_q;
+  logic            out_spare;
+  logic            out_ptr;
+  logic [SO_W-1:0] out_beat [2];
   logic [2:0]      count;
   logic [2:0]      count_next;
   logic [1:0]      read_ptr;
@@ -39,11 +41,7 @@ module kfdp_feeder_output
   // always older than a state beat of the same cycle.
   assign push_aux = out_en & aux_valid;
   assign push_state = out_en & state_valid;
-  // The ring's head moves to the output register whenever that is empty or being emptied, so the
-  // ports see a register and the ring's read multiplexer stays a register-to-register path.
-  assign pop = filled & (~out_full | so_ready);
-  assign out_full_next = pop | (out_full & ~so_ready);
-  assign count_next = count + {2'd0, push_aux} + {2'd0, push_state} - {2'd0, pop};
+  assign count_next = count + {2'd0, push_aux} + {2'd0, push_state} - {2'd0, load};
   assign second_ptr = write_ptr + 2'd1;
 
   kfdp_clock_gate u_gate (
@@ -57,14 +55,12 @@ module kfdp_feeder_output
     if (!rst_n) begin
       count <= '0;
       filled <= 1'b0;
-      out_full <= 1'b0;
       read_ptr <= '0;
       write_ptr <= '0;
     end else begin
       count <= count_next;
       filled <= count_next != 3'd0;
-      out_full <= out_full_next;
-      if (pop) begin
+      if (load) begin
         read_ptr <= read_ptr + 2'd1;
       end
       write_ptr <= write_ptr + {1'b0, push_aux} + {1'b0, push_state};
@@ -95,33 +91,62 @@ module kfdp_feeder_output
     assign ring[e] = entry;
   end
 
-  // output register
-  // It loads through a register enable and not a clock gate, because pop follows so_ready and
-  // arrives after the early clock of a gate whose registers span the spine.
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      out_q <= ring[read_ptr];
+  // output registers
+  // Two registers take turns at the port. out_ptr selects the one presented, and the other
+  // takes the ring's oldest beat whenever it is free, so the loads follow only registers and
+  // so_ready reaches no more than out_ptr, out_full and out_spare.
+  assign load = filled & ~out_spare;
+  assign load_target = out_ptr ^ out_full;
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      out_full <= 1'b0;
+      out_spare <= 1'b0;
+      out_ptr <= 1'b0;
+    end else begin
+      out_full <= load | out_spare | (out_full & ~so_ready);
+      out_spare <= out_full & (out_spare | load) & ~so_ready;
+      out_ptr <= out_ptr ^ (out_full & so_ready);
     end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_out
+    logic            out_clk;
+    logic [SO_W-1:0] beat;
+
+    kfdp_clock_gate u_out_gate (
+      .clk(clk),
+      .enable(load & (load_target == 1'(e))),
+      .test_enable(scan_en),
+      .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      beat <= ring[read_ptr];
+    end
+
+    assign out_beat[e] = beat;
   end
 
   // so_valid falls with the asynchronous assertion of the reset port itself. out_full is low
   // from the first edge in reset until the synchronized reset ends, so the port reset's release
   // never raises it.
   assign so_valid = out_full & port_rst_n;
-  assign so_data = out_q;
+  assign so_data = out_ptr ? out_beat[1] : out_beat[0];
 
   // hold and idle status
   // The hold stops pushes from the second cycle after the count that raises it. Those two cycles
   // push at most three beats, because a cycle with an auxiliary and a state beat is never followed
-  // by another, so from a count of one the ring needs four entries. The output register only
-  // takes beats out of the ring earlier, so it never raises the count.
+  // by another, so from a count of one the ring needs four entries. The output registers only
+  // take beats out of the ring earlier, so they never raise the count. The idle flag waits for
+  // both registers to be seen empty, which keeps so_ready out of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_hold_req <= 1'b0;
       out_idle <= 1'b1;
     end else begin
       out_hold_req <= count_next >= 3'd2;
-      out_idle <= ~results_pending & (count_next == 3'd0) & ~out_full_next;
+      out_idle <= ~results_pending & (count_next == 3'd0) & ~filled & ~out_full;
     end
   end
 
@@ -141,6 +166,7 @@ module kfdp_feeder_output
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n) begin
       assert (count_next <= 3'(DEPTH)) else $error("kfdp_feeder_output: output buffer overflow");
+      assert (out_full || !out_spare) else $error("kfdp_feeder_output: spare register ahead of the presented one");
     end
   end
 `endif

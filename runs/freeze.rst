@@ -42,3 +42,17 @@ bench items with 4.00 interior points a cycle, and ``--only mutants`` caught
 mutants run compiled the bench while the ``shear`` case of commit d6bcdca
 was being added, so which bench it used is not certain. The tile's RTL is
 unchanged.
+
+The change of DR-24 registers the stream ports. ``si_valid`` and
+``si_data`` load a port stage, from which the input head and ring load, and
+two output registers take turns at ``so_data`` behind a pointer, because
+the top's clock-tree stage of commit 0ebe7ae missed setup by up to 214 ps on
+the stream ports' enables. In a separate checkout with this RTL,
+``signoff run signoff/kfdp_top.toml --only lock,design,bench,coverage -j 4``
+passed 16 of 16 bench items with 4.00 interior points a cycle in the
+workload, layered and staggered runs, and 99.85% of lines and 99.61% of
+branches covered. ``--only mutants -j 4`` caught 30 of 30 over all modules
+and 18 of 20 in control logic in 781 s. The control survivors are the input
+unit's clock gate enable stuck at 1, whose proof did not finish, and one in
+``kfdp_coef_bcast``. ``make xcheck`` passed. The RTL has not been
+synthesized or placed yet.

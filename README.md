@@ -18,9 +18,12 @@ fillers, is in runs/kfdp_tile_routed.png.
 ## Targets and results
 
 Nothing is signed off. The RTL was frozen at commit 3781b90 (runs/freeze.rst).
-Commit d9896e0 changed it once since, for the top's gating checks (DR-23):
-the stream rings now load through register enables. The tile's RTL is
-unchanged. Placement and clock-tree figures are at the slow corner with
+Two changes followed, each from a report of the top's clock-tree stage:
+commit d9896e0 loads the stream rings through register enables in place of
+clock gates (DR-23), and the commit after this README's figures registers
+the stream ports (DR-24). The layout figures below come from the RTL of
+DR-23, and DR-24 has passed the bench, coverage, mutants and the four-state
+check but has not been synthesized or placed. The tile's RTL is unchanged. Placement and clock-tree figures are at the slow corner with
 placement parasitics and rest on the typical-only SRAM views, so they are
 estimates. Each figure names the run behind it, and runs/table.rst lists
 the runs of earlier sessions.
@@ -76,13 +79,15 @@ Open, each with its reason and figure in signoff/pending:
   routing, and the router, reading the routed tile back, leaves 359 markers
   on the clock root nets' double-spacing rule that rerouting signal nets
   cannot clear (runs/eco.rst).
-- The top is not routed to GDS. After its clock tree it misses setup by up
-  to 214 ps on the stream ports' paths: the enables from `si_valid` and
+- The top is not routed to GDS. After its clock tree (RTL of DR-23) it
+  misses setup by up to 214 ps on the stream ports' paths: the enables from `si_valid` and
   `so_ready` reach 3,072 registers through about twelve cells of decode and
   fanout, the output unit is spread over most of the spine, and the 5%
   clock derates over an insertion of about 740 ps take about 100 ps from
   paths whose clocks part at the root. The insertion is over the 600 ps
-  target, and hold repair added 15,927 buffers. The top's whole sign-off
+  target, and hold repair added 15,927 buffers. DR-24 registers the stream
+  ports, so that each port drives a few registers, and has not been
+  through the flow yet. The top's whole sign-off
   run, hand-off views and `make signoff` are open.
 - The top is 99,770 cells at synthesis against the allowed 60,000
   (runs/top_size.rst).
