@@ -54,5 +54,6 @@ workload, layered and staggered runs, and 99.85% of lines and 99.61% of
 branches covered. ``--only mutants -j 4`` caught 30 of 30 over all modules
 and 18 of 20 in control logic in 781 s. The control survivors are the input
 unit's clock gate enable stuck at 1, whose proof did not finish, and one in
-``kfdp_coef_bcast``. ``make xcheck`` passed. The RTL has not been
-synthesized or placed yet.
+``kfdp_coef_bcast``. ``make xcheck`` passed. On commit c039842 in the main checkout the same
+bench and coverage run passed again (16 of 16 items in 57 s). The RTL has
+not been placed yet.
