@@ -232,3 +232,7 @@ through register enables in place of their clock gates. ASAP7 has no
 enable flop, so each of the 3,072 registers gets a multiplexer, and the top
 grew from 93,976 to 99,770 cells at synthesis (``make place-top``). It stays
 open against the allowed 60,000.
+
+DR-24 adds a 545-bit port stage and a second 512-bit output register with
+its multiplexer, and the top synthesizes to 102,313 cells (``make
+synth-top`` on commit 7129ce7, in a separate build folder).

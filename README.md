@@ -51,7 +51,7 @@ the runs of earlier sessions.
 | Tile utilization | 58% at RTL freeze | 58.03% at floorplan, 63.9% placed | `make report-tile`, commit 77d60d9 |
 | SLVT share | at most 28% of cells | tile 19.2% routed, after the ECO; top 18.1% placed | ECO stage report, tile, commit 46bfadf; `make report-top`, commit 0ebe7ae (estimate) |
 | Tile cells | 24,000 planned, 72,000 allowed | 53,272 at synthesis | runs/pool_size.rst |
-| Top cells | 40,000 planned, 60,000 allowed | 99,770 at synthesis | `make place-top`, commit d9896e0, runs/top_size.rst |
+| Top cells | 40,000 planned, 60,000 allowed | 99,770 at synthesis (DR-23), 102,313 (DR-24) | `make place-top`, commit d9896e0; `make synth-top`, commit 7129ce7; runs/top_size.rst |
 | Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um | `make check-floorplan`, runs/placement.rst |
 | Skew and insertion over both levels | 100 ps, 600 ps | not measured: the top is not routed | |
 | Static IR drop | 2.0% top, 1.0% tile | tile 0.19% at the workload's power; top not routed | `signoff run` (whole), tile, commit 90119d8 |
