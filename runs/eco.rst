@@ -108,3 +108,63 @@ record (segment count or length), and the run stopped on that check.
 Whether the router moved those wires or only wrote them anew was not
 checked. Rerouting signal nets cannot clear
 these markers, and the nine pins stay open.
+
+Clock non-default rules
+-----------------------
+
+The markers come from the tree's double-spacing rule, which 90 clock nets
+carry (``CTS_NDR_*``). With the rule taken off those nets and no other
+change, one detailed-routing pass (``-droute_end_iter 0``; 1 gives two
+passes) on the ECO stage's database left no marker, in 11 minutes.
+
+============================= ============== ============= ==============
+Database                      Rule           First pass    Second pass
+============================= ============== ============= ==============
+BUFx3 SLVT draft              kept           386           359
+routed input, unchanged       kept           232 at 70%    not run
+ECO stage output, unchanged   removed        0             not run
+BUFx3 LVT, ``eco`` stage      removed        15            0
+============================= ============== ============= ==============
+
+A trial version of the ``eco`` stage, run in a separate checkout and not
+in the flow yet, removes the rule before the incremental global route,
+lists the nets in ``reports/eco_ndr_nets.txt`` and does not put it back,
+because no later stage routes. It compares clock wires and ports by their
+sorted shapes and vias, since the router writes every wire record anew. In
+the one-pass test and in the stage all 2,227 clock nets and 719 ports kept
+their shapes, and the routed input (``route.odb``) and ``final.odb`` hold
+the same clock and port shapes.
+
+The SLVT BUFx3 took slow-corner hold at
+``u_broadcast/g_z_profile[2].value[30]`` to -2.8 ps on the routed
+extraction, so each wider size is tried in RVT, LVT and SLVT order, and the
+trial took a BUFx3 LVT. ``make route-tile`` in that checkout rebuilt ``eco`` (2,611 s,
+29 minutes of it in detailed routing), ``final`` (159 s) and the GDS, with
+clean antennas. From the final stage's report:
+
+====================== ============== ==============
+Figure                 Before         After
+====================== ============== ==============
+setup at SS            +6.7 ps        +6.7 ps
+hold at SS             +1.8 ps        -5.6 ps
+hold at FF             +4.0 ps        +4.0 ps
+pins over slew limit   9              0
+clock insertion        293 / 169 ps   293 / 169 ps
+====================== ============== ==============
+
+The hold miss is new. The rerouted net3534 reaches the three profile
+registers at y = 34 to 43 um with 24 ps of wire delay, where the old
+extraction gave 40 ps, and the stage judged hold on that old extraction.
+On the final extraction a BUFx3 RVT in the same place leaves no slew miss
+(243 ps worst) and +8.2 ps at ``g_z_profile[2]``, so the stage needs an
+extraction after routing and a choice of threshold there. Slow-corner hold
+would then be +1.4 ps at ``u_broadcast/g_x_profile[1].value[2]``, 0.5 ps
+below its old figure, because the first pass redrew signal wires across the
+tile and the clock net ``clkbuf_0_u_broadcast/g_gate[1].gated_clk`` gained
+0.3 fF of coupling with its own wires unchanged. In a timing session on
+the final database and its SPEF, ``input3534`` as BUFx3 RVT and
+``input3533`` (the driver of ``bc_data[2]``) as BUFx2 RVT gave setup
++6.7 ps, hold +2.6 ps at SS and +4.0 ps at FF, and no slew miss. Both swaps
+keep footprint and pins. They are not in a stage yet, sign-off has not
+been run on that database, and the flow's ``eco`` stage is still the one
+of commit 46bfadf, so the nine slew pins stay open.

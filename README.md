@@ -75,10 +75,12 @@ scripts. CI (`bash .ci/run`) passed on commit 18adddb in 2,299 s.
 Open, each with its reason and figure in signoff/pending:
 
 - The tile's electrical check: 9 pins on one port net (net3534) are up to
-  8.5 ps over the 320 ps slew limit at SS. A wider buffer needs an ECO with
-  routing, and the router, reading the routed tile back, leaves 359 markers
-  on the clock root nets' double-spacing rule that rerouting signal nets
-  cannot clear (runs/eco.rst).
+  8.5 ps over the 320 ps slew limit at SS. A trial ECO that takes the clock
+  nets' double-spacing rule off before routing put in a BUFx3, routed clean
+  and closed the slew, but missed SS hold by 5.6 ps, because it chose the
+  buffer on the extraction from before routing. Two threshold swaps on its
+  own extraction close hold in a timing session. The trial is not in the
+  flow yet (runs/eco.rst).
 - The top is not routed to GDS. After its clock tree (RTL of DR-23) it
   misses setup by up to 214 ps on the stream ports' paths: the enables from `si_valid` and
   `so_ready` reach 3,072 registers through about twelve cells of decode and
