@@ -138,8 +138,10 @@ $(tile)/cts.stamp: flow/scripts/cts.tcl $(tile)/placed.stamp $(tile_backend)
 $(tile)/groute.stamp: flow/scripts/groute.tcl $(tile)/cts.stamp $(tile_backend)
 $(tile)/route.stamp: flow/scripts/droute.tcl $(tile)/groute.stamp $(tile_backend)
 $(tile)/route.stamp: private THREADS = 8
-# The last misses are mended by threshold swaps on the routed database, which need no routing.
+# The last misses are mended by threshold swaps on the routed database, which need no routing,
+# and by wider drivers, which are placed and routed again.
 $(tile)/eco.stamp: flow/scripts/eco.tcl $(tile)/route.stamp $(tile_backend) flow/scripts/extract.tcl
+$(tile)/eco.stamp: private THREADS = 6
 $(tile)/final.stamp: flow/scripts/final.tcl $(tile)/eco.stamp $(tile_backend)
 $(tile)/cts.stamp $(tile)/groute.stamp $(tile)/route.stamp $(tile)/eco.stamp $(tile)/final.stamp: \
   private export FAST_LIB_FILES = $(call liberty,kfdp_tile,BC)

@@ -114,8 +114,12 @@ proc hold_kept {} {
 
 # slew
 # The tool gives no list of the pins over the limit, so they are read from the report.
-tee -quiet -variable slew_report {report_check_types -max_slew -violators -digits 2}
-foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
+proc slew_pins {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators -digits 2}
+  return [lmap {line pin_name} [regexp -all -inline -line \
+    {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $report] {set pin_name}]
+}
+foreach pin_name [slew_pins] {
   set net [get_nets -of_objects [get_pins $pin_name]]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
@@ -158,15 +162,336 @@ while {[worst_slack max slow] < $setup_margin} {
   }
 }
 
+# wider drivers
+# No stronger buffer has a BUFx2's footprint, so the driver of a net still over the limit takes
+# the narrowest wider buffer that clears the net on the routed extraction and keeps hold, and is
+# placed and routed again. Each width is tried in RVT, LVT and SLVT order, because the SLVT
+# BUFx3 on net3534 took slow-corner hold at the broadcast's profile registers to -2.8 ps.
+set buffers {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
+      lappend buffers [list [$master getWidth] [lsearch {R L SL} $flavor] [$master getName] $master]
+    }
+  }
+}
+set buffers [lsort -integer -index 0 [lsort -integer -index 1 [lsort -dictionary -index 2 $buffers]]]
+proc misses_on {net_name} {
+  set count 0
+  foreach pin_name [slew_pins] {
+    if {[get_full_name [get_nets -of_objects [get_pins $pin_name]]] eq $net_name} {
+      incr count
+    }
+  }
+  return $count
+}
+set drivers {}
+foreach pin_name [slew_pins] {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+  }
+}
+set resized {}
+dict for {name net_name} $drivers {
+  set inst [$block findInst $name]
+  set from [$inst getMaster]
+  if {![regexp {^BUFx} [$from getName]] || [dict exists $clock_cells $name] || [$inst isDoNotTouch]} {
+    continue
+  }
+  foreach candidate $buffers {
+    set master [lindex $candidate 3]
+    if {[$master getWidth] <= [$from getWidth]} {
+      continue
+    }
+    $inst swapMaster $master
+    if {[misses_on $net_name] == 0 && [hold_kept]} {
+      lappend resized $inst
+      lappend changes [list $name [$from getName] [$master getName] "slew on $net_name"]
+      break
+    }
+  }
+  if {[lsearch $resized $inst] < 0} {
+    $inst swapMaster $from
+  }
+}
+
 # results
 report_timing_state after
 tee -quiet -append -file $reports/eco_summary.txt [list puts "swaps [llength $changes]"]
 tee -quiet -append -file $reports/eco_summary.txt [list puts \
-  "The after figures use the extraction of the routed input. The wires are unchanged, and the new masters' pin capacitances come from their Liberty views."]
+  "The after figures use the extraction of the routed input, with the new masters' pin capacitances from their Liberty views."]
 set file [open $reports/eco_changes.txt w]
 foreach change $changes {
   puts $file [join $change "  "]
 }
 close $file
 
+if {[llength $resized] == 0} {
+  save_stage
+  exit
+}
+
+# held state
+# The top's tree is balanced against this tile's clock wires, and its pins are placed to the
+# tile's, so neither may change. The router writes every net's wire anew, so the wires are
+# compared by their shapes and vias, not by their records.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set name [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+proc port_shapes {port} {
+  set shapes {}
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+set clock_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_wires [$net getName] [wire_shapes $net]
+  }
+}
+set port_boxes {}
+foreach port [$block getBTerms] {
+  dict set port_boxes [$port getName] [port_shapes $port]
+}
+
+# clock non-default rules
+# The router reads the tree's double-spacing rule back against clock wires that keep only the
+# LEF's spacing at some rails and buffer pins, and its first pass on this tile then marked 386
+# violations that no later pass removed. Without the rule it marked 15, which the second pass
+# cleared. The rule comes off before routing and is not put back, since no later stage routes,
+# and the check at the end holds every clock wire to its shapes.
+set file [open $reports/eco_ndr_nets.txt w]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    puts $file "[$net getName] [$rule getName]"
+    $net setNonDefaultRule NULL
+  }
+}
+close $file
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
+
+# room for the wider cells
+# The driver's row neighbours can all be logic, so it moves into the nearest run of filler and
+# decap cells that fits it. Only that run is removed, which leaves the legalizer no other place.
+set spans {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend spans [list [$box yMin] [$box xMin] [$box xMax] $inst]
+  }
+}
+set runs {}
+set run {}
+foreach span [lsort -integer -index 0 [lsort -integer -index 1 $spans]] {
+  lassign $span y left right inst
+  if {$run ne {} && [lindex $run 0] == $y && [lindex $run 2] == $left} {
+    lset run 2 $right
+    lset run 3 [concat [lindex $run 3] [list $inst]]
+  } else {
+    if {$run ne {}} {
+      lappend runs $run
+    }
+    set run [list $y $left $right [list $inst]]
+  }
+}
+lappend runs $run
+foreach inst $resized {
+  set box [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach run $runs {
+    lassign $run y left right fillers
+    if {$right - $left < $width} {
+      continue
+    }
+    set distance [expr {max(0, $left - [$box xMin], [$box xMin] + $width - $right) + abs($y - [$box yMin])}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $run]
+    }
+  }
+  foreach filler [lindex $best 1 3] {
+    odb::dbInst_destroy $filler
+  }
+}
+
+# legalize the resized cells only
+set kept {}
+foreach inst [$block getInsts] {
+  if {[lsearch $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $resized {
+  tee -quiet -append -file $reports/eco_summary.txt [list puts [format "  [$inst getName] placed at (%.3f %.3f)" \
+    {*}[lmap value [$inst getLocation] {expr {double($value) / $dbu}}]]]
+}
+
+# wires of the moved pins
+set rerouted {}
+foreach inst $resized {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+tee -quiet -append -file $reports/eco_summary.txt [list puts "rerouted nets [dict keys $rerouted]"]
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# detailed routing
+set arguments [list -verbose 1 -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$arguments
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -ratio_margin 20
+  detailed_route {*}$arguments
+  incr rounds
+}
+check_antennas -report_file $reports/eco_antennas.txt
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+# The router ends without an error when violations remain, so they are counted from its report.
+set file [open $reports/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+tee -quiet -append -file $reports/eco_summary.txt [list puts "routing violations $markers"]
+
+# filler
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavor {R L SL} {
+    lappend fillers [regsub {_ASAP7_75t_[A-Z]+$} $cell _ASAP7_75t_$flavor]
+  }
+}
+filler_placement [lsort -unique $fillers]
+global_connect
+check_placement -verbose
+
+# thresholds on the routed wires
+# The driver was chosen on the extraction from before routing, where the rerouted net reached
+# the profile registers 16 ps later, so hold is judged again on an extraction of the new wires.
+# A cell on a path under the hold floor moves to the next slower threshold while setup stays at
+# the margin and no slew miss appears.
+write_db $::env(BUILD_DIR)/eco_routed.odb
+set spef $::env(BUILD_DIR)/eco_routed.spef
+exec env SPEF_FILE=$spef STAGE_INPUT=$::env(BUILD_DIR)/eco_routed.odb openroad -no_init -exit -threads 4 \
+  $::env(FLOW_DIR)/scripts/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+file delete $::env(BUILD_DIR)/eco_routed.odb
+report_timing_state routed
+
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} $name -> base flavor]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base[dict get {SL L L R} $flavor]]
+}
+set setup_floor [expr {min($setup_margin, [worst_slack max slow])}]
+set slew_floor [sta::max_slew_violation_count]
+set tried {}
+while {![hold_kept]} {
+  set corner [expr {[worst_slack min fast] < $fast_hold_floor ? "fast" : "slow"}]
+  set path [find_timing_paths -path_delay min -corner $corner]
+  set candidates {}
+  set previous 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[get_property $pin direction] eq "output" && [llength $cell] == 1} {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && ![dict exists $tried [$inst getName]] && ![dict exists $clock_cells [$inst getName]]
+          && ![[$inst getMaster] isSequential] && [slower_master $inst] ne "NULL"} {
+        lappend candidates [list $inst [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  if {[llength $candidates] == 0} {
+    break
+  }
+  set inst [lindex [lsort -real -decreasing -index 1 $candidates] 0 0]
+  dict set tried [$inst getName] 1
+  set from [$inst getMaster]
+  $inst swapMaster [slower_master $inst]
+  if {[worst_slack max slow] < $setup_floor || [sta::max_slew_violation_count] > $slew_floor} {
+    $inst swapMaster $from
+  } else {
+    lappend changes [list [$inst getName] [$from getName] [[$inst getMaster] getName] "hold on the routed wires"]
+  }
+}
+report_timing_state after_routing
+set file [open $reports/eco_changes.txt w]
+foreach change $changes {
+  puts $file [join $change "  "]
+}
+close $file
+
+# held state kept
+set moved_clocks [lmap {name shapes} $clock_wires {
+  if {[wire_shapes [$block findNet $name]] eq $shapes} continue
+  set name
+}]
+set moved_ports [lmap {name shapes} $port_boxes {
+  if {[port_shapes [$block findBTerm $name]] eq $shapes} continue
+  set name
+}]
+tee -quiet -append -file $reports/eco_summary.txt \
+  [list puts "clock nets changed [llength $moved_clocks], ports moved [llength $moved_ports]"]
+
+# The database is written either way, so that a change can be looked at.
 save_stage
+if {[llength $moved_clocks] > 0 || [llength $moved_ports] > 0} {
+  error "clock wires or ports changed: $moved_clocks $moved_ports"
+}
+if {$markers > 0} {
+  error "detailed routing left $markers violations, see $reports/eco_drc.rpt"
+}
