@@ -168,3 +168,29 @@ the final database and its SPEF, ``input3534`` as BUFx3 RVT and
 keep footprint and pins. They are not in a stage yet, sign-off has not
 been run on that database, and the flow's ``eco`` stage is still the one
 of commit 46bfadf, so the nine slew pins stay open.
+
+In the flow (commit b962120)
+----------------------------
+
+The ``eco`` stage now makes that change and then judges hold again on an
+extraction of the routed wires. A cell on a path under the hold floor moves
+to the next slower threshold while setup stays at its margin and no slew
+miss appears. On the tile it took ``input3534`` from BUFx3 LVT to RVT and
+``input3533`` from BUFx2 LVT to RVT. The stage ran on 6 threads, which the
+Makefile now fixes for it, and ``make route-tile`` rebuilt ``eco``,
+``final`` and the GDS in a separate build folder. The stage's summary:
+
+====================== ============== ============== ==============
+Figure                 Before         Routed         After swaps
+====================== ============== ============== ==============
+setup at SS            -6.5 ps        +6.7 ps        +6.7 ps
+hold at SS             +1.8 ps        -5.6 ps        +2.6 ps
+hold at FF             +4.0 ps        +4.0 ps        +4.0 ps
+pins over slew limit   47             0              0
+routing violations     n/a            0              0
+====================== ============== ============== ==============
+
+The final stage read the same figures on its own extraction, with no
+electrical violation and the clock insertion at 293 and 169 ps. The
+results were copied into the main build folder, where ``make route-tile``
+found every stage up to date, and the tile's views were written again.
