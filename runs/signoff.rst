@@ -81,6 +81,28 @@ figures equal those of the second run, so runs/signoff.csv is unchanged.
 The mutants check caught 30 of 30 over all modules and 20 of 20 in control
 logic, and gatesim passed from all four starts.
 
+kfdp_tile, fourth whole run
+---------------------------
+
+The ECO stage of commit b962120 (runs/eco.rst) closed the slew on net3534.
+``signoff run signoff/kfdp_tile.toml -j 8 --record`` on that layout took 26
+minutes and ended in SIGNOFF FAIL with 25 checks passed, gatesim, drc and
+lvs among them. The one failure was electrical, and only on its row in
+signoff/pending, which named the slew miss that the stage had closed. The
+row was removed, and ``--only electrical,slack --record`` then passed 13 of
+13 and 30 of 30 items:
+
+=========== ======================================================================
+Check       Result
+=========== ======================================================================
+slack       setup +6.7 ps, hold +3.2 ps (worst corners)
+electrical  no pin over a slew, capacitance or fanout limit
+power, ir   13.97 mW on the workload, static drop 0.19%
+mutants     30 of 30 over all modules, 20 of 20 in control logic
+=========== ======================================================================
+
+A whole run that ends in SIGNOFF PASS has not been made yet.
+
 kfdp_top
 --------
 

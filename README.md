@@ -34,12 +34,12 @@ the runs of earlier sessions.
 | Bench, twelve runs | all pass | 16 of 16 items pass, 73 s | same run |
 | Coverage | 90% lines and branches | 99.85% lines, 99.60% branches | same run |
 | Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | `signoff run --only mutants`, top, commit d9896e0, runs/mutants.rst |
-| Mutants, tile | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run` (whole), tile, commit 90119d8 |
+| Mutants, tile | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run` (whole), tile, commit b962120 |
 | Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` and 196 `cfg_clk` cycles | `make xcheck`, commit ebefaab |
 | Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3 (RTL before freeze); top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile`; `signoff run --early` on the top's synthesis netlist, commit ebefaab |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, electrical open | `signoff run` (whole), tile, commit 90119d8, runs/signoff.rst |
-| Tile detailed routing | no violation | 0 router violations, 0 DRC violations, IR drop 0.19% | same run |
-| Tile timing at sign-off | setup and hold met at every corner | setup +6.7 ps at SS, hold +1.0 ps (SS), +4.0 ps (FF); 9 pins over the slew limit, worst 328.5 ps | same run, after the ECO stage (runs/eco.rst) |
+| Tile sign-off | SIGNOFF PASS | whole run: 25 checks pass, and electrical failed only on its pending row for the slew that the ECO stage closed; with the row removed, `--only electrical,slack` passes | `signoff run` (whole) and `--only electrical,slack`, tile, commit b962120, runs/signoff.rst |
+| Tile detailed routing | no violation | 0 router violations, 0 DRC violations, IR drop 0.19% | whole run, tile, commit b962120 |
+| Tile timing at sign-off | setup and hold met at every corner | setup +6.7 ps, hold +3.2 ps (worst corners), no pin over the slew limit | `--only electrical,slack`, tile, commit b962120, after the ECO stage (runs/eco.rst) |
 | Tile gate-level runs | every bench run on both netlists | 24 of 24 items, from three random starts and from all ones | same run |
 | Tile clocks at sign-off | skew 100 ps, insertion 600 ps | skew 109 ps, latency 293 ps at SS | same run |
 | Tile power | no limit of its own | 13.97 mW on the workload | same run |
@@ -49,12 +49,12 @@ the runs of earlier sessions.
 | DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst, before freeze |
 | DR-9 SRAM reads | met | table read flops beside the macro; SRAM address and enable pins -18.4 to -130.8 ps after the tree | `cts` stage of the top, commit 0ebe7ae |
 | Tile utilization | 58% at RTL freeze | 58.03% at floorplan, 63.9% placed | `make report-tile`, commit 77d60d9 |
-| SLVT share | at most 28% of cells | tile 19.2% routed, after the ECO; top 18.1% placed | ECO stage report, tile, commit 46bfadf; `make report-top`, commit 0ebe7ae (estimate) |
+| SLVT share | at most 28% of cells | tile 19.2% routed, after the ECO; top 18.1% placed | ECO stage report, tile, commit b962120; `make report-top`, commit 0ebe7ae (estimate) |
 | Tile cells | 24,000 planned, 72,000 allowed | 53,272 at synthesis | runs/pool_size.rst |
 | Top cells | 40,000 planned, 60,000 allowed | 99,770 at synthesis (DR-23), 102,313 (DR-24) | `make place-top`, commit d9896e0; `make synth-top`, commit 7129ce7; runs/top_size.rst |
 | Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um | `make check-floorplan`, runs/placement.rst |
 | Skew and insertion over both levels | 100 ps, 600 ps | not measured: the top is not routed | |
-| Static IR drop | 2.0% top, 1.0% tile | tile 0.19% at the workload's power; top not routed | `signoff run` (whole), tile, commit 90119d8 |
+| Static IR drop | 2.0% top, 1.0% tile | tile 0.19% at the workload's power; top not routed | `signoff run` (whole), tile, commit b962120 |
 | Idle power | at most 15% of full load | 1.66% of standard-cell power on placed netlists of an older top, without clock trees or parasitics (estimate) | `scripts/idle_power.py`, development run |
 
 ## What is closed and what is open
@@ -63,9 +63,11 @@ Closed: the specification, the reference model and its tests, the RTL and
 testbench with its twelve runs, coverage and mutants of both levels, RTL
 freeze, the four-state reset check, the constraints of both modes, both
 levels placed at full size, and the tile routed to GDS with its ECO stage,
-its LEF and Liberty views written one corner a session, and a whole
-`signoff run` (commit 90119d8) in which every check but electrical passes,
-gate-level runs from all ones included. The top's floorplan keeps the
+its LEF and Liberty views written one corner a session. On the tile of
+commit b962120 every sign-off check passes: the whole run passed 25 checks,
+gate-level runs from all ones included, and failed electrical only on the
+pending row of the slew miss that the ECO stage closed, and with that row
+removed `--only electrical,slack` passed. The top's floorplan keeps the
 spine's band free of SRAMs, and its first global route left no overflow.
 The top's crossing entries are written and passed on a clock-tree netlist.
 The scan chains of both levels are reachable from the top's ports, and the
@@ -74,13 +76,9 @@ scripts. CI (`bash .ci/run`) passed on commit 18adddb in 2,299 s.
 
 Open, each with its reason and figure in signoff/pending:
 
-- The tile's electrical check: 9 pins on one port net (net3534) are up to
-  8.5 ps over the 320 ps slew limit at SS. A trial ECO that takes the clock
-  nets' double-spacing rule off before routing put in a BUFx3, routed clean
-  and closed the slew, but missed SS hold by 5.6 ps, because it chose the
-  buffer on the extraction from before routing. Two threshold swaps on its
-  own extraction close hold in a timing session. The trial is not in the
-  flow yet (runs/eco.rst).
+- The tile has no whole sign-off run that ends in SIGNOFF PASS: its last
+  whole run (commit b962120) failed only on the stale pending row, which was
+  removed after it started.
 - The top is not routed to GDS. After its clock tree (RTL of DR-23) it
   misses setup by up to 214 ps on the stream ports' paths: the enables from `si_valid` and
   `so_ready` reach 3,072 registers through about twelve cells of decode and
