@@ -175,6 +175,7 @@ The stage's setup repair on global-route parasitics took the worst slack
 from -372.7 to -270.7 ps (4,749 endpoints still failing, most of them the
 stream ports' paths and scan inputs in the func mode), and its hold repair
 then started on 4,737 endpoints, the worst -126.9 ps on a scan input. That
-repair had run for over an hour without a progress line when this record
-was written, so the stage has no summary yet and detailed routing has not
-started.
+repair ran for over three hours without a progress line and was stopped
+once the tile's ECO stage (commit b962120) had changed the tile's views,
+against which the top's tree is balanced. The stage wrote no summary, and
+detailed routing of the top has not started.

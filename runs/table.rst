@@ -33,7 +33,7 @@ top, trunk at the spine        clock tree          -332.7   -4,875    -79.1    n
 top, SRAM pairs split          resize              -259.1   -3,480    n/a      n/a      n/a  stopped, x stores   placement.rst
 top, spine band free           detailed placement  -125.9   -108,765  n/a      n/a      n/a  118,373 cells,59.0% placement.rst
 top, same                      clock tree          -372.8   -337,307  -85.2    n/a      n/a  15,927 hold buffers clock_tree.rst
-top, same                      global route        n/a      n/a       n/a      0        n/a  2.71 m of wire      routing.rst
+top, same                      global route        -270.7   n/a       n/a      0        n/a  stopped in hold fix routing.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
