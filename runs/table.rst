@@ -43,7 +43,9 @@ was stopped after 70 minutes of overflow iterations, and the tree with the
 pin wires kept stopped in its placement check after 19,819 hold buffers.
 The top's first tree was stopped in repair at -1,143 ps after 28,043 chain
 buffers, and the tile with partial keep-outs had 52,582 cells placed.
-The overflow is the total of the first global route of the stage, before
+The last top run's global-route stage was stopped in hold repair, and its
+WNS is that after setup repair on global routes. The overflow is the total of
+the first global route of the stage, before
 its rounds of overflow repair, which were stopped because they did not
 converge (``runs/routing.rst``), except for the last top run, whose first
 global route left none.
