@@ -256,3 +256,28 @@ inclusive region and group made in the pins stage. Global placement diverged
 in that region (GPL-0307), and again with a maximum phi coefficient of 1.03
 in place of 1.04 (GPL-0305, an invalid step length). The region was not
 carried into the flow.
+
+Registered stream ports (DR-24), trial placement
+------------------------------------------------
+
+The RTL of DR-24 (commit 7129ce7) was placed with the flow of that commit in
+a separate build folder (``make place-top report-top``): WNS -156.5 ps, TNS
+-50.6 ns, 121,086 cells, 16.4% SLVT, 59.3% utilization. The ``si_valid`` and
+``so_ready`` paths no longer fail. The failing endpoints by group:
+
+============================================== ========= ========
+Group                                          Endpoints Worst ps
+============================================== ========= ========
+output pointer to ``so_data`` ports            442       -156.5
+material cache head to ``mat_coef``            339       -89.7
+stall slots to the input head                  178       -94.7
+output read pointer to the output registers    18        -45.7
+stall slots to SRAM addresses and enables      27        -42.8
+others                                         about 10  -94.8
+============================================== ========= ========
+
+The output pointer drives the 512 multiplexers of ``so_data`` across the
+spine, which the output budget of 424 ps does not leave room for. A copy of
+the pointer for each group of output bits, and holding the output unit at
+the spine's east end, are the next fixes. This placement is not in the main
+build, and the top's flow was not run past it.

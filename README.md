@@ -86,8 +86,9 @@ Open, each with its reason and figure in signoff/pending:
   clock derates over an insertion of about 740 ps take about 100 ps from
   paths whose clocks part at the root. The insertion is over the 600 ps
   target, and hold repair added 15,927 buffers. DR-24 registers the stream
-  ports, so that each port drives a few registers, and has not been
-  through the flow yet. The top's whole sign-off
+  ports. A trial placement of it in a separate build folder no longer fails
+  on `si_valid` and `so_ready`, but the output pointer misses the `so_data`
+  budget by 156.5 ps across the spine (runs/placement.rst). The top's whole sign-off
   run, hand-off views and `make signoff` are open.
 - The top is 99,770 cells at synthesis against the allowed 60,000
   (runs/top_size.rst).
