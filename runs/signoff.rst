@@ -101,7 +101,17 @@ power, ir   13.97 mW on the workload, static drop 0.19%
 mutants     30 of 30 over all modules, 20 of 20 in control logic
 =========== ======================================================================
 
-A whole run that ends in SIGNOFF PASS has not been made yet.
+kfdp_tile, fifth whole run: SIGNOFF PASS
+----------------------------------------
+
+On commit f3fdc95, whose tile RTL and flow are those of commit b962120,
+``make route-tile abstract-tile`` found every stage unchanged, and
+``signoff run signoff/kfdp_tile.toml -j 8 --record`` took about 32 minutes
+and ended in ``SIGNOFF PASS kfdp_tile: 26 passed``, with frozen, macros,
+antenna, rebuilt, levels, goals, faults and record not applicable. Its
+figures are those of the fourth run, so runs/signoff.csv did not change:
+setup +6.7 ps and hold +3.2 ps, 13.974 mW, 53,272 cells at synthesis,
+29,446 timed endpoints, and 4.00 points a cycle in all three bench runs.
 
 kfdp_top
 --------

@@ -37,7 +37,7 @@ the runs of earlier sessions.
 | Mutants, tile | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run` (whole), tile, commit b962120 |
 | Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` and 196 `cfg_clk` cycles | `make xcheck`, commit ebefaab |
 | Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3 (RTL before freeze); top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile`; `signoff run --early` on the top's synthesis netlist, commit ebefaab |
-| Tile sign-off | SIGNOFF PASS | whole run: 25 checks pass, and electrical failed only on its pending row for the slew that the ECO stage closed; with the row removed, `--only electrical,slack` passes | `signoff run` (whole) and `--only electrical,slack`, tile, commit b962120, runs/signoff.rst |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass | `signoff run` (whole), tile, commit f3fdc95 (tile design of b962120), runs/signoff.rst |
 | Tile detailed routing | no violation | 0 router violations, 0 DRC violations, IR drop 0.19% | whole run, tile, commit b962120 |
 | Tile timing at sign-off | setup and hold met at every corner | setup +6.7 ps, hold +3.2 ps (worst corners), no pin over the slew limit | `--only electrical,slack`, tile, commit b962120, after the ECO stage (runs/eco.rst) |
 | Tile gate-level runs | every bench run on both netlists | 24 of 24 items, from three random starts and from all ones | same run |
@@ -63,11 +63,8 @@ Closed: the specification, the reference model and its tests, the RTL and
 testbench with its twelve runs, coverage and mutants of both levels, RTL
 freeze, the four-state reset check, the constraints of both modes, both
 levels placed at full size, and the tile routed to GDS with its ECO stage,
-its LEF and Liberty views written one corner a session. On the tile of
-commit b962120 every sign-off check passes: the whole run passed 25 checks,
-gate-level runs from all ones included, and failed electrical only on the
-pending row of the slew miss that the ECO stage closed, and with that row
-removed `--only electrical,slack` passed. The top's floorplan keeps the
+its LEF and Liberty views written one corner a session. The tile is signed off: its whole run on commit f3fdc95 ended in SIGNOFF
+PASS with 26 checks passed, gate-level runs from all ones included. The top's floorplan keeps the
 spine's band free of SRAMs, and its first global route left no overflow.
 The top's crossing entries are written and passed on a clock-tree netlist.
 The scan chains of both levels are reachable from the top's ports, and the
@@ -76,9 +73,6 @@ scripts. CI (`bash .ci/run`) passed on commit 18adddb in 2,299 s.
 
 Open, each with its reason and figure in signoff/pending:
 
-- The tile has no whole sign-off run that ends in SIGNOFF PASS: its last
-  whole run (commit b962120) failed only on the stale pending row, which was
-  removed after it started.
 - The top is not routed to GDS. After its clock tree (RTL of DR-23) it
   misses setup by up to 214 ps on the stream ports' paths: the enables from `si_valid` and
   `so_ready` reach 3,072 registers through about twelve cells of decode and
