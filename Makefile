@@ -223,7 +223,8 @@ $(top)/cts.stamp: flow/scripts/cts.tcl $(top)/placed.stamp $(top_backend) flow/k
   $(tile)/clock_insertion.tcl
 # Pin access and detailed routing of the top run on more threads, each count fixed so that a
 # rerun gives the same result.
-$(top)/groute.stamp: flow/scripts/groute.tcl $(top)/cts.stamp $(top_backend)
+# The top has a global-route script of its own, whose hold repair runs on placement parasitics.
+$(top)/groute.stamp: flow/kfdp_top/groute.tcl $(top)/cts.stamp $(top_backend)
 $(top)/groute.stamp: private THREADS = 8
 $(top)/route.stamp: flow/scripts/droute.tcl $(top)/groute.stamp $(top_backend)
 $(top)/route.stamp: private THREADS = 12

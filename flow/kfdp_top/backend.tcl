@@ -22,3 +22,14 @@ set route_adjustment 0.25
 
 # filler
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# scan ports in the functional mode
+# The functional mode holds scan_en at 0, so the scan ports carry no data in it, and the level's
+# limits time them in the shift mode alone. In the functional constraints their setup paths ran
+# from the test pins to the chains' far first flip-flops, -416 ps after the clock tree, and drew
+# repair, so the stages that repair leave their setup out. Hold stays, since the links' hold is
+# the same in both modes. The final stage writes the constraints as read, so it keeps them whole.
+if {![string match *final.odb $::env(STAGE_OUTPUT)]} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}

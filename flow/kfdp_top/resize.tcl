@@ -84,6 +84,113 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus PLACED
 }
 
+# stream output stage
+# The output unit's registers sit among the ring entries that the lanes fill, and at placement
+# so_data took 370 um of wire from its multiplexers to the east edge, against a budget of 491 ps
+# from the clock. The two output registers of each bit, the multiplexer in front of them and the
+# one behind them, and the pointers that select them move to the east end of the spine, each
+# bit's cells in the row of its port, so that the long wires run from the ring entries, which
+# have a whole cycle.
+proc stage_is_flop {inst} {
+  return [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+# The cells that drive a net, back through combinational cells to the first flip-flops. Cells go
+# in cells and flip-flops in flops, both dictionaries keyed by name.
+proc stage_cone {net cellsVar flopsVar depth} {
+  upvar 1 $cellsVar cells $flopsVar flops
+  if {$net eq "NULL" || $depth > 12} return
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} return
+  set inst [$driver getInst]
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} return
+  if {[stage_is_flop $inst]} {
+    dict set flops $name $inst
+    return
+  }
+  if {[dict exists $cells $name]} return
+  if {[[$inst getMaster] getName] ne "" && [string match TIE* [[$inst getMaster] getName]]} return
+  dict set cells $name $inst
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      stage_cone [$pin getNet] cells flops [expr {$depth + 1}]
+    }
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set east [expr {[[$block getDieArea] xMax] - round(($core_margin + 2.0) * $dbu)}]
+# per cell: sum of y and the count of bits that reach it, and its column
+set stage_y {}
+set stage_count {}
+set stage_column {}
+set moved_flops {}
+proc stage_note {inst y column} {
+  global stage_y stage_count stage_column
+  set name [$inst getName]
+  dict incr stage_count $name
+  if {![dict exists $stage_y $name]} {
+    dict set stage_y $name 0
+    dict set stage_column $name $column
+  }
+  dict set stage_y $name [expr {[dict get $stage_y $name] + $y}]
+  dict set stage_column $name [expr {max([dict get $stage_column $name], $column)}]
+}
+set stage_insts {}
+set bits 0
+foreach term [$block getBTerms] {
+  if {![string match {so_data*} [$term getName]]} continue
+  lassign [$term getFirstPinLocation] found px py
+  set cells {}
+  set flops {}
+  stage_cone [$term getNet] cells flops 0
+  set outputs {}
+  dict for {name inst} $flops {
+    if {[string match {u_output/g_out*beat*} $name]} {
+      lappend outputs $inst
+    } elseif {![string match {u_output/out_ptr*} $name]} {
+      error "so_data cone of [$term getName] reaches $name"
+    }
+    stage_note $inst $py 8
+    dict set stage_insts $name $inst
+  }
+  if {[llength $outputs] != 2} {
+    error "[$term getName] has [llength $outputs] output registers"
+  }
+  dict for {name inst} $cells {
+    stage_note $inst $py 3
+    dict set stage_insts $name $inst
+  }
+  # the multiplexer in front of the output registers, back to the ring entries and pointers
+  foreach flop $outputs {
+    set front {}
+    set sources {}
+    stage_cone [[$flop findITerm D] getNet] front sources 0
+    dict for {name inst} $front {
+      stage_note $inst $py 13
+      dict set stage_insts $name $inst
+    }
+    dict for {name inst} $sources {
+      if {[string match {u_output/read_ptr*} $name]} {
+        stage_note $inst $py 18
+        dict set stage_insts $name $inst
+      }
+    }
+  }
+  incr bits
+}
+set moved 0
+dict for {name inst} $stage_insts {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+  set y [expr {round(double([dict get $stage_y $name]) / [dict get $stage_count $name])}]
+  set x [expr {$east - round([dict get $stage_column $name] * $dbu)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "stream output stage: $moved cells of $bits so_data bits at the east end"
+
 # long wires
 # At placement single gates drove 200 to 300 um of wire at up to 270 ps a stage, on the stall
 # slots' paths to the east SRAMs and the stream handshakes' enables, with slews still under the
