@@ -281,3 +281,40 @@ spine, which the output budget of 424 ps does not leave room for. A copy of
 the pointer for each group of output bits, and holding the output unit at
 the spine's east end, are the next fixes. This placement is not in the main
 build, and the top's flow was not run past it.
+
+Output stage at the east end (commit a7cec08)
+---------------------------------------------
+
+The trial's ``so_data`` path (``u_output/out_ptr`` to ``so_data[51]``) took
+268 ps through the pointer's buffers to its multiplexer at x = 210 um, and
+then 335 ps of wire to the port at x = 578 um. The output unit's 13,454
+cells lay from x = 145 to 505 um around the ring entries that the lanes
+fill. The top's ``resize`` stage now moves, after global placement, the two
+output registers of each ``so_data`` bit, the multiplexer in front of them
+(the ring's read multiplexer), the one behind them, and ``out_ptr`` and
+``read_ptr`` with their buffers, to the east end of the spine, each bit's
+cells in the row of its port and a cell shared by several bits at their
+mean row: 7,115 cells for 512 bits. The long wires then run from the ring
+entries, which have a whole cycle. ``make place-top report-top`` in the
+main build:
+
+=============================== ================== ==================
+Figure                          DR-24 trial        commit a7cec08
+=============================== ================== ==================
+setup WNS                       -156.5 ps          -32.3 ps
+setup TNS                       -50.6 ns           -39.3 ps
+cells                           121,086            131,452
+long-wire buffers, first round  15,831             25,925
+SLVT share                      16.4%              14.0%
+utilization                     59.3%              59.8%
+=============================== ================== ==================
+
+Only two endpoints fail, both on the scan paths in the functional mode: a
+scan input's unbuffered wire to its chain's first flip-flop (-32.3 ps,
+251 ps of slew at the SI pin) and ``u_regs/ack_level`` to ``scan_out[1]``
+(-7.0 ps). The groups of the cache head to ``mat_coef`` and of the stall
+slots to the input head, which failed in the trial, do not fail here; this
+run does not show what changed them. The ring entries' wires to the read
+multiplexers add about 10,000 buffers to the first round of long-wire repair against the trial. The picture
+runs/kfdp_top_placed.png is this placement, with the output stage as the
+strip along the east edge of the spine.

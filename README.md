@@ -43,7 +43,7 @@ the runs of earlier sessions.
 | Tile gate-level runs | every bench run on both netlists | 24 of 24 items, from three random starts and from all ones | same run |
 | Tile clocks at sign-off | skew 100 ps, insertion 600 ps | skew 109 ps, latency 293 ps at SS | same run |
 | Tile power | no limit of its own | 13.97 mW on the workload | same run |
-| Top setup at placement | WNS -47 ps or better | -125.9 ps, 3,112 endpoints, TNS -108.8 ns, most on the stream ports' enables | `make place-top report-top`, commit 0ebe7ae, runs/placement.rst |
+| Top setup at placement | WNS -47 ps or better | -32.3 ps, TNS -39.3 ps, two scan-path endpoints in the func mode; 131,452 cells | `make place-top report-top`, commit a7cec08, runs/placement.rst |
 | Top clock tree | skew 100 ps, insertion 600 ps | top registers at a mean of 741 ps, tiles' registers at 748 ps, before repair; setup -372.8 ps and hold -85.2 ps after repair with 15,927 hold buffers | `cts` stage of the top, commit 0ebe7ae, runs/clock_tree.rst |
 | Top global routing (DR-7) | no overflow | 0, every layer under 30% used | `groute` stage of the top, commit 0ebe7ae, runs/routing.rst |
 | DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst, before freeze |
