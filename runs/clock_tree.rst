@@ -331,3 +331,42 @@ paths call for.
 The scan inputs' func-mode paths end on SI pins, which sign-off's func mode
 disables by holding ``scan_en`` at 0, but the flow's constraints leave the
 enable free so that shift paths get hold repair.
+
+Top, sixth tree (commit a7cec08, RTL of DR-24)
+----------------------------------------------
+
+On the placement with the output stage at the east end
+(runs/placement.rst), with the scan ports' setup left out of the
+functional repair (``flow/kfdp_top/backend.tcl``), the ``cts`` stage took
+1,347 s. Its log read 3,238 leaves of ``clk`` from 549.3 to 727.4 ps before
+repair, and after the tile clocks' balancing the top's registers at a mean
+of 786.0 ps and the tiles' at 797.5 ps, 45 to 50 ps later than the fifth
+tree. All 30 SRAMs were hung on chains from their own clock nets. After
+repair, with the stage's placement parasitics:
+
+============================ =========================================
+Figure                       Result
+============================ =========================================
+setup, worst                 -37.9 ps (-372.8 ps in the fifth tree)
+setup, TNS                   -94.1 ps (-337.3 ns)
+hold, worst                  -99.8 ps (-85.2 ps)
+hold buffers                 17,124 (15,927)
+============================ =========================================
+
+Setup repair left 3 endpoints, the worst ``u_regs/prof_addr[1]``. The
+stream ports' paths, which missed by up to 214 ps after the fifth tree,
+meet. Hold repair started from 11,442 endpoints at -128.2 ps and stopped at
+-101.4 ps, reporting that it could not repair all of them within the
+margin. Its worst endpoint read on the stage's database is a scan link,
+``u_stall/wide_strip`` to ``u_stall/running/SI``, at -91.4 ps at the fast
+corner: the launching flop sits behind the gated ``strip_clk`` at 388 ps
+and the capturing one on a leaf of ``clk_regs`` at 524 ps, and the link has
+one hold buffer.
+
+The stage restitched by leaf only the chains of ``scan_in[0]``, ``[1]``,
+``[4]``, ``[5]`` and ``[6]``, and found only 3 flops of chain 5: the walk
+from one flop to the next follows at most three buffers, and the
+long-wire repair of the ``resize`` stage put more on some links. A restitch
+keeps the last flop it found in its place, so the rest of a chain stays
+linked behind it; ``make scan-top`` on the final netlist is the check, and
+has not run. The links that were not regrouped keep their leaf crossings.

@@ -17,13 +17,14 @@ fillers, is in runs/kfdp_tile_routed.png.
 
 ## Targets and results
 
-Nothing is signed off. The RTL was frozen at commit 3781b90 (runs/freeze.rst).
-Two changes followed, each from a report of the top's clock-tree stage:
-commit d9896e0 loads the stream rings through register enables in place of
-clock gates (DR-23), and the commit after this README's figures registers
-the stream ports (DR-24). The layout figures below come from the RTL of
-DR-23, and DR-24 has passed the bench, coverage, mutants and the four-state
-check but has not been synthesized or placed. The tile's RTL is unchanged. Placement and clock-tree figures are at the slow corner with
+The tile is signed off; the top is not. The RTL was frozen at commit
+3781b90 (runs/freeze.rst). Two changes followed, each from a report of the
+top's clock-tree stage: commit d9896e0 loads the stream rings through
+register enables in place of clock gates (DR-23), and commit c039842
+registers the stream ports (DR-24). The tile's RTL is unchanged since
+freeze. The top's placement figures come from the RTL of DR-24, and its
+clock-tree and global-route figures from the RTL of DR-23, as each row
+names. Placement and clock-tree figures are at the slow corner with
 placement parasitics and rest on the typical-only SRAM views, so they are
 estimates. Each figure names the run behind it, and runs/table.rst lists
 the runs of earlier sessions.
