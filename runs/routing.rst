@@ -179,3 +179,35 @@ repair ran for over three hours without a progress line and was stopped
 once the tile's ECO stage (commit b962120) had changed the tile's views,
 against which the top's tree is balanced. The stage wrote no summary, and
 detailed routing of the top has not started.
+
+Top, output stage at the east end (commit a7cec08)
+--------------------------------------------------
+
+The ``groute`` stage on the sixth tree (runs/clock_tree.rst) took 14
+minutes 45 seconds for pin access, and its first global route ran its ten
+extra rounds for 61 minutes and left an overflow of 16,063:
+
+====== ========== ========== ======== ========
+Layer  Resource   Demand     Usage    Overflow
+====== ========== ========== ======== ========
+M2     3,473,258  1,040,621  30.0%    5,527
+M3     4,425,097  1,633,822  36.9%    171
+M4     3,396,245  1,200,951  35.4%    6,876
+M5     3,663,013  1,041,280  28.4%    129
+M6     2,707,658  797,547    29.5%    3,331
+M7     2,722,470  223,983    8.2%     29
+Total  20,387,741 5,938,204  29.1%    16,063
+====== ========== ========== ======== ========
+
+The wire grew from 2.71 m to 3.79 m over 157,483 nets. Summed over 40 um
+squares (``scripts/congestion_squares.py``), the overflow lies at x = 360
+to 480 um, from y = 40 to 320 um, the worst squares at x = 400 to 440 um
+and y = 120 to 280 um: the cut between the last tile column and the east
+end, in the spine and over the tiles beside it, nearly all of it on the
+horizontal layers. The cause read from the netlist, not measured net by
+net: the output stage of the ``resize`` stage moved the ring's read
+multiplexers east with the output registers, so each of the 512 bits
+brings the wires of its four ring entries, 2,048 in all, across that cut,
+where the 512 ``so_data`` wires crossed it before. The stage
+was stopped after this first route, before its repair, and detailed
+routing did not start.
