@@ -318,3 +318,35 @@ run does not show what changed them. The ring entries' wires to the read
 multiplexers add about 10,000 buffers to the first round of long-wire repair against the trial. The picture
 runs/kfdp_top_placed.png is this placement, with the output stage as the
 strip along the east edge of the spine.
+
+Output stage trials, and its removal
+------------------------------------
+
+The global route of the placement above left 16,063 overflow
+(runs/routing.rst). Three placements in separate build folders, each from
+the ``scan_stitch`` database of commit a7cec08, were judged by a quick
+global route of the placed database (``scripts/congestion.tcl``, two
+congestion rounds, no clock tree), which put the placement above at 25,513
+and the trial placement of DR-24 without the stage at 2,067:
+
+======================================= ========= ======== =========== ==================
+Stage content                           Cells     WNS ps   Overflow    Worst 40 um squares
+======================================= ========= ======== =========== ==================
+none (DR-24 trial, commit 7129ce7)      121,086   -156.5   2,067       y = 40 to 80 um, every tile column
+as in commit a7cec08                    131,452   -32.3    25,513      x = 400 to 440 um
+with the ring entries, unit's own cells 127,996   -32.3    8,619       x = 520 to 560 um
+the same, spread over 95 um in x        126,234   -32.3    24,910      x = 480 to 520 um
+======================================= ========= ======== =========== ==================
+
+A first try at the ring entries walked their inputs into the west feeder
+and moved 1,542 of its cells east, which left WNS at -51.8 ps; the row
+above stops the walk at the output unit's edge. Every stage kept setup to
+the two scan paths at placement, but each put the output unit's 512 bits
+into the spine's 100 um of height, one bit a row, with about ten wires a
+bit running east-west through the stage: more than the horizontal layers'
+tracks in that height. Spreading the columns moved the overflow to the ring
+entries' columns without lowering it. The stage is taken out of the flow
+(the top's ``resize.tcl`` is that of commit f3fdc95), so the top is placed
+as in the DR-24 trial and misses the ``so_data`` budget again; the output
+unit needs a layout in two dimensions, or a change of its structure, which
+has not been made.
