@@ -370,3 +370,11 @@ long-wire repair of the ``resize`` stage put more on some links. A restitch
 keeps the last flop it found in its place, so the rest of a chain stays
 linked behind it; ``make scan-top`` on the final netlist is the check, and
 has not run. The links that were not regrouped keep their leaf crossings.
+
+A hold-only ``repair_timing -hold -hold_margin 4`` on that stage's
+database, run in a separate session with the stage's constraints and
+placement parasitics, started from 3,030 endpoints at -99.8 ps and ended at
++4.0 ps with 5,977 more buffers, setup unchanged at -37.9 ps. The stage's
+combined setup and hold repair had stopped short of that. The top's
+``groute`` stage (``flow/kfdp_top/groute.tcl``) runs its hold repair on its
+own, on placement parasitics.
