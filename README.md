@@ -44,9 +44,9 @@ the runs of earlier sessions.
 | Tile gate-level runs | every bench run on both netlists | 24 of 24 items, from three random starts and from all ones | same run |
 | Tile clocks at sign-off | skew 100 ps, insertion 600 ps | skew 109 ps, latency 293 ps at SS | same run |
 | Tile power | no limit of its own | 13.97 mW on the workload | same run |
-| Top setup at placement | WNS -47 ps or better | -32.3 ps, TNS -39.3 ps, two scan-path endpoints in the func mode; 131,452 cells | `make place-top report-top`, commit a7cec08, runs/placement.rst |
-| Top clock tree | skew 100 ps, insertion 600 ps | top registers at a mean of 741 ps, tiles' registers at 748 ps, before repair; setup -372.8 ps and hold -85.2 ps after repair with 15,927 hold buffers | `cts` stage of the top, commit 0ebe7ae, runs/clock_tree.rst |
-| Top global routing (DR-7) | no overflow | 0, every layer under 30% used | `groute` stage of the top, commit 0ebe7ae, runs/routing.rst |
+| Top setup at placement | WNS -47 ps or better | -156.5 ps, TNS -50.6 ns, most on the output pointer's paths to the `so_data` ports; with an output stage at the east end -32.3 ps, but that stage overflowed the global route and is out of the flow | `make place-top report-top`, DR-24 trial of commit 7129ce7, and commit a7cec08, runs/placement.rst |
+| Top clock tree | skew 100 ps, insertion 600 ps | top registers at a mean of 786 ps, tiles' registers at 798 ps; setup -37.9 ps and hold -99.8 ps after repair with 17,124 hold buffers, on the placement with the output stage | `cts` stage of the top, commit a7cec08, runs/clock_tree.rst |
+| Top global routing (DR-7) | no overflow | 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08) | `groute` stage of the top, runs/routing.rst |
 | DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst, before freeze |
 | DR-9 SRAM reads | met | table read flops beside the macro; SRAM address and enable pins -18.4 to -130.8 ps after the tree | `cts` stage of the top, commit 0ebe7ae |
 | Tile utilization | 58% at RTL freeze | 58.03% at floorplan, 63.9% placed | `make report-tile`, commit 77d60d9 |
@@ -66,26 +66,28 @@ freeze, the four-state reset check, the constraints of both modes, both
 levels placed at full size, and the tile routed to GDS with its ECO stage,
 its LEF and Liberty views written one corner a session. The tile is signed off: its whole run on commit f3fdc95 ended in SIGNOFF
 PASS with 26 checks passed, gate-level runs from all ones included. The top's floorplan keeps the
-spine's band free of SRAMs, and its first global route left no overflow.
+spine's band free of SRAMs, and its first global route on the RTL of DR-23
+left no overflow.
 The top's crossing entries are written and passed on a clock-tree netlist.
 The scan chains of both levels are reachable from the top's ports, and the
 flow's stages through GDS, the hand-off views and `make signoff` are
-scripts. CI (`bash .ci/run`) passed on commit 18adddb in 2,299 s.
+scripts. CI (`bash .ci/run`) passed on commit f3fdc95 in 2,095 s.
 
 Open, each with its reason and figure in signoff/pending:
 
-- The top is not routed to GDS. After its clock tree (RTL of DR-23) it
-  misses setup by up to 214 ps on the stream ports' paths: the enables from `si_valid` and
-  `so_ready` reach 3,072 registers through about twelve cells of decode and
-  fanout, the output unit is spread over most of the spine, and the 5%
-  clock derates over an insertion of about 740 ps take about 100 ps from
-  paths whose clocks part at the root. The insertion is over the 600 ps
-  target, and hold repair added 15,927 buffers. DR-24 registers the stream
-  ports. A trial placement of it in a separate build folder no longer fails
-  on `si_valid` and `so_ready`, but the output pointer misses the `so_data`
-  budget by 156.5 ps across the spine (runs/placement.rst). The top's whole sign-off
-  run, hand-off views and `make signoff` are open.
-- The top is 99,770 cells at synthesis against the allowed 60,000
+- The top is not routed to GDS. Its placement on the RTL of DR-24 misses
+  the `so_data` budget by 156.5 ps: the output unit lies over most of the
+  spine, and its multiplexers drive 370 um of wire to the ports on the east
+  edge. An output stage that moved the unit's output registers and
+  multiplexers beside the ports met setup at placement (-32.3 ps, on scan
+  paths only) and after the clock tree (-37.9 ps), but its 512 bits in the
+  spine's 100 um of height overflowed the horizontal layers (16,063 in the
+  global route), so it is out of the flow, and the unit needs a layout in
+  two dimensions or another structure (runs/placement.rst,
+  runs/routing.rst). The tree's insertion, 786 ps, is over the 600 ps
+  target. The top's whole sign-off run, hand-off views and `make signoff`
+  are open.
+- The top is 102,313 cells at synthesis (DR-24) against the allowed 60,000
   (runs/top_size.rst).
 - Flat timing, skew and insertion over both levels, the SLVT share and the
   idle-power ratio need the routed top and have not run on final netlists.
