@@ -34,6 +34,12 @@ top, SRAM pairs split          resize              -259.1   -3,480    n/a      n
 top, spine band free           detailed placement  -125.9   -108,765  n/a      n/a      n/a  118,373 cells,59.0% placement.rst
 top, same                      clock tree          -372.8   -337,307  -85.2    n/a      n/a  15,927 hold buffers clock_tree.rst
 top, same                      global route        -270.7   n/a       n/a      0        n/a  stopped in hold fix routing.rst
+top, DR-24 (trial folder)      detailed placement  -156.5   -50,578   n/a      n/a      n/a  121,086 cells,59.3% placement.rst
+top, output stage east         detailed placement  -32.3    -39       n/a      n/a      n/a  131,452 cells,59.8% placement.rst
+top, same                      clock tree          -37.9    -94       -99.8    n/a      n/a  17,124 hold buffers clock_tree.rst
+top, same                      global route        n/a      n/a       n/a      16,063   n/a  stopped, overflow   routing.rst
+top, stage with ring entries   detailed placement  -32.3    -39       n/a      8,619 q  n/a  127,996 cells,59.6% placement.rst
+top, same, spread 95 um        detailed placement  -32.3    -39       n/a      24,910 q n/a  126,234 cells,59.5% placement.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
@@ -49,3 +55,7 @@ the first global route of the stage, before
 its rounds of overflow repair, which were stopped because they did not
 converge (``runs/routing.rst``), except for the last top run, whose first
 global route left none.
+The overflow marked q is that of a quick global route of the placed
+database, two congestion rounds without a clock tree
+(``scripts/congestion.tcl``), which read 2,067 for the DR-24 trial and
+25,513 for the placement with the output stage.
