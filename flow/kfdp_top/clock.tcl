@@ -189,7 +189,11 @@ proc buffer_clock_port {} {
     set y [expr {$start_y + $fraction * ($end_y - $start_y)}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] clock_trunk_$index]
     fix_on_site $buffer $x $y
-    if {[$buffer getLocation] eq $previous} {
+    # A step can land beside the previous buffer, and a second buffer that overlapped the first one
+    # failed the stage's placement check (DPL-0033), so a step of less than 5 um ends the trunk.
+    lassign [$buffer getLocation] buffer_x buffer_y
+    lassign $previous previous_x previous_y
+    if {abs($buffer_x - $previous_x) + abs($buffer_y - $previous_y) < 5 * $dbu} {
       odb::dbInst_destroy $buffer
       break
     }
