@@ -378,3 +378,17 @@ placement parasitics, started from 3,030 endpoints at -99.8 ps and ended at
 combined setup and hold repair had stopped short of that. The top's
 ``groute`` stage (``flow/kfdp_top/groute.tcl``) runs its hold repair on its
 own, on placement parasitics.
+
+Top, seventh tree (commit 51134be, without the output stage)
+------------------------------------------------------------
+
+With the output stage out of the flow, the ``cts`` stage of commit ad2c256
+stopped in its placement check (DPL-0033): a second trunk buffer at the
+clock port overlapped the first. Commit 51134be ends the trunk when a step
+lands within 5 um of the previous buffer, and the stage ran again: its log
+reads the clock port's first buffer with no more over 160 um, the top's
+registers at a mean of 808.1 ps and the tiles' at 824.1 ps, and setup repair
+ending at -184.0 ps with 1,341 endpoints failing, the worst on
+``so_data[22]``. The stage's hold repair was still running when this record
+was written, so the hold figure and the stage's summary are not here; the
+global route and detailed routing follow it in the same build.
