@@ -84,8 +84,10 @@ Open, each with its reason and figure in signoff/pending:
   spine's 100 um of height overflowed the horizontal layers (16,063 in the
   global route), so it is out of the flow, and the unit needs a layout in
   two dimensions or another structure (runs/placement.rst,
-  runs/routing.rst). The tree's insertion, 786 ps, is over the 600 ps
-  target. The top's whole sign-off run, hand-off views and `make signoff`
+  runs/routing.rst). The insertion of the trees of commits a7cec08 and
+  51134be, 786 and 808 ps, is over the 600 ps target, and the tree of
+  51134be, without the output stage, leaves setup at -184.0 ps on
+  `so_data` after repair (runs/clock_tree.rst). The top's whole sign-off run, hand-off views and `make signoff`
   are open.
 - The top is 102,313 cells at synthesis (DR-24) against the allowed 60,000
   (runs/top_size.rst).
