@@ -10,6 +10,7 @@ set trunk_step 120.0
 set macro_step 50.0
 set macro_stage_delay 38.0
 set macro_tolerance 25.0
+set min_stage_delay 20.0
 
 # nested clock gates
 # A gate behind another gate puts a second tree below the first, and the feeders' lane gates sat
@@ -84,6 +85,23 @@ proc hold_block_clocks {} {
   rename ::clock_tree_synthesis ::clock_tree_builder
   proc ::clock_tree_synthesis {args} {
     ::clock_tree_builder {*}[lsearch -all -inline -not -exact $args -no_insertion_delay] -apply_ndr none
+  }
+
+  # setup, then hold
+  # The stage repairs setup and hold in one call. On the seventh tree that call found 13,270 hold
+  # endpoints at -338.9 ps and was still in its first hold pass after an hour, while a hold-only
+  # repair on the sixth tree's database took five minutes. The top makes the two repairs apart,
+  # setup first, as its global route does.
+  rename ::repair_timing ::repair_timing_both
+  proc ::repair_timing {args} {
+    set hold [lsearch -exact $args -hold]
+    set setup [lsearch -exact $args -setup]
+    if {$hold < 0 || $setup < 0} {
+      return [::repair_timing_both {*}$args]
+    }
+    set hold_margin [lindex $args [expr {[lsearch -exact $args -hold_margin] + 1}]]
+    ::repair_timing_both -setup -repair_tns 100
+    ::repair_timing_both -hold -hold_margin $hold_margin
   }
 
   set block [ord::get_db_block]
@@ -305,17 +323,31 @@ proc rehook_macro_clocks {} {
 
   # second chains
   # A chain's wires differ from the tree's, so each SRAM that is more than macro_tolerance off its
-  # leaves is built again with the stage delay that its first chain showed.
+  # leaves is built again with the stage delay that its first chain showed. Both ends of a chain
+  # are timed alike, with pin_arrival at the slow corner, the chain's end at its last buffer's
+  # output, since the arrival helper gives no time at a macro's clock pin. On the seventh tree the
+  # end came from get_property instead, 543.6 ps against a start buffer at 614.5 ps, and the
+  # negative stage delay that followed chose a start 6 buffers from a late leaf, which clocked the
+  # broadcast table's SRAM 408 ps after the registers that write it (hold -338.9 ps). A stage is
+  # also never taken as faster than min_stage_delay.
+  set rebuilt {}
   foreach chain $chains {
     lassign $chain pin old_net target name buffer stages arrival
-    set macro_arrival [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
-    set stage_delay [expr {($macro_arrival - $arrival) / $stages}]
+    set macro_arrival [pin_arrival "${name}_[expr {$stages - 1}]/Y" slow]
+    set stage_delay [expr {max($::min_stage_delay, ($macro_arrival - $arrival) / $stages)}]
     if {abs($macro_arrival - $target) > $::macro_tolerance} {
       remove_macro_chain $pin $name $stages
-      set chosen [macro_chain $pin [dict get $buffers $old_net] $target $stage_delay ${name}_again]
+      set name ${name}_again
+      set chosen [macro_chain $pin [dict get $buffers $old_net] $target $stage_delay $name]
       lassign $chosen buffer stages arrival
     }
-    puts [format "%s/clk below %s: %.1f ps against leaves at %.1f ps, then %d buffers from %s at %.1f ps" \
+    lappend rebuilt [list $pin $old_net $target $name $stages $buffer $arrival]
+  }
+  estimate_parasitics -placement
+  foreach chain $rebuilt {
+    lassign $chain pin old_net target name stages buffer arrival
+    set macro_arrival [pin_arrival "${name}_[expr {$stages - 1}]/Y" slow]
+    puts [format "%s/clk below %s: %.1f ps at its last chain buffer against leaves at %.1f ps, after %d buffers from %s at %.1f ps" \
       [[$pin getInst] getName] [$old_net getName] $macro_arrival $target $stages [$buffer getName] $arrival]
   }
 }
