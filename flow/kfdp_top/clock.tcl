@@ -166,6 +166,16 @@ proc pin_arrival {name corner} {
   return [expr {[dict get $arrivals clk $corner] * 1e12}]
 }
 
+# the latest clock arrival at a pin, in ps, over both corners, which is the slow corner's; the
+# arrival helper gives no time at an SRAM's clock pin
+proc max_arrival {name} {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival <= 0 || $arrival > 1e5} {
+    error "no clock arrival at $name: $arrival"
+  }
+  return $arrival
+}
+
 # a chain of buffers between a net and some of its loads
 proc delay_loads {net loads count name} {
   lassign [[lindex $loads 0] getAvgXY] found x y
@@ -293,7 +303,7 @@ proc rehook_macro_clocks {} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     if {[$net getSigType] ne "CLOCK"} continue
-    if {[catch {pin_arrival "[[$driver getInst] getName]/Y" slow} arrival]} continue
+    if {[catch {max_arrival "[[$driver getInst] getName]/Y"} arrival]} continue
     set root [root_net $net]
     dict lappend buffers $root [list [$driver getInst] $arrival]
     if {[string match clkbuf_leaf* [[$driver getInst] getName]]} {
@@ -323,17 +333,17 @@ proc rehook_macro_clocks {} {
 
   # second chains
   # A chain's wires differ from the tree's, so each SRAM that is more than macro_tolerance off its
-  # leaves is built again with the stage delay that its first chain showed. Both ends of a chain
-  # are timed alike, with pin_arrival at the slow corner, the chain's end at its last buffer's
-  # output, since the arrival helper gives no time at a macro's clock pin. On the seventh tree the
-  # end came from get_property instead, 543.6 ps against a start buffer at 614.5 ps, and the
-  # negative stage delay that followed chose a start 6 buffers from a late leaf, which clocked the
-  # broadcast table's SRAM 408 ps after the registers that write it (hold -338.9 ps). A stage is
-  # also never taken as faster than min_stage_delay.
+  # leaves is built again with the stage delay that its first chain showed. Starts, leaves and
+  # ends are all timed with max_arrival. On the seventh tree the starts and leaves came from the
+  # arrival helper's mean of the early and late times and the ends from get_property's late time,
+  # 543.6 ps at an SRAM against a start buffer at 614.5 ps, and the negative stage delay that
+  # followed chose a start 6 buffers from a late leaf, which clocked the broadcast table's SRAM
+  # 408 ps after the registers that write it (hold -338.9 ps). A stage is also never taken as
+  # faster than min_stage_delay.
   set rebuilt {}
   foreach chain $chains {
     lassign $chain pin old_net target name buffer stages arrival
-    set macro_arrival [pin_arrival "${name}_[expr {$stages - 1}]/Y" slow]
+    set macro_arrival [max_arrival "[[$pin getInst] getName]/clk"]
     set stage_delay [expr {max($::min_stage_delay, ($macro_arrival - $arrival) / $stages)}]
     if {abs($macro_arrival - $target) > $::macro_tolerance} {
       remove_macro_chain $pin $name $stages
@@ -346,8 +356,8 @@ proc rehook_macro_clocks {} {
   estimate_parasitics -placement
   foreach chain $rebuilt {
     lassign $chain pin old_net target name stages buffer arrival
-    set macro_arrival [pin_arrival "${name}_[expr {$stages - 1}]/Y" slow]
-    puts [format "%s/clk below %s: %.1f ps at its last chain buffer against leaves at %.1f ps, after %d buffers from %s at %.1f ps" \
+    set macro_arrival [max_arrival "[[$pin getInst] getName]/clk"]
+    puts [format "%s/clk below %s: %.1f ps against leaves at %.1f ps, after %d buffers from %s at %.1f ps" \
       [[$pin getInst] getName] [$old_net getName] $macro_arrival $target $stages [$buffer getName] $arrival]
   }
 }
