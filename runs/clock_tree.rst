@@ -389,6 +389,29 @@ lands within 5 um of the previous buffer, and the stage ran again: its log
 reads the clock port's first buffer with no more over 160 um, the top's
 registers at a mean of 808.1 ps and the tiles' at 824.1 ps, and setup repair
 ending at -184.0 ps with 1,341 endpoints failing, the worst on
-``so_data[22]``. The stage's hold repair was still running when this record
-was written, so the hold figure and the stage's summary are not here; the
-global route and detailed routing follow it in the same build.
+``so_data[22]``. The stage's combined setup and hold repair started from 13,270 hold
+endpoints at -338.9 ps and was still in its first hold pass after an hour,
+when the build stopped.
+
+The tree was built again in a separate folder with the same inputs, and
+saved before repair (``tree.odb``). Its hold paths read:
+
+- All 30 worst hold endpoints are the write data of the broadcast table's
+  SRAM, ``u_coef.u_bcast/u_table/u_macro/wd_in[*]``, at -334.7 to
+  -338.9 ps. The writing registers, ``u_regs/profile_*``, are clocked at
+  716 ps behind the gated ``clone_1_u_regs`` branch, and the SRAM at
+  1,124 ps: six chain buffers (``clock_macro_0_again_*``) start at
+  ``wire19204`` below ``clkbuf_5_21_0_clk_regs``, itself at 876 ps.
+- The chain's log line read the SRAM at 543.6 ps, against leaves at
+  586.8 ps and a start buffer at 614.5 ps. The starts and the leaves' mean came from the arrival
+  helper, the mean of the early and late times, and the end from
+  ``get_property arrival_max_rise``, the late time. The stage delay taken
+  from the first chain came out negative, and the second chain took the
+  start whose six stages it then predicted closest to the target.
+
+Commit 819c4b2 times the starts, the leaves and the ends alike with the
+late arrival (the helper gives no time at a buffer that clocks only an
+SRAM, which stopped the stage of commit a6db799), takes a stage as no
+faster than 20 ps, and writes each SRAM's arrival after the second chains.
+Commit a6db799 also makes the top's clock-tree stage repair setup and then
+hold in two calls, as its global route does.
