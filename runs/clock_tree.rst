@@ -415,3 +415,30 @@ SRAM, which stopped the stage of commit a6db799), takes a stage as no
 faster than 20 ps, and writes each SRAM's arrival after the second chains.
 Commit a6db799 also makes the top's clock-tree stage repair setup and then
 hold in two calls, as its global route does.
+
+Top, eighth tree (commit 819c4b2)
+---------------------------------
+
+The ``cts`` stage of commit 819c4b2 ran in 1,969 s on the placement of the
+seventh tree. Its log reads:
+
+- The broadcast table's SRAM at 644.3 ps against its leaves at 623.4 ps,
+  after 5 buffers from a start at 433.4 ps. The other SRAMs sit from
+  -18.3 ps to +175.9 ps off their leaves, the latest the west feeder's second
+  returned-window stores (``g_returned[1]``, 804.7 to 844.0 ps against
+  668.1 ps on ``u_feeder_west/out_clk``). One rebuild with the measured
+  stage delay does not bring them within the 25 ps tolerance.
+- The top's registers at a mean of 808.2 ps and the tiles' at 824.1 ps at
+  the slow corner, as on the seventh tree.
+- Setup repair from 1,717 endpoints at -342.7 ps to -185.2 ps, 1,353
+  endpoints failing, the worst on ``so_data[22]``.
+- Hold repair from 13,390 endpoints to -125.2 ps with 19,760 buffers, the
+  worst a scan link into ``u_coef.u_bcast/word_out[8]``; the tool reported
+  that it could not repair all within the margin.
+
+After detailed placement the stage's summary reads setup -325.3 ps (TNS
+-98.0 ns) and hold -227.3 ps. The worst hold paths run from the tile
+``u_tile_5`` into the west feeder's result registers
+(``g_lane[1].u_lane/result_q[*]``). The clock latency report spans from
+308.2 ps at a tile's clock pin to 1,307.2 ps at the SRAM clock of
+``u_feeder_west/g_lane[0].u_lane/g_returned[1]``.
