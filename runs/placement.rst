@@ -350,3 +350,38 @@ entries' columns without lowering it. The stage is taken out of the flow
 as in the DR-24 trial and misses the ``so_data`` budget again; the output
 unit needs a layout in two dimensions, or a change of its structure, which
 has not been made.
+
+Output head register (branch commit 9c09c8f, not in the flow)
+-------------------------------------------------------------
+
+The output unit's change of structure was tried on its own branch. The
+presented beat comes from a head register that drives ``so_data`` with no
+logic behind it, and a spare register holds a second beat; the
+multiplexer at the port between two registers that took turns, and its
+select's fanout to 512 bits, are gone. On that RTL ``signoff run
+signoff/kfdp_top.toml --only lock,design,bench,coverage,mutants -j 6``
+passed: 16 of 16 bench items with 4.00 interior points a cycle, 99.85% of
+lines and 99.62% of branches, 30 of 30 mutants over all modules and 18 of
+20 in control logic (605 s). The control survivors are the input unit's
+clock gate enable stuck at 1 and ``bank_load`` stuck at 1 in
+``kfdp_coef_bcast``, as before.
+
+In a separate checkout and build folder the top was synthesized (103,975
+cells) and placed with the flow of commit 5db14da (``make place-top
+report-top``):
+
+- WNS -101.0 ps, TNS -46.1 ns, 122,391 cells placed, 59.3% utilization,
+  against -156.5 ps and -50.6 ns in the DR-24 trial.
+- The worst paths now run from the ``so_ready`` port to the head register's
+  512 inputs: 424 ps of input delay, about 160 ps of wire to the unit and
+  a buffer tree to every bit, then three gates, because synthesis merged
+  the take select into the bits' multiplexers.
+- ``so_data`` meets: its worst path, from the head register across four
+  wire buffers to the port, has +46.3 ps at placement (a separate
+  ``report_checks -to [get_ports so_data*]`` on the placed database).
+
+The change is not merged: the top's build of commit 819c4b2 was already in
+its global route on the RTL of DR-24, and ``so_ready`` still misses.
+Registers at the east end for the head and the spare alone would put no
+more wires across the spine than ``so_data`` does now; that has not been
+tried.
