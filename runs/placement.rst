@@ -351,8 +351,8 @@ as in the DR-24 trial and misses the ``so_data`` budget again; the output
 unit needs a layout in two dimensions, or a change of its structure, which
 has not been made.
 
-Output head register (branch commit 9c09c8f, not in the flow)
--------------------------------------------------------------
+Output head register (branch out-head, commit 9c09c8f, not in the flow)
+-------------------------------------------------------------------------
 
 The output unit's change of structure was tried on its own branch. The
 presented beat comes from a head register that drives ``so_data`` with no
