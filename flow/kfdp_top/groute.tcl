@@ -33,9 +33,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
+# The incremental route that took the hold buffers crashed the tool (a segmentation fault in the
+# global router's dirty-net callback during detailed placement, commit 819c4b2, after 30,321 hold
+# buffers), so the cells are legalized on their own and every net is routed again.
 detailed_placement
-tee -variable messages [list global_route -end_incremental -allow_congestion -verbose \
+tee -variable messages [list global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion_timing.rpt]
 set overflow [total_overflow $messages]
 
