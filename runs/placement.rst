@@ -380,8 +380,15 @@ report-top``):
   wire buffers to the port, has +46.3 ps at placement (a separate
   ``report_checks -to [get_ports so_data*]`` on the placed database).
 
-The change is not merged: the top's build of commit 819c4b2 was already in
-its global route on the RTL of DR-24, and ``so_ready`` still misses.
+The same checkout's ``cts`` stage, with the clock-tree changes of commit
+819c4b2 merged, ended setup repair at -238.8 ps (TNS -157.8 ns, 1,424
+endpoints), the worst on the head register's inputs from ``so_ready``,
+against -185.2 ps (TNS -92.7 ns) on the RTL of DR-24 with the same flow;
+hold repair ended at -92.0 ps with 18,712 buffers. After detailed placement
+the stage's summary reads setup -235.8 ps and hold -90.2 ps. The
+input delay of ``so_ready`` counts from the registers' mean clock arrival,
+and the head's 512 registers now take it as data. The change is not
+merged: with the clock tree it is worse than the RTL of DR-24.
 Registers at the east end for the head and the spare alone would put no
 more wires across the spine than ``so_data`` does now; that has not been
 tried.
