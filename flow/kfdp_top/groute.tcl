@@ -45,11 +45,20 @@ set overflow [total_overflow $messages]
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 
-estimate_parasitics -global_routing
+# A route left with overflow gives no parasitics (EST-0005 after the route of commit bc40329),
+# so the stage's reports then use placement parasitics and say so.
+if {$overflow == 0} {
+  estimate_parasitics -global_routing
+  set parasitics "global routes"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement, since the route has overflow"
+}
 set file [open $reports/overflow.txt w]
 puts $file $overflow
 close $file
 tee -quiet -file $reports/groute_summary.txt [list puts "overflow $overflow"]
+tee -quiet -append -file $reports/groute_summary.txt [list puts "parasitics: $parasitics"]
 tee -quiet -append -file $reports/groute_summary.txt {report_worst_slack -max -digits 1}
 tee -quiet -append -file $reports/groute_summary.txt {report_worst_slack -min -digits 1}
 tee -quiet -append -file $reports/groute_summary.txt {report_tns -digits 1}
