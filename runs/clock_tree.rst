@@ -442,3 +442,18 @@ After detailed placement the stage's summary reads setup -325.3 ps (TNS
 (``g_lane[1].u_lane/result_q[*]``). The clock latency report spans from
 308.2 ps at a tile's clock pin to 1,307.2 ps at the SRAM clock of
 ``u_feeder_west/g_lane[0].u_lane/g_returned[1]``.
+
+The eighth tree's worst hold path after its detailed placement,
+``u_tile_5`` to ``u_feeder_west/g_lane[1].u_lane/result_q[14]`` at
+-227.3 ps (fast corner), shows the cause of the top's hold figures: the
+register tree's root lies behind three long-wire buffers that the stage's
+repair put on the first trunk buffer's output net. The first of them,
+``wire19200``, stands at (132.2, 13.0) um, 316 um from the trunk buffer at
+(288.5, 173.3) um, and the next two stand beside the trunk buffer again.
+The two buffers' delays read 70.2 and 34.7 ps at the slow corner and
+167.0 and 155.8 ps at the fast one (a ``report_dcalc`` run on the stage's
+database read input slews of 410 to 429 ps at those buffers). The tiles'
+branch leaves the trunk before the detour and was balanced against the
+registers at the slow corner, so at the fast corner it runs ahead of the
+top's registers, and every path from a tile into the top's registers
+fails hold. Commit 91118b7 holds the trunk's output nets from repair.

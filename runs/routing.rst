@@ -211,3 +211,32 @@ brings the wires of its four ring entries, 2,048 in all, across that cut,
 where the 512 ``so_data`` wires crossed it before. The stage
 was stopped after this first route, before its repair, and detailed
 routing did not start.
+
+Top, global routes of the eighth tree (commits 819c4b2 and bc40329)
+-------------------------------------------------------------------
+
+The ``groute`` stage of commit 819c4b2, on the eighth tree
+(runs/clock_tree.rst), routed 149,777 nets in 5 minutes 55 seconds with no
+overflow (2.72 m of wire). Setup repair on the global routes went from
+-421.7 ps (the worst ``u_tile_3/rst_n``) to -225.8 ps with 1,799 endpoints
+failing, and hold repair on placement parasitics from 4,737 endpoints at
+-227.3 ps to +4.0 ps with 30,321 buffers (+1.4% area). The incremental
+route that was to take those buffers then crashed the tool: a segmentation
+fault in the global router's dirty-net callback
+(``grt::GlobalRouter::addDirtyNet``) during detailed placement.
+
+Commit bc40329 legalizes the cells on their own after hold repair and
+routes every net again. In that run the repairs gave the same figures, and
+the second full route (180,378 nets, 2.90 m of wire) ran its ten extra
+rounds in 19 minutes and left an overflow of 910. Summed over 40 um squares,
+772 of the 776 overflow in the congestion report lie in one square, x = 120
+to 160 um and y = 160 to 200 um, in the spine's west half. Which cells fill
+that square was not read. The stage then stopped at its parasitics
+estimate (EST-0005: the router gives no parasitics for a route with
+overflow), so it saved nothing.
+
+The 30,321 hold buffers come from a clock detour found in the clock-tree
+stage's hold report (runs/clock_tree.rst). Commit 91118b7 holds the
+trunk's nets from repair, and gives the stage's reports placement
+parasitics when the route has overflow. Detailed routing has not started on
+any of these.
