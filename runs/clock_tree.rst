@@ -452,7 +452,7 @@ repair put on the first trunk buffer's output net. The first of them,
 (288.5, 173.3) um, and the next two stand beside the trunk buffer again.
 The two buffers' delays read 70.2 and 34.7 ps at the slow corner and
 167.0 and 155.8 ps at the fast one (a ``report_dcalc`` run on the stage's
-database read input slews of 410 to 429 ps at those buffers). The tiles'
+database read input slews of 410 to 429 ps at those buffers at the slow corner). The tiles'
 branch leaves the trunk before the detour and was balanced against the
 registers at the slow corner, so at the fast corner it runs ahead of the
 top's registers, and every path from a tile into the top's registers
