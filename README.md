@@ -22,9 +22,9 @@ The tile is signed off; the top is not. The RTL was frozen at commit
 top's clock-tree stage: commit d9896e0 loads the stream rings through
 register enables in place of clock gates (DR-23), and commit c039842
 registers the stream ports (DR-24). The tile's RTL is unchanged since
-freeze. The top's placement figures come from the RTL of DR-24, and its
-clock-tree and global-route figures from the RTL of DR-23, as each row
-names. Placement and clock-tree figures are at the slow corner with
+freeze. The top's figures come from the RTL of DR-24, except those that name
+commit 0ebe7ae, which built the RTL of DR-23, and those of the branch
+`out-head`. Placement and clock-tree figures are at the slow corner with
 placement parasitics and rest on the typical-only SRAM views, so they are
 estimates. Each figure names the run behind it, and runs/table.rst lists
 the runs of earlier sessions.
@@ -44,9 +44,9 @@ the runs of earlier sessions.
 | Tile gate-level runs | every bench run on both netlists | 24 of 24 items, from three random starts and from all ones | same run |
 | Tile clocks at sign-off | skew 100 ps, insertion 600 ps | skew 109 ps, latency 293 ps at SS | same run |
 | Tile power | no limit of its own | 13.97 mW on the workload | same run |
-| Top setup at placement | WNS -47 ps or better | -156.5 ps, TNS -50.6 ns, most on the output pointer's paths to the `so_data` ports; with an output stage at the east end -32.3 ps, but that stage overflowed the global route and is out of the flow | `make place-top report-top`, DR-24 trial of commit 7129ce7, and commit a7cec08, runs/placement.rst |
-| Top clock tree | skew 100 ps, insertion 600 ps | top registers at a mean of 786 ps, tiles' registers at 798 ps; setup -37.9 ps and hold -99.8 ps after repair with 17,124 hold buffers, on the placement with the output stage | `cts` stage of the top, commit a7cec08, runs/clock_tree.rst |
-| Top global routing (DR-7) | no overflow | 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08) | `groute` stage of the top, runs/routing.rst |
+| Top setup at placement | WNS -47 ps or better | -156.5 ps, TNS -50.6 ns, most on the output pointer's paths to the `so_data` ports; with an output stage at the east end -32.3 ps, but that stage overflowed the global route and is out of the flow; with a head register at the port (branch `out-head`, not merged) -101.0 ps on `so_ready`, `so_data` +46.3 ps | `make place-top report-top`, DR-24 trial of commit 7129ce7, commit a7cec08, and commit 9c09c8f, runs/placement.rst |
+| Top clock tree | skew 100 ps, insertion 600 ps | top registers at a mean of 808.2 ps, tiles' registers at 824.1 ps; setup -185.2 ps on `so_data` and hold -125.2 ps after repair with 19,760 hold buffers, -325.3 and -227.3 ps after the stage's detailed placement; a repair buffer 316 um off the clock trunk delays the register tree, which commit 91118b7 stops | `cts` stage of the top, commit 819c4b2, runs/clock_tree.rst |
+| Top global routing (DR-7) | no overflow | 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); 0 in the first route of commit 819c4b2, whose incremental route after 30,321 hold buffers crashed the tool; 910 in the full route that replaced it (commit bc40329), 772 of it in one 40 um square | `groute` stage of the top, runs/routing.rst |
 | DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst, before freeze |
 | DR-9 SRAM reads | met | table read flops beside the macro; SRAM address and enable pins -18.4 to -130.8 ps after the tree | `cts` stage of the top, commit 0ebe7ae |
 | Tile utilization | 58% at RTL freeze | 58.03% at floorplan, 63.9% placed | `make report-tile`, commit 77d60d9 |
@@ -79,16 +79,23 @@ Open, each with its reason and figure in signoff/pending:
   the `so_data` budget by 156.5 ps: the output unit lies over most of the
   spine, and its multiplexers drive 370 um of wire to the ports on the east
   edge. An output stage that moved the unit's output registers and
-  multiplexers beside the ports met setup at placement (-32.3 ps, on scan
-  paths only) and after the clock tree (-37.9 ps), but its 512 bits in the
-  spine's 100 um of height overflowed the horizontal layers (16,063 in the
-  global route), so it is out of the flow, and the unit needs a layout in
-  two dimensions or another structure (runs/placement.rst,
-  runs/routing.rst). The insertion of the trees of commits a7cec08 and
-  51134be, 786 and 808 ps, is over the 600 ps target, and the tree of
-  51134be, without the output stage, leaves setup at -184.0 ps on
-  `so_data` after repair (runs/clock_tree.rst). The top's whole sign-off run, hand-off views and `make signoff`
-  are open.
+  multiplexers beside the ports met setup at placement but overflowed the
+  global route (16,063), so it is out of the flow. A head register that
+  drives `so_data` directly (branch `out-head`) met `so_data` at placement
+  (+46.3 ps) but moved the miss to `so_ready`, -238.8 ps after the clock
+  tree against -185.2 ps without it, so it is not merged
+  (runs/placement.rst).
+- The top's clock tree of commit 819c4b2 puts its registers at a mean of
+  808.2 ps, over the 600 ps target, and a long-wire repair buffer 316 um
+  off the clock trunk delays the register tree by 105 ps at the slow
+  corner and 323 ps at the fast one. The tiles' branch, balanced at the
+  slow corner, then runs ahead at the fast corner, and the global route's
+  hold repair took 30,321 buffers; its first incremental route crashed the
+  tool and the full route that replaced it left an overflow of 910
+  (runs/clock_tree.rst, runs/routing.rst). Commit 91118b7 holds the trunk's
+  nets from repair; its clock tree and global route were running when this
+  was written. The top's whole sign-off run, hand-off views and `make
+  signoff` are open, and the top has no ECO stage yet.
 - The top is 102,313 cells at synthesis (DR-24) against the allowed 60,000
   (runs/top_size.rst).
 - Flat timing, skew and insertion over both levels, the SLVT share and the
