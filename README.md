@@ -71,7 +71,7 @@ left no overflow.
 The top's crossing entries are written and passed on a clock-tree netlist.
 The scan chains of both levels are reachable from the top's ports, and the
 flow's stages through GDS, the hand-off views and `make signoff` are
-scripts. CI (`bash .ci/run`) passed on commit f3fdc95 in 2,095 s.
+scripts. CI (`bash .ci/run`) passed on commit 6c9ec58 in 1,894 s.
 
 Open, each with its reason and figure in signoff/pending:
 
