@@ -237,19 +237,26 @@ proc buffer_clock_port {} {
   }
 
   # Repair buffers on the pin's wire land where the channel has no rows and are legalized far
-  # off, so the wire keeps its port's drive. The trunk's own nets are held too: on the eighth
-  # tree the stage's long-wire repair put a buffer on the first trunk buffer's output at
-  # (132, 13) um, 316 um from that buffer at (288.5, 173.3) um, and the register tree's root
-  # behind it. The detour cost 105 ps at the slow corner and 323 ps at the fast one, where the
-  # tiles' branch, balanced at the slow corner, then ran 227 ps ahead of the west feeder's
-  # result registers, and the global route's hold repair took 30,321 buffers.
+  # off, so the wire keeps its port's drive. The trunk's own nets are held once the tiles'
+  # branches hang on them (hold_trunk_nets).
   $net setDoNotTouch 1
-  for {set trunk 0} {[set buffer [$block findInst clock_trunk_$trunk]] ne "NULL"} {incr trunk} {
-    [[$buffer findITerm Y] getNet] setDoNotTouch 1
-  }
   puts [format "clock port: first buffer at (%.1f, %.1f), %d more over %.0f um" [expr {$start_x / double($dbu)}] \
     [expr {$start_y / double($dbu)}] [expr {$index - 1}] $length]
   return $input
+}
+
+# The trunk's own nets are held from repair: on the eighth tree the stage's long-wire repair put
+# a buffer on the first trunk buffer's output at (132, 13) um, 316 um from that buffer at
+# (288.5, 173.3) um, with the register tree's root behind it. The detour cost 105 ps at the slow
+# corner and 323 ps at the fast one, where the tiles' branch, balanced at the slow corner, then
+# ran 227 ps ahead of the west feeder's result registers, and the global route's hold repair took
+# 30,321 buffers. A held net takes no new connections, so this runs after the balancing.
+proc hold_trunk_nets {} {
+  set block [ord::get_db_block]
+  for {set trunk 0} {[set buffer [$block findInst clock_trunk_$trunk]] ne "NULL"} {incr trunk} {
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  }
+  puts "clock trunk: $trunk output nets held from repair"
 }
 
 # macro clocks
@@ -477,4 +484,5 @@ proc build_block_clocks {} {
     }
     estimate_parasitics -placement
   }
+  hold_trunk_nets
 }
