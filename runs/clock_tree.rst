@@ -455,5 +455,6 @@ The two buffers' delays read 70.2 and 34.7 ps at the slow corner and
 database read input slews of 410 to 429 ps at those buffers at the slow corner). The tiles'
 branch leaves the trunk before the detour and was balanced against the
 registers at the slow corner, so at the fast corner it runs ahead of the
-top's registers, and every path from a tile into the top's registers
-fails hold. Commit 91118b7 holds the trunk's output nets from repair.
+top's registers, and paths from a tile into the top's registers fail
+hold, the worst at -227.3 ps. Commits 91118b7 and c8e40b0 hold the trunk's
+output nets from repair.

@@ -235,8 +235,11 @@ that square was not read. The stage then stopped at its parasitics
 estimate (EST-0005: the router gives no parasitics for a route with
 overflow), so it saved nothing.
 
-The 30,321 hold buffers come from a clock detour found in the clock-tree
-stage's hold report (runs/clock_tree.rst). Commit 91118b7 holds the
-trunk's nets from repair, and gives the stage's reports placement
-parasitics when the route has overflow. Detailed routing has not started on
+The worst hold paths behind the 30,321 buffers run from the tiles into the
+top's registers, and the clock-tree stage's hold report shows a clock
+detour that puts the top's registers behind the tiles at the fast corner
+(runs/clock_tree.rst); how many of the buffers it accounts for was not
+counted. Commits 91118b7 and c8e40b0 hold the trunk's nets from repair, and
+commit 91118b7 gives the stage's reports placement parasitics when the
+route has overflow. Detailed routing has not started on
 any of these.
