@@ -193,11 +193,47 @@ proc delay_loads {net loads count name} {
 # The channel above the clock pin has no rows, and legalization moved a buffer placed at the pin
 # 160 um west. The first buffer of the trunk therefore stands fixed on the nearest site above the
 # pin, at the spine, and more follow to the root where it is far.
+# The tree builder's long-wire repair buffers the port's net along a route of its own, and on the
+# eighth tree the trunk below then drove its first buffer, wire19200, at (132, 13) um, 316 um
+# from the trunk's first buffer at (288.5, 173.3) um, with two more back beside it and the
+# register tree's root behind them. The detour cost 105 ps at the slow corner and 323 ps at the
+# fast one, where the tiles' branch, balanced at the slow corner, then ran 227 ps ahead of the
+# west feeder's result registers, and the global route's hold repair took 30,321 buffers. The
+# trunk replaces that repair, so such buffers leave the port's net first.
+proc unbuffer_port_net {net} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isOutputSignal] || ![string match wire* [$inst getName]] ||
+          ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      foreach pin [$output getITerms] {
+        if {![$pin isOutputSignal]} {
+          $pin disconnect
+          $pin connect $net
+        }
+      }
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+      break
+    }
+  }
+  return $removed
+}
+
 proc buffer_clock_port {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port [$block findBTerm clk]
   set net [$port getNet]
+  puts "clock port: [unbuffer_port_net $net] long-wire buffers taken off the port's net"
   set loads [$net getITerms]
   foreach load $loads {
     $load disconnect
@@ -245,12 +281,8 @@ proc buffer_clock_port {} {
   return $input
 }
 
-# The trunk's own nets are held from repair: on the eighth tree the stage's long-wire repair put
-# a buffer on the first trunk buffer's output at (132, 13) um, 316 um from that buffer at
-# (288.5, 173.3) um, with the register tree's root behind it. The detour cost 105 ps at the slow
-# corner and 323 ps at the fast one, where the tiles' branch, balanced at the slow corner, then
-# ran 227 ps ahead of the west feeder's result registers, and the global route's hold repair took
-# 30,321 buffers. A held net takes no new connections, so this runs after the balancing.
+# The trunk's own nets are held from the stage's repair too, so that no later long-wire buffer
+# takes them on a detour. A held net takes no new connections, so this runs after the balancing.
 proc hold_trunk_nets {} {
   set block [ord::get_db_block]
   for {set trunk 0} {[set buffer [$block findInst clock_trunk_$trunk]] ne "NULL"} {incr trunk} {
