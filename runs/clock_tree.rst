@@ -456,5 +456,14 @@ database read input slews of 410 to 429 ps at those buffers at the slow corner).
 branch leaves the trunk before the detour and was balanced against the
 registers at the slow corner, so at the fast corner it runs ahead of the
 top's registers, and paths from a tile into the top's registers fail
-hold, the worst at -227.3 ps. Commits 91118b7 and c8e40b0 hold the trunk's
-output nets from repair.
+hold, the worst at -227.3 ps.
+
+Commits 91118b7 and c8e40b0 held the trunk's output nets from the stage's
+repair. The clock-tree stage of c8e40b0 then repeated the eighth tree's
+repair figures exactly (setup repair ending at -185.204 ps, 13,390 hold
+endpoints), because the detour's buffers are not the stage's: the tree
+builder's long-wire repair (``-repair_clock_nets``) buffers the clock
+port's net along a route of its own, and the trunk, built after it, took
+the first of those buffers as its load. That stage was stopped in its hold
+repair. Commit 7b2f132 takes such buffers off the port's net before the
+trunk takes its loads.

@@ -239,7 +239,7 @@ The worst hold paths behind the 30,321 buffers run from the tiles into the
 top's registers, and the clock-tree stage's hold report shows a clock
 detour that puts the top's registers behind the tiles at the fast corner
 (runs/clock_tree.rst); how many of the buffers it accounts for was not
-counted. Commits 91118b7 and c8e40b0 hold the trunk's nets from repair, and
-commit 91118b7 gives the stage's reports placement parasitics when the
-route has overflow. Detailed routing has not started on
+counted. Commit 7b2f132 takes the detour out of the trunk
+(runs/clock_tree.rst), and commit 91118b7 gives the stage's reports
+placement parasitics when the route has overflow. Detailed routing has not started on
 any of these.
