@@ -467,3 +467,14 @@ port's net along a route of its own, and the trunk, built after it, took
 the first of those buffers as its load. That stage was stopped in its hold
 repair. Commit 7b2f132 takes such buffers off the port's net before the
 trunk takes its loads.
+
+Top, ninth tree (commit 7b2f132)
+--------------------------------
+
+The stage's log reads 3 long-wire buffers taken off the clock port's net,
+the trunk's first buffer with no more over 25 um, and at the tiles'
+balancing the top's registers at a mean of 663.8 ps and the tiles' at
+669.4 ps at the slow corner, against 808.2 and 824.1 ps on the eighth tree.
+The insertion is still over the 600 ps target. The stage's repairs, its
+summary and the global route after it were running when this record was
+written.
