@@ -1,0 +1,247 @@
+source $::env(FLOW_DIR)/scripts/corners.tcl
+open_corners
+set reports $::env(BUILD_DIR)/reports
+set block [ord::get_db_block]
+
+# The top's ECO on its routed database swaps cells between threshold flavours of one cell, which
+# keep footprint and pins, so nothing is placed or routed again. Fixes that need new cells, such
+# as hold buffers, are not made here. OpenROAD's repair_timing with only its threshold move
+# crashed in repairSetup_Legacy on the routed tile, so the swaps are chosen here.
+
+# net names
+# Nets named like their buffers read back from a SPEF as pins of those buffers, so they take the
+# suffix that the final stage gives them.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
+# extraction
+# Extraction rebuilds every wire without the router's patches, so the routed input is extracted
+# in a session of its own and read back for each corner.
+set spef $::env(BUILD_DIR)/eco.spef
+exec env SPEF_FILE=$spef openroad -no_init -exit -threads 4 $::env(FLOW_DIR)/scripts/extract.tcl \
+  >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# reports
+proc counted_cells {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master] || ![string match *_ASAP7_75t_* $master]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  return [list $slvt $cells]
+}
+proc slvt_percent {} {
+  lassign [counted_cells] slvt cells
+  return [expr {100.0 * $slvt / $cells}]
+}
+proc worst_slack {check corner} {
+  return [get_property [find_timing_paths -path_delay $check -corner $corner] slack]
+}
+proc report_timing_state {label} {
+  set summary $::env(BUILD_DIR)/reports/eco_summary.txt
+  tee -quiet -append -file $summary [list puts $label]
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      tee -quiet -append -file $summary \
+        [list puts [format "  %s worst slack %s %.1f" $corner $check [worst_slack $check $corner]]]
+    }
+  }
+  tee -quiet -append -file $summary [list puts "  slew misses [sta::max_slew_violation_count]"]
+  lassign [counted_cells] slvt cells
+  tee -quiet -append -file $summary \
+    [list puts [format "  %d of %d standard cells SLVT (%.1f%%)" $slvt $cells [slvt_percent]]]
+  tee -quiet -append -file $summary {report_tns -digits 1}
+  report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded \
+    -fields {slew cap fanout} > $::env(BUILD_DIR)/reports/eco_${label}_setup.txt
+  report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded \
+    > $::env(BUILD_DIR)/reports/eco_${label}_hold.txt
+}
+file delete $reports/eco_summary.txt
+report_timing_state before
+
+# held cells
+# Cells that drive clock nets keep their masters, so that the tree stays balanced against the
+# tiles' insertion, and so do registers, whose clock pins load the tree.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        dict set clock_cells [[$pin getInst] getName] 1
+      }
+    }
+  }
+}
+proc flavor_master {inst from to} {
+  set name [[$inst getMaster] getName]
+  if {![regexp "^(.+_ASAP7_75t_)($from)\$" $name -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base$to]
+}
+proc held {inst} {
+  return [expr {[dict exists $::clock_cells [$inst getName]] || [[$inst getMaster] isSequential]
+    || [$inst isDoNotTouch]}]
+}
+set changes {}
+
+# floors
+# Setup swaps may not take hold below where each corner started, nor the SLVT share above
+# 27%, one point inside the limit of 28%. Hold swaps may not take setup below where it stands
+# after the setup swaps, nor add a slew miss.
+set hold_floor [dict create slow [expr {min(2.0, [worst_slack min slow])}] \
+  fast [expr {min(2.0, [worst_slack min fast])}]]
+proc hold_kept {} {
+  foreach corner {slow fast} {
+    if {[worst_slack min $corner] < [dict get $::hold_floor $corner]} {
+      return 0
+    }
+  }
+  return 1
+}
+set slvt_cap 27.0
+lassign [counted_cells] slvt_count cell_count
+
+# setup
+# Each pass takes the worst path of every endpoint under the margin and swaps its slowest
+# stage that is not yet SLVT. A pass that makes no swap ends the loop.
+set setup_margin 5.0
+set setup_passes 6
+set tried {}
+# The paths are read to lists first, because the next timing query frees them.
+proc stage_delays {path skip} {
+  set candidates {}
+  set previous 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[get_property $pin direction] eq "output" && [llength $cell] == 1} {
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && ![dict exists $skip [$inst getName]] && ![held $inst]} {
+        lappend candidates [list [$inst getName] [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 1 $candidates]
+}
+for {set pass 0} {$pass < $setup_passes} {incr pass} {
+  set swapped 0
+  set work {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 4000 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {
+    lappend work [list [get_full_name [get_property $path endpoint]] [stage_delays $path $tried]]
+  }
+  foreach item $work {
+    lassign $item endpoint candidates
+    if {100.0 * $slvt_count / $cell_count >= $slvt_cap} {
+      break
+    }
+    foreach candidate $candidates {
+      set inst [$block findInst [lindex $candidate 0]]
+      if {[dict exists $tried [$inst getName]] || [flavor_master $inst {R|L} SL] eq "NULL"} {
+        continue
+      }
+      dict set tried [$inst getName] 1
+      set from [$inst getMaster]
+      $inst swapMaster [flavor_master $inst {R|L} SL]
+      if {[hold_kept]} {
+        lappend changes [list [$inst getName] [$from getName] [[$inst getMaster] getName] "setup to $endpoint"]
+        incr swapped
+        incr slvt_count
+      } else {
+        $inst swapMaster $from
+      }
+      break
+    }
+  }
+  tee -quiet -append -file $reports/eco_summary.txt [list puts [format \
+    "setup pass %d: %d swaps, slow worst slack max %.1f" $pass $swapped [worst_slack max slow]]]
+  if {$swapped == 0} {
+    break
+  }
+}
+report_timing_state after_setup
+
+# hold
+# Each pass takes the worst hold path of every endpoint under zero at each corner and moves its
+# slowest stage to the next slower threshold, unless that takes setup below where it stands
+# after the setup swaps or adds a slew miss. A pass that makes no swap ends the loop.
+set setup_floor [expr {min($setup_margin, [worst_slack max slow])}]
+set slew_floor [sta::max_slew_violation_count]
+set hold_passes 4
+set hold_tried {}
+proc slower_master {inst} {
+  set slower [flavor_master $inst SL L]
+  if {$slower eq "NULL"} {
+    set slower [flavor_master $inst L R]
+  }
+  return $slower
+}
+for {set pass 0} {$pass < $hold_passes} {incr pass} {
+  set swapped 0
+  set work {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 4000 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+      lappend work [list "[get_full_name [get_property $path endpoint]] at $corner" \
+        [stage_delays $path $hold_tried]]
+    }
+  }
+  foreach item $work {
+    lassign $item endpoint candidates
+    foreach candidate $candidates {
+      set inst [$block findInst [lindex $candidate 0]]
+      set slower [slower_master $inst]
+      if {[dict exists $hold_tried [$inst getName]] || $slower eq "NULL"} {
+        continue
+      }
+      dict set hold_tried [$inst getName] 1
+      set from [$inst getMaster]
+      $inst swapMaster $slower
+      if {[worst_slack max slow] < $setup_floor || [sta::max_slew_violation_count] > $slew_floor} {
+        $inst swapMaster $from
+      } else {
+        lappend changes [list [$inst getName] [$from getName] [$slower getName] "hold to $endpoint"]
+        incr swapped
+        if {[string match *_SL [$from getName]]} {
+          incr ::slvt_count -1
+        }
+      }
+      break
+    }
+  }
+  tee -quiet -append -file $reports/eco_summary.txt [list puts [format \
+    "hold pass %d: %d swaps, worst slack min slow %.1f fast %.1f" $pass $swapped [worst_slack min slow] \
+    [worst_slack min fast]]]
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# results
+report_timing_state after
+tee -quiet -append -file $reports/eco_summary.txt [list puts "swaps [llength $changes]"]
+tee -quiet -append -file $reports/eco_summary.txt [list puts \
+  "The after figures use the extraction of the routed input, with the new masters' pin capacitances from their Liberty views."]
+set file [open $reports/eco_changes.txt w]
+foreach change $changes {
+  puts $file [join $change "  "]
+}
+close $file
+file delete $spef
+save_stage
