@@ -47,8 +47,19 @@ proc slvt_percent {} {
   lassign [counted_cells] slvt cells
   return [expr {100.0 * $slvt / $cells}]
 }
+# The top times several path groups, and the query gives the worst path of each.
 proc worst_slack {check corner} {
-  return [get_property [find_timing_paths -path_delay $check -corner $corner] slack]
+  set worst {}
+  foreach path [find_timing_paths -path_delay $check -corner $corner] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq {}} {
+    error "no $check path at the $corner corner"
+  }
+  return $worst
 }
 proc report_timing_state {label} {
   set summary $::env(BUILD_DIR)/reports/eco_summary.txt
@@ -101,26 +112,12 @@ set changes {}
 # floors
 # Setup swaps may not take hold below where each corner started, nor the SLVT share above
 # 27%, one point inside the limit of 28%. Hold swaps may not take setup below where it stands
-# after the setup swaps, nor add a slew miss.
+# after the setup swaps, nor add a pin over the slew limit.
 set hold_floor [dict create slow [expr {min(2.0, [worst_slack min slow])}] \
   fast [expr {min(2.0, [worst_slack min fast])}]]
-proc hold_kept {} {
-  foreach corner {slow fast} {
-    if {[worst_slack min $corner] < [dict get $::hold_floor $corner]} {
-      return 0
-    }
-  }
-  return 1
-}
 set slvt_cap 27.0
 lassign [counted_cells] slvt_count cell_count
 
-# setup
-# Each pass takes the worst path of every endpoint under the margin and swaps its slowest
-# stage that is not yet SLVT. A pass that makes no swap ends the loop.
-set setup_margin 5.0
-set setup_passes 6
-set tried {}
 # The paths are read to lists first, because the next timing query frees them.
 proc stage_delays {path skip} {
   set candidates {}
@@ -139,39 +136,116 @@ proc stage_delays {path skip} {
   }
   return [lsort -real -decreasing -index 1 $candidates]
 }
+proc path_cells {path} {
+  set names {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cell] == 1} {
+      lappend names [get_full_name $cell]
+    }
+  }
+  return $names
+}
+
+# A pass swaps one cell on the worst path of each endpoint that it takes, then times the design
+# once. Swaps that lie on a path now under a floor are undone, until no such path holds one.
+# Timing the design after each single swap took about a second on the top.
+proc undo_on {check corner floor swaps} {
+  set undone {}
+  set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 20000 -endpoint_path_count 1 \
+    -slack_max [expr {$floor - 0.05}]]
+  set lists [lmap path $paths {path_cells $path}]
+  foreach names $lists {
+    foreach name $names {
+      if {[dict exists $swaps $name] && ![dict exists $undone $name]} {
+        dict set undone $name [dict get $swaps $name]
+      }
+    }
+  }
+  dict for {name from} $undone {
+    [[ord::get_db_block] findInst $name] swapMaster $from
+  }
+  return [dict keys $undone]
+}
+proc slew_pins {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators -digits 2}
+  return [lmap {line pin_name} [regexp -all -inline -line \
+    {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $report] {set pin_name}]
+}
+proc undo_slew {swaps floor} {
+  set undone {}
+  if {[sta::max_slew_violation_count] <= $floor} {
+    return {}
+  }
+  foreach pin_name [slew_pins] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {[dict exists $swaps $name] && ![dict exists $undone $name]} {
+        dict set undone $name [dict get $swaps $name]
+      }
+    }
+  }
+  dict for {name from} $undone {
+    [[ord::get_db_block] findInst $name] swapMaster $from
+  }
+  return [dict keys $undone]
+}
+
+# setup
+# Each pass takes the worst path of every endpoint under the margin and swaps its slowest
+# stage that is not yet SLVT.
+set setup_margin 5.0
+set setup_passes 6
+set tried {}
 for {set pass 0} {$pass < $setup_passes} {incr pass} {
-  set swapped 0
   set work {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 4000 -endpoint_path_count 1 \
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 \
       -slack_max $setup_margin] {
     lappend work [list [get_full_name [get_property $path endpoint]] [stage_delays $path $tried]]
   }
+  set swaps {}
+  set reasons {}
   foreach item $work {
     lassign $item endpoint candidates
-    if {100.0 * $slvt_count / $cell_count >= $slvt_cap} {
+    if {100.0 * ($slvt_count + [dict size $swaps]) / $cell_count >= $slvt_cap} {
       break
     }
     foreach candidate $candidates {
       set inst [$block findInst [lindex $candidate 0]]
-      if {[dict exists $tried [$inst getName]] || [flavor_master $inst {R|L} SL] eq "NULL"} {
+      set faster [flavor_master $inst {R|L} SL]
+      if {[dict exists $tried [$inst getName]] || $faster eq "NULL"} {
         continue
       }
       dict set tried [$inst getName] 1
-      set from [$inst getMaster]
-      $inst swapMaster [flavor_master $inst {R|L} SL]
-      if {[hold_kept]} {
-        lappend changes [list [$inst getName] [$from getName] [[$inst getMaster] getName] "setup to $endpoint"]
-        incr swapped
-        incr slvt_count
-      } else {
-        $inst swapMaster $from
-      }
+      dict set swaps [$inst getName] [$inst getMaster]
+      dict set reasons [$inst getName] "setup to $endpoint"
+      $inst swapMaster $faster
       break
     }
   }
+  set undone {}
+  while {1} {
+    set round {}
+    foreach corner {slow fast} {
+      lappend round {*}[undo_on min $corner [dict get $hold_floor $corner] $swaps]
+    }
+    if {[llength $round] == 0} {
+      break
+    }
+    foreach name $round {
+      dict unset swaps $name
+    }
+    lappend undone {*}$round
+  }
+  dict for {name from} $swaps {
+    lappend changes [list $name [$from getName] [[[$block findInst $name] getMaster] getName] [dict get $reasons $name]]
+  }
+  incr slvt_count [dict size $swaps]
   tee -quiet -append -file $reports/eco_summary.txt [list puts [format \
-    "setup pass %d: %d swaps, slow worst slack max %.1f" $pass $swapped [worst_slack max slow]]]
-  if {$swapped == 0} {
+    "setup pass %d: %d swaps, %d undone for hold, slow worst slack max %.1f" $pass [dict size $swaps] \
+    [llength $undone] [worst_slack max slow]]]
+  if {[dict size $swaps] == 0} {
     break
   }
 }
@@ -179,8 +253,7 @@ report_timing_state after_setup
 
 # hold
 # Each pass takes the worst hold path of every endpoint under zero at each corner and moves its
-# slowest stage to the next slower threshold, unless that takes setup below where it stands
-# after the setup swaps or adds a slew miss. A pass that makes no swap ends the loop.
+# slowest stage to the next slower threshold.
 set setup_floor [expr {min($setup_margin, [worst_slack max slow])}]
 set slew_floor [sta::max_slew_violation_count]
 set hold_passes 4
@@ -193,15 +266,16 @@ proc slower_master {inst} {
   return $slower
 }
 for {set pass 0} {$pass < $hold_passes} {incr pass} {
-  set swapped 0
   set work {}
   foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 4000 \
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 20000 \
         -endpoint_path_count 1 -slack_max 0.0] {
       lappend work [list "[get_full_name [get_property $path endpoint]] at $corner" \
         [stage_delays $path $hold_tried]]
     }
   }
+  set swaps {}
+  set reasons {}
   foreach item $work {
     lassign $item endpoint candidates
     foreach candidate $candidates {
@@ -211,24 +285,34 @@ for {set pass 0} {$pass < $hold_passes} {incr pass} {
         continue
       }
       dict set hold_tried [$inst getName] 1
-      set from [$inst getMaster]
+      dict set swaps [$inst getName] [$inst getMaster]
+      dict set reasons [$inst getName] "hold to $endpoint"
       $inst swapMaster $slower
-      if {[worst_slack max slow] < $setup_floor || [sta::max_slew_violation_count] > $slew_floor} {
-        $inst swapMaster $from
-      } else {
-        lappend changes [list [$inst getName] [$from getName] [$slower getName] "hold to $endpoint"]
-        incr swapped
-        if {[string match *_SL [$from getName]]} {
-          incr ::slvt_count -1
-        }
-      }
       break
     }
   }
+  set undone {}
+  while {1} {
+    set round [undo_on max slow $setup_floor $swaps]
+    lappend round {*}[undo_slew $swaps $slew_floor]
+    if {[llength $round] == 0} {
+      break
+    }
+    foreach name [lsort -unique $round] {
+      dict unset swaps $name
+    }
+    lappend undone {*}$round
+  }
+  dict for {name from} $swaps {
+    lappend changes [list $name [$from getName] [[[$block findInst $name] getMaster] getName] [dict get $reasons $name]]
+    if {[string match *_SL [$from getName]]} {
+      incr slvt_count -1
+    }
+  }
   tee -quiet -append -file $reports/eco_summary.txt [list puts [format \
-    "hold pass %d: %d swaps, worst slack min slow %.1f fast %.1f" $pass $swapped [worst_slack min slow] \
-    [worst_slack min fast]]]
-  if {$swapped == 0} {
+    "hold pass %d: %d swaps, %d undone for setup or slew, worst slack min slow %.1f fast %.1f" $pass \
+    [dict size $swaps] [llength [lsort -unique $undone]] [worst_slack min slow] [worst_slack min fast]]]
+  if {[dict size $swaps] == 0} {
     break
   }
 }

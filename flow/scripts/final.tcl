@@ -34,9 +34,10 @@ file delete $reports/final_summary.txt
 foreach corner {slow fast} {
   tee -quiet -append -file $reports/final_summary.txt [list puts "corner $corner"]
   foreach check {max min} {
-    set path [find_timing_paths -path_delay $check -corner $corner]
+    # the worst of the path groups, of which the top has several
+    set slacks [lmap path [find_timing_paths -path_delay $check -corner $corner] {get_property $path slack}]
     tee -quiet -append -file $reports/final_summary.txt \
-      [list puts [format "worst slack %s %.1f" $check [get_property $path slack]]]
+      [list puts [format "worst slack %s %.1f" $check [tcl::mathfunc::min {*}$slacks]]]
   }
 }
 tee -quiet -append -file $reports/final_summary.txt {report_tns -digits 1}
