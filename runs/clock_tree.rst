@@ -475,6 +475,31 @@ The stage's log reads 3 long-wire buffers taken off the clock port's net,
 the trunk's first buffer with no more over 25 um, and at the tiles'
 balancing the top's registers at a mean of 663.8 ps and the tiles' at
 669.4 ps at the slow corner, against 808.2 and 824.1 ps on the eighth tree.
-The insertion is still over the 600 ps target. The stage's repairs, its
-summary and the global route after it were running when this record was
-written.
+The insertion is still over the 600 ps target.
+
+The stage of commit 7b2f132 was stopped once at the end of a session in its
+setup repair, and ran again in full in 2,067 s. Its log and summary read:
+
+- Setup repair from 1,717 endpoints at -341.9 ps to -185.2 ps, 1,352
+  endpoints failing, the worst again on ``so_data[22]``. Before repair the
+  worst endpoint was the enable of the register file's cloned clock gate,
+  ``clone_1_u_regs/u_regs_gate.u_icg/ENA``.
+- Hold repair from 12,829 endpoints to -124.4 ps with 18,748 buffers; the
+  tool again reported that it could not repair all within the margin.
+- After the stage's detailed placement: setup -188.1 ps (TNS -92.5 ns) and
+  hold -128.0 ps, against -325.3 and -227.3 ps on the eighth tree. Taking
+  the detour off the trunk removed the fast corner's lead of the tiles.
+- The SRAM clocks sit from -18.3 to +176.5 ps off their leaves, as on the
+  eighth tree. The clock latency report spans from 337.1 ps at a register
+  of the output ring to 914.4 ps at the SRAM clock of
+  ``u_feeder_west/g_lane[0].u_lane/g_returned[1]``.
+
+The worst hold path after detailed placement (slow corner, -128.0 ps) is a
+scan link inside the broadcast unit: ``u_coef.u_bcast/bc_addr[1]``, clocked
+at 563.1 ps behind the bus clock gate ``u_bcast/u_bus_gate``, drives the
+scan input of ``u_coef.u_bcast/word_out[8]``, clocked at 792.1 ps on the
+register tree, whose branch carries eight delay buffers from the trunk
+(``delaybuf_117_clk`` to ``delaybuf_124_clk``). The gated branches are
+built and balanced apart from the register tree, and end about 230 ps
+earlier. The stage's global route and detailed routing followed in the
+same build (runs/routing.rst).

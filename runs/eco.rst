@@ -194,3 +194,42 @@ The final stage read the same figures on its own extraction, with no
 electrical violation and the clock insertion at 293 and 169 ps. The
 results were copied into the main build folder, where ``make route-tile``
 found every stage up to date, and the tile's views were written again.
+
+ECO of the routed top
+=====================
+
+``flow/kfdp_top/eco.tcl`` runs between the top's ``route`` and ``final``
+stages (commits 349f67c and 25aaf87). It extracts the routed top in a
+session of its own and reads the SPEF back for each corner, then swaps
+masters between threshold flavours of one cell only, so nothing is placed
+or routed again. Clock drivers, registers and held cells keep their
+masters. In each pass it swaps the slowest stage of every failing
+endpoint's worst path, times the design once and undoes any swap that lies
+on a path now under a floor:
+
+* setup passes swap to SLVT while hold stays above its starting worst
+  slack at each corner and the SLVT share under 27% (limit 28%)
+* hold passes swap to the next slower flavour while setup stays above its
+  level after the setup passes and no pin goes over the slew limit
+
+OpenROAD's ``repair_timing -setup -sequence vt_swap`` crashed
+(segmentation fault in ``rsz::RepairSetup::repairSetup_Legacy``) on the
+routed tile's database, which is why the swaps are chosen in the script.
+
+Trials before the top was routed, outside the build:
+
+============================================ ================== ==================
+Database                                     Before             After
+============================================ ================== ==================
+routed tile, extracted (commit b962120)      setup -6.5 ps      +6.7 ps, 6 swaps
+top, eighth tree, placement parasitics       setup -325.3 ps    -196.6 ps
+  same, TNS                                  -102.4 ns          -37.3 ns
+  same, hold (slow / fast)                   -181.1 / -227.3 ps -184.1 / -227.3 ps
+  same, SLVT share                           14.0%              15.0%
+============================================ ================== ==================
+
+On the top 1,561 setup swaps and 818 hold swaps were made. The hold swaps
+did not move the worst hold paths, whose stages are registers, clock
+drivers or cells already at the slowest flavour, and slow-corner hold
+fell by 3.0 ps, which no floor in the hold passes guards. The stage has
+not yet run on the routed top.

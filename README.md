@@ -45,7 +45,7 @@ the runs of earlier sessions.
 | Tile clocks at sign-off | skew 100 ps, insertion 600 ps | skew 109 ps, latency 293 ps at SS | same run |
 | Tile power | no limit of its own | 13.97 mW on the workload | same run |
 | Top setup at placement | WNS -47 ps or better | -156.5 ps, TNS -50.6 ns, most on the output pointer's paths to the `so_data` ports; with an output stage at the east end -32.3 ps, but that stage overflowed the global route and is out of the flow; with a head register at the port (branch `out-head`, not merged) -101.0 ps on `so_ready`, `so_data` +46.3 ps | `make place-top report-top`, DR-24 trial of commit 7129ce7, commit a7cec08, and commit 9c09c8f, runs/placement.rst |
-| Top clock tree | skew 100 ps, insertion 600 ps | top registers at a mean of 808.2 ps, tiles' registers at 824.1 ps; setup -185.2 ps on `so_data` and hold -125.2 ps after repair with 19,760 hold buffers, -325.3 and -227.3 ps after the stage's detailed placement; a long-wire buffer 316 um off the clock trunk delays the register tree; commit 7b2f132 takes the builder's long-wire buffers off the clock port's net, and its stage's log reads the top's registers at 663.8 ps and the tiles' at 669.4 ps before repair | `cts` stage of the top, commit 819c4b2, runs/clock_tree.rst |
+| Top clock tree | skew 100 ps, insertion 600 ps | ninth tree: top registers at a mean of 663.8 ps, tiles' registers at 669.4 ps before repair; latency 337.1 to 914.4 ps (SRAM clocks included); setup -185.2 ps on `so_data` and hold -124.4 ps after repair with 18,748 hold buffers, -188.1 and -128.0 ps after the stage's detailed placement (eighth tree, commit 819c4b2: -325.3 and -227.3 ps, with the register tree behind a long-wire buffer 316 um off the trunk) | `cts` stage of the top, commit 7b2f132, runs/clock_tree.rst |
 | Top global routing (DR-7) | no overflow | 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); 0 in the first route of commit 819c4b2, whose incremental route after 30,321 hold buffers crashed the tool; 910 in the full route that replaced it (commit bc40329), 772 of it in one 40 um square | `groute` stage of the top, runs/routing.rst |
 | DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst, before freeze |
 | DR-9 SRAM reads | met | table read flops beside the macro; SRAM address and enable pins -18.4 to -130.8 ps after the tree | `cts` stage of the top, commit 0ebe7ae |
@@ -85,20 +85,18 @@ Open, each with its reason and figure in signoff/pending:
   (+46.3 ps) but moved the miss to `so_ready`, -238.8 ps after the clock
   tree against -185.2 ps without it, so it is not merged
   (runs/placement.rst).
-- The top's clock tree of commit 819c4b2 puts its registers at a mean of
-  808.2 ps, over the 600 ps target, and a long-wire buffer 316 um
-  off the clock trunk delays the register tree by 105 ps at the slow
-  corner and 323 ps at the fast one. The tiles' branch, balanced at the
-  slow corner, then runs ahead at the fast corner, and the global route's
-  hold repair took 30,321 buffers; its first incremental route crashed the
-  tool and the full route that replaced it left an overflow of 910
-  (runs/clock_tree.rst, runs/routing.rst). The detour's buffers come from
-  the tree builder's own repair of the clock port's net; commit 7b2f132
-  takes them off that net before the trunk is built: its clock-tree stage
-  reads the top's registers at a mean of 663.8 ps and the tiles' at
-  669.4 ps before repair, still over 600 ps. That stage's repairs and the
-  global route after it were running when this was written. The top's whole sign-off run, hand-off views and `make
-  signoff` are open, and the top has no ECO stage yet.
+- The top's clock tree puts its registers over the 600 ps target: commit
+  7b2f132 takes the tree builder's long-wire buffers off the clock port's
+  net, which on the eighth tree (commit 819c4b2) had put the register tree
+  behind a buffer 316 um off the trunk, and its stage reads the top's
+  registers at a mean of 663.8 ps and the tiles' at 669.4 ps. After its
+  repairs and detailed placement, setup reads -188.1 ps and hold -128.0 ps
+  (eighth tree: -325.3 and -227.3 ps); the worst hold paths are scan links
+  from clock-gated branches, which end about 230 ps before the register
+  tree (runs/clock_tree.rst). Its global route, detailed routing, ECO
+  stage (new, threshold swaps only) and final stage were running when this
+  was written. The top's whole sign-off run, hand-off views and `make
+  signoff` are open.
 - The top is 102,313 cells at synthesis (DR-24) against the allowed 60,000
   (runs/top_size.rst).
 - Flat timing, skew and insertion over both levels, the SLVT share and the
