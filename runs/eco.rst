@@ -229,7 +229,6 @@ top, eighth tree, placement parasitics       setup -325.3 ps    -196.6 ps
 ============================================ ================== ==================
 
 On the top 1,561 setup swaps and 818 hold swaps were made. The hold swaps
-did not move the worst hold paths, whose stages are registers, clock
-drivers or cells already at the slowest flavour, and slow-corner hold
-fell by 3.0 ps, which no floor in the hold passes guards. The stage has
+did not move the worst hold paths (why was not read from the paths), and
+slow-corner hold fell by 3.0 ps, which no floor in the hold passes guards. The stage has
 not yet run on the routed top.
