@@ -503,3 +503,27 @@ register tree, whose branch carries eight delay buffers from the trunk
 built and balanced apart from the register tree, and end about 230 ps
 earlier. The stage's global route and detailed routing followed in the
 same build (runs/routing.rst).
+
+``scripts/clock_groups.tcl``, run on the stage's database (slow corner,
+placement parasitics, the arrival helper's mean of early and late times),
+groups the top's register clock pins by the branch above their leaf:
+
+============================ =========== ========= ===================
+Branch                       Clock pins  Mean      Range
+============================ =========== ========= ===================
+register tree                2,985       665.0 ps  629.3 to 762.5 ps
+behind the 129 clock gates   23,713      664.8 ps  597.5 to 731.6 ps
+============================ =========== ========= ===================
+
+The builder's balancing of its register tree against the gated branches
+holds on the mean: it put eight delay buffers (``delaybuf_117_clk`` to
+``delaybuf_124_clk``, 210 ps from 175.4 to 385.9 ps) between the trunk's
+first buffer and the register tree's root. The misses come from the spread
+inside each group and between the gates' branches, whose means run from
+604.1 ps (``u_coef.u_bcast/u_bus_gate``, 69 pins) to 731.3 ps
+(``u_output/u_gate``, 11 pins). The top's leaf balancing, which would
+close that spread, is off since commit 6e3fd98, because on an earlier tree
+it took 28,043 buffers and moved the latest leaf to 2,061 ps. The
+builder's ``-delay_buffer_derate`` at 0.0 and at 0.5 was tried in two
+stage runs outside the build and left the 125 delay buffers as they were
+(both stopped after the tiles' balancing).
