@@ -227,7 +227,7 @@ $(top)/cts.stamp: flow/scripts/cts.tcl $(top)/placed.stamp $(top_backend) flow/k
 $(top)/groute.stamp: flow/kfdp_top/groute.tcl $(top)/cts.stamp $(top_backend)
 $(top)/groute.stamp: private THREADS = 8
 $(top)/route.stamp: flow/scripts/droute.tcl $(top)/groute.stamp $(top_backend)
-$(top)/route.stamp: private THREADS = 12
+$(top)/route.stamp: private THREADS = 14
 # The top's last misses are mended by threshold swaps on the routed database, which keep every
 # cell's footprint and pins and so need no placement or routing.
 $(top)/eco.stamp: flow/kfdp_top/eco.tcl $(top)/route.stamp $(top_backend) flow/scripts/extract.tcl

@@ -243,3 +243,30 @@ counted. Commit 7b2f132 takes the detour out of the trunk
 (runs/clock_tree.rst), and commit 91118b7 gives the stage's reports
 placement parasitics when the route has overflow. Detailed routing has not started on
 any of these.
+
+Top, global route of the ninth tree (commit 7b2f132)
+----------------------------------------------------
+
+The ``groute`` stage on the ninth tree (runs/clock_tree.rst) ran in
+4,537 s at 8 threads, of which pin access took 14 minutes. Its log and
+summary read:
+
+- First route: 148,756 nets, 2.72 m of wire, no overflow after its extra
+  rounds.
+- Design repair: 253 buffers on 144 nets over the slew limit.
+- Setup repair on the global routes from 1,687 endpoints at -258.8 ps
+  (``so_data[3]``) to -222.5 ps, 1,682 endpoints failing.
+- Hold repair on placement parasitics from 3,449 endpoints at -128.4 ps to
+  +4.0 ps with 6,218 buffers (+0.3% area), against 30,321 on the eighth
+  tree.
+- Second full route: 155,213 nets, 2.73 m of wire, no overflow.
+- Summary on the second route's parasitics: setup -265.8 ps (TNS
+  -127.7 ns), the worst paths from the output pointer ``u_output/out_ptr``
+  to ``so_data``; hold -36.6 ps.
+- 173 lines of slew and capacitance misses in ``groute_electrical.txt``;
+  the worst are the scan-enable pins of the register file's clock gate and
+  its two clones (``clone_1_u_regs/u_regs_gate.u_icg/SE`` at 2,028 ps
+  against the 320 ps limit).
+
+With no overflow, detailed routing started on this database at 14
+threads (the Makefile's count for the top's route since this run).
