@@ -527,3 +527,33 @@ it took 28,043 buffers and moved the latest leaf to 2,061 ps. The
 builder's ``-delay_buffer_derate`` at 0.0 and at 0.5 was tried in two
 stage runs outside the build and left the 125 delay buffers as they were
 (both stopped after the tiles' balancing).
+
+Trial: leaf balancing on the ninth tree
+---------------------------------------
+
+The ninth tree's ``cts`` stage was run once more outside the build, with the
+top's ``skew_slack`` at 80 ps in place of 10,000 ps, so that every leaf more
+than 80 ps before the latest gets a chain of BUFx4 buffers. Its log and
+summary read, against the stage in the build:
+
+=========================================== ================= =================
+Figure                                      skew_slack 80 ps  build (off)
+=========================================== ================= =================
+leaves before balancing                     529.6 to 697.0 ps same
+leaf chain buffers                          3,962             0
+leaves after balancing                      602.6 to 734.7 ps
+top registers' mean at the tiles' balancing 692.3 ps          663.8 ps
+setup after repair                          -155.6 ps, 929    -185.2 ps, 1,352
+                                            endpoints         endpoints
+hold endpoints before repair                12,103            12,829
+hold after repair                           -105.6 ps         -124.4 ps
+hold buffers                                17,053            18,748
+after detailed placement (setup / hold)     -157.5 / -106.3   -188.1 / -128.0
+TNS after detailed placement                -58.6 ns          -92.5 ns
+latency report (clk, rise)                  372.5 to 913.2 ps 337.1 to 914.4 ps
+=========================================== ================= =================
+
+Leaf chains improve setup by 31 ps and hold by 22 ps at this stage, for
+3,962 buffers and 28.5 ps more mean insertion, which is further over the
+600 ps target. The trial has no global route; it is not in the flow.
+
