@@ -268,5 +268,14 @@ summary read:
   its two clones (``clone_1_u_regs/u_regs_gate.u_icg/SE`` at 2,028 ps
   against the 320 ps limit).
 
+The clones come from the gate cloning of the clock-tree stage's setup
+repair, whose worst endpoint before repair was that gate's enable. Read
+from the stage's database, they stand at x = 355.9 and 554.1 um, and their
+scan-enable pins hang on the original gate's leaf of the scan-enable tree,
+``scan_en_buffered_tree_0_254``, a BUFx4 at x = 130.5 um with 27 loads. That
+net is under the functional mode's case analysis, which repair leaves
+alone, so no stage buffers it; the level's resize stage lifts the case
+analysis only for its own repair (flow/scripts/resize.tcl).
+
 With no overflow, detailed routing started on this database at 14
 threads (the Makefile's count for the top's route since this run).
