@@ -279,3 +279,13 @@ analysis only for its own repair (flow/scripts/resize.tcl).
 
 With no overflow, detailed routing started on this database at 14
 threads (the Makefile's count for the top's route since this run).
+
+Top, detailed routing of the ninth tree
+---------------------------------------
+
+The ``route`` stage ran in 4,691 s at 14 threads: pin access in 7 minutes
+52 seconds, then eight passes of the router, whose violation counts read
+51,007, 7,863, 5,515, 122, 5, 1, 1 and 0, in 65 minutes. The route has
+2,457,119 um of wire and 1,658,823 vias. The antenna check found no net or
+pin violation, so no repair round ran, and 373,973 filler cells were
+placed. The tile's route took 6,891 s at 8 threads for 312,416 um.
