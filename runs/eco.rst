@@ -230,5 +230,39 @@ top, eighth tree, placement parasitics       setup -325.3 ps    -196.6 ps
 
 On the top 1,561 setup swaps and 818 hold swaps were made. The hold swaps
 did not move the worst hold paths (why was not read from the paths), and
-slow-corner hold fell by 3.0 ps, which no floor in the hold passes guards. The stage has
-not yet run on the routed top.
+slow-corner hold fell by 3.0 ps, which no floor in the hold passes guards. 
+
+Results on the routed top (ninth tree)
+--------------------------------------
+
+The stage ran on the routed ninth tree (flow of commit 5024d45 and later,
+whose ECO script is that of commit 25aaf87). From its summary, on the
+extraction of the routed input:
+
+==================== ================= =================
+Figure               Before            After
+==================== ================= =================
+setup at SS          -270.6 ps         -270.6 ps
+TNS at SS            -175.4 ns         -69.1 ns
+hold at SS           -45.8 ps          -45.8 ps
+hold at FF           -43.3 ps          -43.3 ps
+pins over slew limit 940               932
+SLVT share           13.5%             14.7%
+==================== ================= =================
+
+Six setup passes made 2,747 swaps and four hold passes 1,100, none undone
+by a floor (3,847 changes in ``reports/eco_changes.txt``). The worst setup
+path, ``u_output/out_ptr`` to ``so_data[473]``, did not move: every cell on
+it is already SLVT. Its launch clock reaches ``out_ptr`` at 774.8 ps, behind
+the output unit's clock gate ``u_output/u_gate``, on a branch that carries
+eleven of the tree builder's delay buffers (``delaybuf_37_clk`` to
+``delaybuf_49_clk``, ``delaybuf_115_clk`` and ``delaybuf_116_clk``, some of
+them shared with other branches). The worst hold paths did not move either.
+
+The SPEF read back lacks four nets that setup repair made when it cloned
+the register file's clock gate (``clonenet_1_u_regs/regs_clk``,
+``clonenet_2_u_regs/regs_clk``, ``clone_1_u_regs/u_regs_gate.u_icg``,
+``clone_2_u_regs/u_regs_gate.u_icg``): their names hold a ``/`` at the top
+level, which the SPEF reader takes as a hierarchy divider (STA-1650, 80
+warnings). Those nets are timed without parasitics in this stage and in
+the final stage.
