@@ -28,7 +28,11 @@ for name, component in components.items():
     width, height = sizes[component["master"]]
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
+    # Cells that the flow adds at the level's top, such as clock, hold and repair buffers, may
+    # carry a unit's name inside their own, so only a first level named u_* counts as a unit.
     unit = name.split(".")[0].split("/")[0] if "." in name or "/" in name else "glue"
+    if not unit.startswith("u_"):
+        unit = "glue"
     if component["master"].startswith("fakeram") or component["master"] == "kfdp_tile":
         unit = component["master"]
     layer = groups.setdefault(unit, layout.layer(len(groups) + 1, 0))
