@@ -118,3 +118,19 @@ kfdp_top
 
 The top has no whole run: it was placed and its clock tree was built
 (runs/clock_tree.rst, DR-21), but it was not routed.
+
+kfdp_top, first whole runs
+--------------------------
+
+The routed top (ninth clock tree, flow of commit 89c05f5) was streamed to
+GDS, and ``signoff run signoff/kfdp_top.toml -j 8 --record`` started on it.
+The first attempt was killed by the kernel's out-of-memory handler after
+59 minutes, with the project's scan shift simulation, the idle-power
+gate-level build and a trial global route running beside it; it recorded
+nothing. Before it stopped it had passed lock, design, bench (16 of 16),
+coverage, structure, crossings and equivalence (the last three and antenna
+failed only because their rows in signoff/pending named misses that no
+longer exist, and those rows were removed), and found the size miss that
+is listed (94,994 cells, buffers and ties aside, against 60,000).
+
+The second attempt runs with nothing heavy beside it.

@@ -771,6 +771,26 @@ def extra_models(netlist, library, modelled, macros, path):
     return sorted(empty)
 
 
+def without_cells(path, cells, work):
+    """A copy of a netlist without the instances of the given unconnected cells. The routed top
+    holds about 400,000 fill, decap and tap instances, and with them its conversion ran past the
+    hour's time-out."""
+    if not cells:
+        return path.resolve()
+    pattern = re.compile(r"^\s*(?:" + "|".join(re.escape(cell) for cell in cells) + r")\s+\S+\s*\(\s*\)\s*;\s*$")
+    kept = []
+    dropped = 0
+    for line in read_text(path).splitlines():
+        if pattern.match(line):
+            dropped += 1
+        else:
+            kept.append(line)
+    copy = work / f"{path.stem}_logic.v"
+    copy.write_text("\n".join(kept) + "\n")
+    print(f"netlist {path}: {dropped} unconnected physical instances left out of the simulation")
+    return copy
+
+
 def write_vectors(work, traced, chains, margin, seed):
     random_source = random.Random(seed)
     lengths = [entry["length"] for entry in traced if not entry["problems"]]
@@ -910,9 +930,8 @@ def main(argv=None):
               + (f", physical cells without a model: {' '.join(empty)}" if empty else ""))
 
         cycles = write_vectors(work, traced, chains, args.margin, args.seed)
-        sources = [models, extra, MACRO_MODELS, Path(args.netlist).resolve()]
-        if args.tile:
-            sources.append(Path(args.tile).resolve())
+        netlists = [Path(args.netlist)] + ([Path(args.tile)] if args.tile else [])
+        sources = [models, extra, MACRO_MODELS] + [without_cells(path, empty, work) for path in netlists]
         sources.append(HARNESS)
         results, measured = simulate(args, level, work, sources, cycles, chains)
     except CannotRun as problem:

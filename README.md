@@ -17,7 +17,9 @@ fillers, is in runs/kfdp_tile_routed.png.
 
 ## Targets and results
 
-The tile is signed off; the top is not. The RTL was frozen at commit
+The tile is signed off. The top is routed to GDS (ninth clock tree, built
+by the flow of commit 89c05f5) but misses setup, hold, skew and insertion,
+so it is not. The RTL was frozen at commit
 3781b90 (runs/freeze.rst). Two changes followed, each from a report of the
 top's clock-tree stage: commit d9896e0 loads the stream rings through
 register enables in place of clock gates (DR-23), and commit c039842
@@ -47,15 +49,16 @@ the runs of earlier sessions.
 | Top setup at placement | WNS -47 ps or better | -156.5 ps, TNS -50.6 ns, most on the output pointer's paths to the `so_data` ports; with an output stage at the east end -32.3 ps, but that stage overflowed the global route and is out of the flow; with a head register at the port (branch `out-head`, not merged) -101.0 ps on `so_ready`, `so_data` +46.3 ps | `make place-top report-top`, DR-24 trial of commit 7129ce7, commit a7cec08, and commit 9c09c8f, runs/placement.rst |
 | Top clock tree | skew 100 ps, insertion 600 ps | ninth tree: top registers at a mean of 663.8 ps, tiles' registers at 669.4 ps before repair; latency 337.1 to 914.4 ps (SRAM clocks included); setup -185.2 ps on `so_data` and hold -124.4 ps after repair with 18,748 hold buffers, -188.1 and -128.0 ps after the stage's detailed placement (eighth tree, commit 819c4b2: -325.3 and -227.3 ps, with the register tree behind a long-wire buffer 316 um off the trunk) | `cts` stage of the top, commit 7b2f132, runs/clock_tree.rst |
 | Top global routing (DR-7) | no overflow | 0 on the ninth tree (commit 7b2f132) after 6,218 hold buffers, setup -265.8 ps and hold -36.6 ps on its routes; 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); on the eighth tree 30,321 hold buffers and 910 in the full route after them (commit bc40329) | `groute` stage of the top, runs/routing.rst |
-| Top detailed routing | no violation | 0 router violations after 8 passes (51,007 after the first), 0 antenna violations, 2.46 m of wire | `route` stage of the top, commit 7b2f132 (flow), 4,691 s at 14 threads, runs/routing.rst |
-| DR-2 stall to tile gates | met | +326.9 ps at the tiles' `tile_en` pins | runs/placement.rst, before freeze |
-| DR-9 SRAM reads | met | table read flops beside the macro; SRAM address and enable pins -18.4 to -130.8 ps after the tree | `cts` stage of the top, commit 0ebe7ae |
+| Top detailed routing | no violation | 0 router violations after 8 passes (51,007 after the first), 0 antenna violations, 2.46 m of wire; streamed to GDS | `route` and `gds` stages of the top, commit 89c05f5, 4,691 s at 14 threads, runs/routing.rst |
+| Top timing after its ECO | setup and hold met at every corner | setup -270.6 ps at SS on `so_data` (TNS -175.4 ns before the ECO, -69.1 ns after 3,847 threshold swaps), hold -45.8 ps (SS) and -43.3 ps (FF), 932 pins over the slew limit | `eco` stage of the top on its own extraction, commit 89c05f5, runs/eco.rst |
+| DR-2 stall to tile gates | met | -14.4 ps at SS into `u_tile_7/tile_en` on the routed top, the other tiles +67.7 ps or more; +326.9 ps at placement before freeze | `final` stage report of the top, commit 89c05f5; runs/placement.rst |
+| DR-9 SRAM reads | met | +171.2 ps at SS on the worst SRAM read path (`u_coef.u_cache/u_table`) on the routed top | `final` stage report of the top, commit 89c05f5 |
 | Tile utilization | 58% at RTL freeze | 58.03% at floorplan, 63.9% placed | `make report-tile`, commit 77d60d9 |
-| SLVT share | at most 28% of cells | tile 19.2% routed, after the ECO; top 18.1% placed | ECO stage report, tile, commit b962120; `make report-top`, commit 0ebe7ae (estimate) |
+| SLVT share | at most 28% of cells | 18.1% over both levels' final netlists (top 14.7%, tile 19.2%) | `make slvt`, commit 89c05f5 |
 | Tile cells | 24,000 planned, 72,000 allowed | 53,272 at synthesis | runs/pool_size.rst |
 | Top cells | 40,000 planned, 60,000 allowed | 99,770 at synthesis (DR-23), 102,313 (DR-24) | `make place-top`, commit d9896e0; `make synth-top`, commit 7129ce7; runs/top_size.rst |
-| Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um | `make check-floorplan`, runs/placement.rst |
-| Skew and insertion over both levels | 100 ps, 600 ps | not measured: the top is not routed | |
+| Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um, also on the final databases | `make check-floorplan-final`, commit 89c05f5, runs/placement.rst |
+| Skew and insertion over both levels | 100 ps, 600 ps | clk in func at SS: insertion 851.9 ps, spread 270.2 ps, path skew 383.6 ps; at FF 523.0, 169.3 and 235.6 ps; cfg_clk meets both | `make clock-tree` on the final netlists and the SPEFs of the first whole run of the top, commit 89c05f5 |
 | Static IR drop | 2.0% top, 1.0% tile | tile 0.19% at the workload's power; top not routed | `signoff run` (whole), tile, commit b962120 |
 | Idle power | at most 15% of full load | 1.66% of standard-cell power on placed netlists of an older top, without clock trees or parasitics (estimate) | `scripts/idle_power.py`, development run |
 
@@ -65,43 +68,48 @@ Closed: the specification, the reference model and its tests, the RTL and
 testbench with its twelve runs, coverage and mutants of both levels, RTL
 freeze, the four-state reset check, the constraints of both modes, both
 levels placed at full size, and the tile routed to GDS with its ECO stage,
-its LEF and Liberty views written one corner a session. The tile is signed off: its whole run on commit f3fdc95 ended in SIGNOFF
-PASS with 26 checks passed, gate-level runs from all ones included. The top's floorplan keeps the
-spine's band free of SRAMs, and its first global route on the RTL of DR-23
-left no overflow.
-The top's crossing entries are written and passed on a clock-tree netlist.
-The scan chains of both levels are reachable from the top's ports, and the
-flow's stages through GDS, the hand-off views and `make signoff` are
-scripts. CI (`bash .ci/run`) passed on commit 6c9ec58 in 1,894 s.
+its LEF and Liberty views written one corner a session. The tile is signed
+off: its whole run on commit f3fdc95 ended in SIGNOFF PASS with 26 checks
+passed, gate-level runs from all ones included. The top is routed to GDS
+with no router or antenna violation, through a scripted ECO stage of its
+own (threshold swaps on the routed database), and both levels' final
+databases hold to the floorplan targets. In the top's whole sign-off runs
+so far the lock, design, bench, coverage, structure, crossings and
+equivalence checks pass (runs/signoff.rst). The flow's stages through GDS,
+the hand-off views and `make signoff` are scripts. CI (`bash .ci/run`)
+passed on commit 6c9ec58 in 1,894 s.
 
 Open, each with its reason and figure in signoff/pending:
 
-- The top is not routed to GDS. Its placement on the RTL of DR-24 misses
-  the `so_data` budget by 156.5 ps: the output unit lies over most of the
-  spine, and its multiplexers drive 370 um of wire to the ports on the east
-  edge. An output stage that moved the unit's output registers and
-  multiplexers beside the ports met setup at placement but overflowed the
-  global route (16,063), so it is out of the flow. A head register that
-  drives `so_data` directly (branch `out-head`) met `so_data` at placement
-  (+46.3 ps) but moved the miss to `so_ready`, -238.8 ps after the clock
-  tree against -185.2 ps without it, so it is not merged
-  (runs/placement.rst).
-- The top's clock tree puts its registers over the 600 ps target: commit
-  7b2f132 takes the tree builder's long-wire buffers off the clock port's
-  net, which on the eighth tree (commit 819c4b2) had put the register tree
-  behind a buffer 316 um off the trunk, and its stage reads the top's
-  registers at a mean of 663.8 ps and the tiles' at 669.4 ps. After its
-  repairs and detailed placement, setup reads -188.1 ps and hold -128.0 ps
-  (eighth tree: -325.3 and -227.3 ps); the worst hold paths are scan links
-  from clock-gated branches, which end about 230 ps before the register
-  tree (runs/clock_tree.rst). Its global route, detailed routing, ECO
-  stage (new, threshold swaps only) and final stage were running when this
-  was written. The top's whole sign-off run, hand-off views and `make
-  signoff` are open.
+- The top misses timing on its routed database: setup -270.6 ps at SS on
+  the output pointer's paths to `so_data`, every cell on them already
+  SLVT, launched at 774.8 ps behind the output unit's clock gate, whose
+  branch carries eleven of the tree builder's delay buffers; hold -45.8 ps
+  (SS) and -43.3 ps (FF); 932 pins over the slew limit, the worst the
+  scan-enable pins of two clones of the register file's clock gate, 225 and
+  424 um from the scan-enable buffer they share (runs/eco.rst,
+  runs/routing.rst). A head register at the port (branch `out-head`) met
+  `so_data` at placement but moved the miss to `so_ready`, so it is not
+  merged (runs/placement.rst).
+- The clock tree over both levels misses its targets: insertion 851.9 ps
+  at SS against 600 ps, and 270.2 ps of spread and 383.6 ps of path skew
+  against 100 ps (`make clock-tree`). The builder's balancing holds on the
+  mean (665 ps on both the register tree and the gated branches), and the
+  misses come from the spread within and between the branches
+  (runs/clock_tree.rst). Leaf chains at an 80 ps slack, tried outside the
+  build, improved setup by 31 ps and hold by 22 ps at the clock-tree stage
+  for 3,962 buffers and 28.5 ps more insertion.
+- The stall register for `u_tile_7` misses DR-2 by 14.4 ps at SS on the
+  routed top.
+- The top's whole sign-off run had not ended when this was written; its
+  first attempt stopped when the machine ran out of memory with other runs
+  beside it (runs/signoff.rst). `make signoff` has not run as one command.
+- The scan shift simulation of the routed top did not run: Verilator's
+  conversion passed its hour's time-out with the fill, decap and tap cells
+  in the netlists, which the script now leaves out of the simulation. Flat
+  timing and the idle-power ratio on the final netlists have not ended.
 - The top is 102,313 cells at synthesis (DR-24) against the allowed 60,000
   (runs/top_size.rst).
-- Flat timing, skew and insertion over both levels, the SLVT share and the
-  idle-power ratio need the routed top and have not run on final netlists.
 - Only `POOL_SIZE` 8 is built. Pool sizes 6 and 7 miss the throughput target
   and 9 to 12 add multipliers for no throughput, so the bench runs at 8 only.
 
