@@ -133,4 +133,35 @@ failed only because their rows in signoff/pending named misses that no
 longer exist, and those rows were removed), and found the size miss that
 is listed (94,994 cells, buffers and ties aside, against 60,000).
 
-The second attempt runs with nothing heavy beside it.
+The second attempt ran with less beside it (the idle-power simulation and,
+under a memory limit, the scan shift simulation). Its figures, as far as it
+had come when this was written:
+
+=========== ==================================================================
+Check       Result
+=========== ==================================================================
+size        94,994 cells against 60,000, listed (runs/top_size.rst)
+bench       16 of 16 items
+gatesim     22 of 24: test ``resets`` fails on the final netlist from seeds 1
+            to 3 and from all ones, at 10,575 ns, with the tile's assertion
+            "packet books a multiplier window twice" in ``u_tile_6``; the
+            synthesis netlist passes every run
+electrical  934 pins over the 320 ps slew limit at SS, 29 at TT and FF; worst
+            the cloned clock gates' scan-enable pins, 2.041 ns
+slack       func, SS: output setup -271.2 ps (``so_data``, 503 of 563 port
+            endpoints), setup -370.7 ps from ``scan_in[1]`` (65 endpoints),
+            hold -45.8 ps; FF: hold -43.3 ps on 3,239 endpoints; shift, SS:
+            output setup -1,533 ps from ``rst_n`` to ``si_ready``, hold
+            -449.2 ps from ``u_regport.req_level`` into the synchroniser's
+            first stage ``u_regs/u_req_sync.stage1``
+grid,       pass; their pending rows were removed
+corners,
+parasitics,
+power
+=========== ==================================================================
+
+The gate-level run is functional, without cell delays
+(``-DFUNCTIONAL``), and the equivalence check passed on the same
+netlist, so the ``resets`` failure is not a timing miss; what differs was
+not read. The shift mode's hold miss at the synchroniser and its
+``rst_n`` to ``si_ready`` output path were not read either.

@@ -50,6 +50,7 @@ the runs of earlier sessions.
 | Top clock tree | skew 100 ps, insertion 600 ps | ninth tree: top registers at a mean of 663.8 ps, tiles' registers at 669.4 ps before repair; latency 337.1 to 914.4 ps (SRAM clocks included); setup -185.2 ps on `so_data` and hold -124.4 ps after repair with 18,748 hold buffers, -188.1 and -128.0 ps after the stage's detailed placement (eighth tree, commit 819c4b2: -325.3 and -227.3 ps, with the register tree behind a long-wire buffer 316 um off the trunk) | `cts` stage of the top, commit 7b2f132, runs/clock_tree.rst |
 | Top global routing (DR-7) | no overflow | 0 on the ninth tree (commit 7b2f132) after 6,218 hold buffers, setup -265.8 ps and hold -36.6 ps on its routes; 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); on the eighth tree 30,321 hold buffers and 910 in the full route after them (commit bc40329) | `groute` stage of the top, runs/routing.rst |
 | Top detailed routing | no violation | 0 router violations after 8 passes (51,007 after the first), 0 antenna violations, 2.46 m of wire; streamed to GDS | `route` and `gds` stages of the top, commit 89c05f5, 4,691 s at 14 threads, runs/routing.rst |
+| Top sign-off | SIGNOFF PASS | second whole run not ended at this writing; passed so far: lock, design, bench 16 of 16, structure, coverage, crossings, equivalence, mutants, grid, corners, parasitics, power; open: size, gate-level (22 of 24: test `resets` fails), electrical (934 pins over the slew limit), slack (27 of 42) | `signoff run signoff/kfdp_top.toml -j 8 --record`, design of commit 67561dd, runs/signoff.rst |
 | Top timing after its ECO | setup and hold met at every corner | setup -270.6 ps at SS on `so_data` (TNS -175.4 ns before the ECO, -69.1 ns after 3,847 threshold swaps), hold -45.8 ps (SS) and -43.3 ps (FF), 932 pins over the slew limit | `eco` stage of the top on its own extraction, commit 89c05f5, runs/eco.rst |
 | DR-2 stall to tile gates | met | -14.4 ps at SS into `u_tile_7/tile_en` on the routed top, the other tiles +67.7 ps or more; +326.9 ps at placement before freeze | `final` stage report of the top, commit 89c05f5; runs/placement.rst |
 | DR-9 SRAM reads | met | +171.2 ps at SS on the worst SRAM read path (`u_coef.u_cache/u_table`) on the routed top | `final` stage report of the top, commit 89c05f5 |
@@ -60,7 +61,7 @@ the runs of earlier sessions.
 | Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um, also on the final databases | `make check-floorplan-final`, commit 89c05f5, runs/placement.rst |
 | Skew and insertion over both levels | 100 ps, 600 ps | clk in func at SS: insertion 851.9 ps, spread 270.2 ps, path skew 383.6 ps; at FF 523.0, 169.3 and 235.6 ps; cfg_clk meets both | `make clock-tree` on the final netlists and the SPEFs of the first whole run of the top, commit 89c05f5 |
 | Static IR drop | 2.0% top, 1.0% tile | tile 0.19% at the workload's power; top not routed | `signoff run` (whole), tile, commit b962120 |
-| Idle power | at most 15% of full load | 1.66% of standard-cell power on placed netlists of an older top, without clock trees or parasitics (estimate) | `scripts/idle_power.py`, development run |
+| Idle power | at most 15% of full load | 3.95% of workload standard-cell power at TT (5.54% with the SRAM macros) on both levels' final netlists, without parasitics | `make idle-power`, commit 89c05f5 (layout) |
 
 ## What is closed and what is open
 
