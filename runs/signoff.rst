@@ -161,7 +161,7 @@ power
 =========== ==================================================================
 
 The gate-level run is functional, without cell delays
-(``-DFUNCTIONAL``), and the equivalence check passed on the same
-netlist, so the ``resets`` failure is not a timing miss; what differs was
-not read. The shift mode's hold miss at the synchroniser and its
+(``-DFUNCTIONAL``), and the equivalence check passed on the same netlist
+with the scan and test inputs at 0; what makes the ``resets`` run differ
+from the synthesis netlist's was not read. The shift mode's hold miss at the synchroniser and its
 ``rst_n`` to ``si_ready`` output path were not read either.

@@ -102,9 +102,15 @@ Open, each with its reason and figure in signoff/pending:
   for 3,962 buffers and 28.5 ps more insertion.
 - The stall register for `u_tile_7` misses DR-2 by 14.4 ps at SS on the
   routed top.
-- The top's whole sign-off run had not ended when this was written; its
-  first attempt stopped when the machine ran out of memory with other runs
-  beside it (runs/signoff.rst). `make signoff` has not run as one command.
+- The top's gate-level run `resets` fails on the final netlist from every
+  start, with the tile's assertion that a packet books a multiplier window
+  twice, while the synthesis netlist passes it; the cause has not been
+  read. In the shift mode, hold misses by 449.2 ps into the register
+  port's synchroniser and `rst_n` to `si_ready` by 1,533 ps.
+- The top's second whole sign-off run had not ended when this was
+  written; its first attempt stopped when the machine ran out of memory
+  with other runs beside it (runs/signoff.rst). `make signoff` has not run
+  as one command.
 - The scan shift simulation of the routed top did not run: Verilator's
   conversion passed its hour's time-out with the fill, decap and tap cells
   in the netlists, which the script now leaves out of the simulation. Flat
