@@ -771,7 +771,7 @@ def extra_models(netlist, library, modelled, macros, path):
     return sorted(empty)
 
 
-def without_cells(path, cells, work):
+def without_cells(path, cells, work, index):
     """A copy of a netlist without the instances of the given unconnected cells. The routed top
     holds about 400,000 fill, decap and tap instances, and with them its conversion ran past the
     hour's time-out."""
@@ -785,7 +785,8 @@ def without_cells(path, cells, work):
             dropped += 1
         else:
             kept.append(line)
-    copy = work / f"{path.stem}_logic.v"
+    # Both levels' netlists are called final.v, so the copies are numbered.
+    copy = work / f"netlist_{index}_{path.stem}.v"
     copy.write_text("\n".join(kept) + "\n")
     print(f"netlist {path}: {dropped} unconnected physical instances left out of the simulation")
     return copy
@@ -931,7 +932,8 @@ def main(argv=None):
 
         cycles = write_vectors(work, traced, chains, args.margin, args.seed)
         netlists = [Path(args.netlist)] + ([Path(args.tile)] if args.tile else [])
-        sources = [models, extra, MACRO_MODELS] + [without_cells(path, empty, work) for path in netlists]
+        sources = [models, extra, MACRO_MODELS] + [without_cells(path, empty, work, index)
+                                                      for index, path in enumerate(netlists)]
         sources.append(HARNESS)
         results, measured = simulate(args, level, work, sources, cycles, chains)
     except CannotRun as problem:
