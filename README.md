@@ -61,6 +61,7 @@ the runs of earlier sessions.
 | Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um, also on the final databases | `make check-floorplan-final`, commit 89c05f5, runs/placement.rst |
 | Scan shift on final netlists | every chain flushed | tile: 8 chains of 903 to 909 flops pass; top with the tiles: 16 chains, 84,908 flops, all pass | `make scan-tile` (commit 46bfadf); `make scan-top`, commit 697da8c, on the layout of 89c05f5 (Verilator build 535 s, 9.7 GB) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both levels in build/handoff | `make views`, layout of commit 89c05f5 |
+| Flat timing over both levels | setup and hold met | func at SS: setup -362.7 ps, hold -45.8 ps, into the tiles -35.1 ps (setup), out of the tiles -24.5 ps (hold); func at FF: hold -43.3 ps; shift at SS: setup -1,533.0 ps, hold -449.2 ps | `make flat-timing`, final netlists and SPEFs of the layout of commit 89c05f5 |
 | Skew and insertion over both levels | 100 ps, 600 ps | clk in func at SS: insertion 851.9 ps, spread 270.2 ps, path skew 383.6 ps; at FF 523.0, 169.3 and 235.6 ps; cfg_clk meets both | `make clock-tree` on the final netlists and the SPEFs of the first whole run of the top, commit 89c05f5 |
 | Static IR drop | 2.0% top, 1.0% tile | tile 0.19% at the workload's power; top not routed | `signoff run` (whole), tile, commit b962120 |
 | Idle power | at most 15% of full load | 3.95% of workload standard-cell power at TT (5.54% with the SRAM macros) on both levels' final netlists, without parasitics | `make idle-power`, commit 89c05f5 (layout) |
@@ -113,10 +114,9 @@ Open, each with its reason and figure in signoff/pending:
   written; its first attempt stopped when the machine ran out of memory
   with other runs beside it (runs/signoff.rst). `make signoff` has not run
   as one command.
-- Flat timing over both levels' final netlists had not ended when this
-  was written. The scan shift simulation of the routed top first passed its
-  hour's time-out with the fill, decap and tap cells in the netlists; the
-  script now leaves them out, and all 16 chains pass.
+- Flat timing over both levels' final netlists misses setup by 362.7 ps
+  and hold by 45.8 ps in the functional mode at SS, with paths into and
+  out of the tiles missing by 35.1 and 24.5 ps (`make flat-timing`).
 - The top is 102,313 cells at synthesis (DR-24) against the allowed 60,000
   (runs/top_size.rst).
 - Only `POOL_SIZE` 8 is built. Pool sizes 6 and 7 miss the throughput target
