@@ -154,10 +154,20 @@ slack       func, SS: output setup -271.2 ps (``so_data``, 503 of 563 port
             output setup -1,533 ps from ``rst_n`` to ``si_ready``, hold
             -449.2 ps from ``u_regport.req_level`` into the synchroniser's
             first stage ``u_regs/u_req_sync.stage1``
+ir          static drop 7.30% on VDD and 5.20% on VSS against 2.0%, worst at
+            the broadcast table's SRAM ``u_coef.u_bcast/u_table/u_macro`` at
+            (567.8, 150.8) um
+clocks      stream port registers spread 95.9 ps at SS around their mean
+            against 47.15 ps; clock slew 80.1 ps at TT on 2 pins
 grid,       pass; their pending rows were removed
 corners,
 parasitics,
-power
+power, rtl,
+macros,
+lvs, sdc,
+constrained,
+exceptions,
+routing
 =========== ==================================================================
 
 The gate-level run is functional, without cell delays
