@@ -19,3 +19,24 @@ kfdp_tile,setup_slack_ns,0.006718
 kfdp_tile,synth_cells,53272
 kfdp_tile,timed_endpoints,29446
 kfdp_tile,wire_length_um,312416
+kfdp_top,bench_cycles,5796
+kfdp_top,bench_idle_end_ns,3134.7
+kfdp_top,bench_idle_start_ns,305.7
+kfdp_top,bench_interior_points_per_cycle,4
+kfdp_top,bench_layered_points_per_cycle,4
+kfdp_top,bench_staggered_points_per_cycle,4
+kfdp_top,bench_workload_end_ns,5395.8
+kfdp_top,bench_workload_start_ns,2982.6
+kfdp_top,cell_area_um2,21941.1
+kfdp_top,core_area_um2,258300
+kfdp_top,die_area_um2,259408
+kfdp_top,excepted_endpoints,182
+kfdp_top,exceptions,10
+kfdp_top,hold_slack_ns,-0.449203
+kfdp_top,max_delays_ns,0.943
+kfdp_top,period_ns,0.943
+kfdp_top,power_mw,228.846
+kfdp_top,setup_slack_ns,-1.53296
+kfdp_top,synth_cells,102275
+kfdp_top,timed_endpoints,123762
+kfdp_top,wire_length_um,2.45712e+06

@@ -134,8 +134,11 @@ longer exist, and those rows were removed), and found the size miss that
 is listed (94,994 cells, buffers and ties aside, against 60,000).
 
 The second attempt ran with less beside it (the idle-power simulation and,
-under a memory limit, the scan shift simulation). Its figures, as far as it
-had come when this was written:
+under a memory limit, the scan shift simulation). It ended in SIGNOFF FAIL after 9,244 s and wrote 21 figures to
+runs/signoff.csv. Eight checks passed outright; every other failed check
+failed only because its row in signoff/pending named a miss that no
+longer exists (those rows were removed); open were gatesim, size, ir,
+slack, clocks, electrical and levels:
 
 =========== ==================================================================
 Check       Result
@@ -167,8 +170,14 @@ macros,
 lvs, sdc,
 constrained,
 exceptions,
-routing
+routing,
+drc
+levels      no run of the tile's own judged the tile's GDS, which was streamed
+            again after the tile's whole run (same netlist and views)
 =========== ==================================================================
+
+DRC ran its deck on 531 of the die's 2,655 windows with no violation;
+the SRAMs are black boxes taken as their LEF pins.
 
 The gate-level run is functional, without cell delays
 (``-DFUNCTIONAL``), and the equivalence check passed on the same netlist

@@ -50,7 +50,7 @@ the runs of earlier sessions.
 | Top clock tree | skew 100 ps, insertion 600 ps | ninth tree: top registers at a mean of 663.8 ps, tiles' registers at 669.4 ps before repair; latency 337.1 to 914.4 ps (SRAM clocks included); setup -185.2 ps on `so_data` and hold -124.4 ps after repair with 18,748 hold buffers, -188.1 and -128.0 ps after the stage's detailed placement (eighth tree, commit 819c4b2: -325.3 and -227.3 ps, with the register tree behind a long-wire buffer 316 um off the trunk) | `cts` stage of the top, commit 7b2f132, runs/clock_tree.rst |
 | Top global routing (DR-7) | no overflow | 0 on the ninth tree (commit 7b2f132) after 6,218 hold buffers, setup -265.8 ps and hold -36.6 ps on its routes; 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); on the eighth tree 30,321 hold buffers and 910 in the full route after them (commit bc40329) | `groute` stage of the top, runs/routing.rst |
 | Top detailed routing | no violation | 0 router violations after 8 passes (51,007 after the first), 0 antenna violations, 2.46 m of wire; streamed to GDS | `route` and `gds` stages of the top, commit 89c05f5, 4,691 s at 14 threads, runs/routing.rst |
-| Top sign-off | SIGNOFF PASS | second whole run not ended at this writing; passed so far: lock, design, bench 16 of 16, structure, coverage, crossings, equivalence, mutants, grid, corners, parasitics, power; open: size, gate-level (22 of 24: test `resets` fails), electrical (934 pins over the slew limit), slack (27 of 42) | `signoff run signoff/kfdp_top.toml -j 8 --record`, design of commit 67561dd, runs/signoff.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: open gatesim (22 of 24, test `resets`), size, IR (7.30% VDD), slack (27 of 42), clocks (port-register spread 95.9 ps), electrical (934 slew misses), levels (tile GDS streamed again after its run); passed bench, coverage, mutants, structure, crossings, equivalence, rtl, routing, DRC (531 windows), LVS, power, SDC, constraints, exceptions, macros, grid, corners, parasitics; the other failures were pending rows that no longer applied | `signoff run signoff/kfdp_top.toml -j 8 --record`, design of commit 67561dd, 9,244 s, runs/signoff.rst, runs/signoff.csv |
 | Top timing after its ECO | setup and hold met at every corner | setup -270.6 ps at SS on `so_data` (TNS -175.4 ns before the ECO, -69.1 ns after 3,847 threshold swaps), hold -45.8 ps (SS) and -43.3 ps (FF), 932 pins over the slew limit | `eco` stage of the top on its own extraction, commit 89c05f5, runs/eco.rst |
 | DR-2 stall to tile gates | met | -14.4 ps at SS into `u_tile_7/tile_en` on the routed top, the other tiles +67.7 ps or more; +326.9 ps at placement before freeze | `final` stage report of the top, commit 89c05f5; runs/placement.rst |
 | DR-9 SRAM reads | met | +171.2 ps at SS on the worst SRAM read path (`u_coef.u_cache/u_table`) on the routed top | `final` stage report of the top, commit 89c05f5 |
@@ -110,10 +110,11 @@ Open, each with its reason and figure in signoff/pending:
   twice, while the synthesis netlist passes it; the cause has not been
   read. In the shift mode, hold misses by 449.2 ps into the register
   port's synchroniser and `rst_n` to `si_ready` by 1,533 ps.
-- The top's second whole sign-off run had not ended when this was
-  written; its first attempt stopped when the machine ran out of memory
-  with other runs beside it (runs/signoff.rst). `make signoff` has not run
-  as one command.
+- The top's second whole sign-off run ended in SIGNOFF FAIL with seven
+  checks open (runs/signoff.rst); static IR drop reads 7.30% on VDD at the
+  broadcast table's SRAM against 2.0%. The tile's whole run must run again
+  on its re-streamed GDS for the top's levels check. `make signoff` has not
+  run as one command.
 - Flat timing over both levels' final netlists misses setup by 362.7 ps
   and hold by 45.8 ps in the functional mode at SS, with paths into and
   out of the tiles missing by 35.1 and 24.5 ps (`make flat-timing`).
