@@ -77,9 +77,9 @@ off: its whole run on commit f3fdc95 ended in SIGNOFF PASS with 26 checks
 passed, gate-level runs from all ones included. The top is routed to GDS
 with no router or antenna violation, through a scripted ECO stage of its
 own (threshold swaps on the routed database), and both levels' final
-databases hold to the floorplan targets. In the top's whole sign-off runs
-so far the lock, design, bench, coverage, structure, crossings and
-equivalence checks pass (runs/signoff.rst), the scan chains of both levels flush on the final netlists, and the hand-off views are written. The flow's stages through GDS,
+databases hold to the floorplan targets. In the top's whole sign-off run
+every check but seven passes or failed only on a pending row that no
+longer applied, DRC and LVS among them (runs/signoff.rst), the scan chains of both levels flush on the final netlists, and the hand-off views are written. The flow's stages through GDS,
 the hand-off views and `make signoff` are scripts. CI (`bash .ci/run`)
 passed on commit 6c9ec58 in 1,894 s.
 
