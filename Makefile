@@ -379,19 +379,46 @@ idle-power: $(top)/final.v $(tile)/final.v
 
 # sign-off
 # Each level's run goes to signoff's own folder, where the top's check of its levels finds the
-# tile's. make signoff runs every check and script, and fails if any of them fails.
+# tile's. make signoff first builds both levels to GDS with their hand-off views, so that nothing
+# below builds a stage. Then it runs each level's run and each own script as a verdict target,
+# SIGNOFF_SLOTS at a time, each with its log in build/verdicts/: the tile's run before the top's,
+# flat timing and clock arrivals after both, since they read the runs' parasitics, and the
+# scripts that read only the final netlists beside the runs. Both runs record their figures in
+# runs/signoff.csv. make signoff fails if any run or script fails, and lists each one.
 .PHONY: signoff signoff-tile signoff-top
+SIGNOFF_SLOTS = 2
+SIGNOFF_RECORD ?=
+verdicts = $(BUILD)/verdicts
 signoff-tile: $(tile)/gds.stamp abstract-tile
-	signoff run signoff/kfdp_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/kfdp_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-top: $(top)/gds.stamp
-	signoff run signoff/kfdp_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/kfdp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 own_checks = check-floorplan-final scan-tile scan-top xcheck flat-timing clock-tree slvt idle-power
+signoff_checks = signoff-tile signoff-top $(own_checks)
+verdict_targets = $(addprefix verdict-,$(signoff_checks))
+.PHONY: $(verdict_targets)
+$(verdict_targets): verdict-%:
+	@echo "signoff: $* started $$(date -u +%H:%M:%S)"
+	@if $(MAKE) --no-print-directory $* SIGNOFF_RECORD=--record > $(verdicts)/$*.log 2>&1; then \
+	  touch $(verdicts)/$*.pass; echo "signoff: $* passed $$(date -u +%H:%M:%S)"; \
+	else \
+	  echo "signoff: $* failed $$(date -u +%H:%M:%S), see $(verdicts)/$*.log"; \
+	fi
+verdict-signoff-top: verdict-signoff-tile
+verdict-flat-timing verdict-clock-tree: verdict-signoff-tile verdict-signoff-top
+
 signoff:
+	@rm -rf $(verdicts)
+	@mkdir -p $(verdicts)
+	@if ! $(MAKE) --no-print-directory views > $(verdicts)/views.log 2>&1; then \
+	  echo "signoff: failed: views, see $(verdicts)/views.log"; exit 1; \
+	fi
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_SLOTS) $(verdict_targets)
 	@failed=""; \
-	for target in views signoff-tile signoff-top $(own_checks); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	for check in $(signoff_checks); do \
+	  [ -f $(verdicts)/$$check.pass ] || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"

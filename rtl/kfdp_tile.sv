@@ -171,9 +171,9 @@ module kfdp_tile
     end
   end
 
-  // pool booking
+  // pool booking, not judged in shift, where the packet ports carry the top's chain data
   always_ff @(posedge tile_clk) begin
-    if (reset_seen && rst_n) begin
+    if (reset_seen && rst_n && !scan_en) begin
       assert (!(pkt_valid && (valid_at[1] || (valid_at[2] && shell_at[2]) || (valid_at[3] && shell_at[3])))) else $error("kfdp_tile: packet books a multiplier window twice");
     end
   end

@@ -8,13 +8,25 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# The tester drives clk and cfg_clk from one scan clock in this mode, so paths between them are
-# timed as synchronous and need no exception.
+# clock crossings
+# The tester drives clk and cfg_clk from one scan clock in this mode, but each chain stays within
+# one clock domain (chain 7 holds the cfg_clk flops alone), so shifting moves no data between
+# them. The paths between the domains are the bridge's crossings into its synchronizers, and
+# keep the functional bound of one core period without clock latency and without hold.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# no chain crosses into the bridge, so no shifted bit has a hold relation here
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# bounded like the crossing above, in the other direction
+set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# no chain crosses into the core, so no shifted bit has a hold relation here
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # asynchronous resets
 # rst_n and cfg_rst_n assert without a clock and release through synchronizers, and rst_n also
-# drops si_ready and so_valid at once, so they keep the functional bound of 943 ps without hold.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# drops si_ready and so_valid at once. In shift the tester changes them like its other inputs,
+# within the 2 ns input budget of its 10 ns cycle, so paths from them are bounded to the 8 ns
+# that remain, which leaves 6 ns where the path ends at a port with its 2 ns output budget.
+set_max_delay 8000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # the resets have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
@@ -45,10 +57,18 @@ set tester [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
 
 # scan chains
-set_input_delay {*}$tester -max 2000 [get_ports scan_in*]
-set_input_delay {*}$tester -min 0 [get_ports scan_in*]
-set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
-set_output_delay {*}$tester -min 0 [get_ports scan_out*]
+# Chain 7 holds the cfg_clk flops, so its ports count from cfg_clk like the register port.
+set core_chains {0 1 2 3 4 5 6 8 9 10 11 12 13 14 15}
+set scan_inputs [get_ports [lmap k $core_chains {format {scan_in[%d]} $k}]]
+set scan_outputs [get_ports [lmap k $core_chains {format {scan_out[%d]} $k}]]
+set_input_delay {*}$tester -max 2000 $scan_inputs
+set_input_delay {*}$tester -min 0 $scan_inputs
+set_output_delay {*}$tester -max 2000 $scan_outputs
+set_output_delay {*}$tester -min 0 $scan_outputs
+set_input_delay {*}$config -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$config -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$config -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$config -min 0 [get_ports {scan_out[7]}]
 
 # streams
 set_input_delay {*}$tester -max 2000 [get_ports {si_valid si_data* so_ready}]
