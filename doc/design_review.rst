@@ -265,3 +265,17 @@ DR-17 from the reduction of the top's buffers and coefficient path
        lines, 99.61% of branches), mutants (30 of 30, 18 of 20 in control
        logic) and the four-state reset check on the RTL of this change. Not
        yet synthesized or placed.
+   * - DR-25
+     - medium
+     - The top's gate-level test ``resets`` fails on the final netlist from
+       every start with the tile's assertion that a packet books a
+       multiplier window twice, while the synthesis netlist passes
+       (sign-off's gatesim check on the top, design of commit 67561dd). The
+       test enters shift mode, where the top's chains shift data through the
+       packet registers into the tiles' ports (``runs/gatesim.rst``).
+     - The tile's pool-booking assertion is judged only while ``scan_en`` is
+       low. The change is inside the simulation-only block and keeps every
+       line in place, so both levels' synthesized netlists are unchanged.
+     - Both items of ``resets`` pass from all four starts in a scratch build
+       of the gate-level bench on the final netlist; sign-off's own verdict
+       is that of ``make signoff`` on commit f3c54ad.

@@ -266,3 +266,43 @@ the register file's clock gate (``clonenet_1_u_regs/regs_clk``,
 level, which the SPEF reader takes as a hierarchy divider (STA-1650, 80
 warnings). Those nets are timed without parasitics in this stage and in
 the final stage.
+
+Hold buffers on the routed top (trial)
+--------------------------------------
+
+The ECO stage's threshold swaps leave hold at -45.8 ps (SS) and -43.3 ps
+(FF). In the top's second whole run the fast corner has 3,239 hold misses:
+1,940 at D pins, 1,106 at SI pins and about 190 at SRAM and tile pins, in
+``u_feeder_east`` (1,189), ``u_output`` (961), ``u_coef`` (618),
+``u_feeder_west`` (383) and ``u_input`` (71). Of them 2,912 miss by less
+than 20 ps. The worst is a scan link from ``u_feeder_west/far_x[148]``'s QN
+straight to the SI pin of ``u_feeder_east/g_lane[0].u_lane/result_q[85]``,
+whose capture clock passes the east feeder's output gate and arrives
+140 ps after the launch clock. No cell on such a path can be slowed, so a
+fix needs new cells.
+
+A trial script, run outside the build on a copy of the ECO stage's output
+(layout of commit 89c05f5) at 4 threads, put one RVT BUFx2 (the cell of the
+earlier stages' hold repair) in front of every register or macro pin under
++3 ps at either corner whose setup slack at SS was at least 40 ps, and
+timed the design again, four rounds in all. The new wires were not
+extracted, so these figures judge the buffers by their pin loads:
+
+===== ===================== ======== ================= =================
+Round Pins under +3 ps      Buffers  Hold at SS after  Hold at FF after
+===== ===================== ======== ================= =================
+0     4,464                 4,464    -16.7 ps          -32.7 ps
+1     1,803                 1,803    +3.2 ps           -21.6 ps
+2     409                   409      +3.2 ps           -10.4 ps
+3     22                    22       +3.2 ps           +0.7 ps
+===== ===================== ======== ================= =================
+
+No pin was left for its setup slack, and setup stayed at -270.6 ps (SS).
+The script then removed the 373,973 fill cells, legalized the 6,698
+buffers with every other cell locked (no failure, largest move 6.8 um),
+took the clock nets' double-spacing rule off as the tile's ECO does, and
+routed the 10,890 changed nets incrementally. The detailed router's first
+pass reported 571 violations at 10% after 4 minutes, at 18.9 GB. The run
+was stopped there, because beside the top's sign-off run the machine had
+9 GB of memory left. Whether the passes converge, and what hold reads on
+an extraction of the buffers' wires, has not been seen.

@@ -57,3 +57,11 @@ unit's clock gate enable stuck at 1, whose proof did not finish, and one in
 ``kfdp_coef_bcast``. ``make xcheck`` passed. On commit c039842 in the main checkout the same
 bench and coverage run passed again (16 of 16 items in 57 s). The RTL has
 not been placed yet.
+
+Commit f3c54ad (DR-25) judges the tile's pool-booking assertion only while
+``scan_en`` is low, because the top's gate-level test ``resets`` failed on
+the final netlist when the top's chains shifted data into the tiles'
+packet ports (runs/gatesim.rst). The two lines changed in place inside the
+simulation-only block, and ``make views`` found both levels' synthesized
+netlists unchanged ("same netlist, later stages kept"), so the layouts
+stand.
