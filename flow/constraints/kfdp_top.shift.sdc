@@ -23,10 +23,10 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # asynchronous resets
 # rst_n and cfg_rst_n assert without a clock and release through synchronizers, and rst_n also
-# drops si_ready and so_valid at once. In shift the tester changes them like its other inputs,
-# within the 2 ns input budget of its 10 ns cycle, so paths from them are bounded to the 8 ns
-# that remain, which leaves 6 ns where the path ends at a port with its 2 ns output budget.
-set_max_delay 8000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# drops si_ready and so_valid at once, so they keep the functional bound of 943 ps without hold,
+# the largest bound that the limits allow in any mode. Where the path ends at si_ready or
+# so_valid, the shift mode's 2 ns output budget leaves it less than nothing.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # the resets have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
