@@ -30,13 +30,13 @@ kfdp_top,bench_workload_start_ns,2982.6
 kfdp_top,cell_area_um2,21941.1
 kfdp_top,core_area_um2,258300
 kfdp_top,die_area_um2,259408
-kfdp_top,excepted_endpoints,182
-kfdp_top,exceptions,10
-kfdp_top,hold_slack_ns,-0.449203
-kfdp_top,max_delays_ns,0.943
+kfdp_top,excepted_endpoints,340
+kfdp_top,exceptions,14
+kfdp_top,hold_slack_ns,-0.045848
+kfdp_top,max_delays_ns,8.943
 kfdp_top,period_ns,0.943
-kfdp_top,power_mw,228.846
-kfdp_top,setup_slack_ns,-1.53296
+kfdp_top,power_mw,340.635
+kfdp_top,setup_slack_ns,-0.370717
 kfdp_top,synth_cells,102275
 kfdp_top,timed_endpoints,123762
 kfdp_top,wire_length_um,2.45712e+06

@@ -184,3 +184,79 @@ The gate-level run is functional, without cell delays
 with the scan and test inputs at 0; what makes the ``resets`` run differ
 from the synthesis netlist's was not read. The shift mode's hold miss at the synchroniser and its
 ``rst_n`` to ``si_ready`` output path were not read either.
+
+make signoff on commit f3c54ad
+------------------------------
+
+``make signoff`` ran as one command on commit f3c54ad, from 13:30 to 17:16
+(3 h 46 min). Its first step, ``make views``, found every stage of both
+levels unchanged: the two lines of DR-25 left both synthesized netlists as
+they were (runs/freeze.rst). It then ran each level's run and each own
+script two at a time, with their logs in build/verdicts/, and ended with
+``signoff: failed: signoff-top flat-timing clock-tree``.
+
+======================= ======== ==================================================
+Step                    Verdict  Figures
+======================= ======== ==================================================
+check-floorplan-final   pass     both levels, 0 misses; die aspect 1.298, channels
+                                 11.95 um
+scan-tile               pass     8 chains of 903 to 909 flops
+scan-top                pass     16 chains with the tiles' netlists, Verilator build
+                                 829 s at 9.7 GB
+xcheck                  pass     1,045 ``clk`` and 196 ``cfg_clk`` cycles, 0 failures
+slvt                    pass     18.1% of 624,753 standard cells
+idle-power              pass     3.95% of the workload's standard-cell power at TT
+                                 (5.54% with the SRAMs), without parasitics
+signoff-tile            pass     SIGNOFF PASS, 26 checks passed, 25 min; its figures
+                                 are those of its earlier runs
+signoff-top             fail     SIGNOFF FAIL after 10,014 s, see below
+flat-timing             fail     func SS: setup -362.7 ps, hold -45.8 ps, into the
+                                 tiles -35.1 ps (setup), out of them -24.5 ps
+                                 (hold); func FF: hold -43.3 ps; shift SS: setup
+                                 -1,533.0 ps, hold -45.8 ps
+clock-tree              fail     clk at SS: insertion 851.9 ps, spread 270.2 ps,
+                                 path skew 383.6 ps; at FF 169.3 and 235.6 ps of
+                                 spread and path skew; ``cfg_clk`` meets both
+======================= ======== ==================================================
+
+The flat shift sessions read the shift SDC after commit 60c17b3 had put the
+resets' bound back at 943 ps while they were running, so their shift figures
+are those of that SDC; the func figures and every other step are those of
+commit f3c54ad.
+
+The top's run ended in ``SIGNOFF FAIL kfdp_top (not signed off): 21 passed;
+failed: gatesim, sdc, levels; open: size, ir, slack, clocks, electrical``.
+
+=========== ==================================================================
+Check       Result
+=========== ==================================================================
+gatesim     every bench run passes on both netlists from every start (24 of
+            25 items); the item that fails is the pending row for the test
+            ``resets``, under which nothing fails any more (row removed)
+levels      the tile's run of the same command judged its GDS; the item that
+            fails is the pending row, under which nothing fails (row removed)
+sdc         22 of 23: the shift mode bounded the resets to 8 ns, and the
+            locked limit allows 0.943 ns in every mode (bound put back at
+            943 ps in commit 60c17b3)
+slack       30 of 42: func output setup -271.2 ps (``so_data``), setup
+            -370.7 ps from ``scan_in[1]`` into the chains' first SI pins,
+            hold -45.8 ps (SS), -37.0 ps (TT), -43.3 ps (FF) in both modes;
+            the shift mode's hold miss at the register port's synchroniser
+            (-449.2 ps in the second whole run) is gone, and with the 8 ns
+            reset bound its setup passed
+ir          static drop 7.52% on VDD at the broadcast table's SRAM and 5.42%
+            on VSS at ``clkbuf_leaf_336_clk_regs``, against 2.0%
+clocks      11 of 16: the stream port registers spread 95.9 ps at SS against
+            47.15 ps; clock slew 80.1 ps at TT on 2 pins
+electrical  7 of 13: 934 pins over the slew limit at SS, 29 at TT and FF
+size        94,994 cells against 60,000
+=========== ==================================================================
+
+Lock, design, bench (16 of 16), structure, coverage, equivalence,
+crossings, placement, mutants, grid, parasitics, corners, power, rtl,
+exceptions, constrained, macros, LVS, routing, DRC (531 windows) and goals
+passed. The power figure rose from 228.8 mW to 340.6 mW, by 111.8 mW, which
+is eight times the tile's 13.97 mW; this run notes that each ``kfdp_tile``
+counts with the 13.97 mW of its own run. That the second whole run, which
+found no current run of the tile, left the tiles out is an inference: its
+report was emptied by the later runs and was not read.
