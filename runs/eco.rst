@@ -304,5 +304,10 @@ took the clock nets' double-spacing rule off as the tile's ECO does, and
 routed the 10,890 changed nets incrementally. The detailed router's first
 pass reported 571 violations at 10% after 4 minutes, at 18.9 GB. The run
 was stopped there, because beside the top's sign-off run the machine had
-9 GB of memory left. Whether the passes converge, and what hold reads on
-an extraction of the buffers' wires, has not been seen.
+9 GB of memory left. A second attempt on the saved legalized database, at
+10 threads after the sign-off run, reached 60% of its first pass with
+8,609 violations after 11 minutes (15.7 GB), and was stopped to land the
+session. The route stage's own first pass on the whole top ended with
+51,007 violations that later passes cleared, so a first pass's count
+decides nothing. Whether the passes converge, and what hold reads on an
+extraction of the buffers' wires, has not been seen.

@@ -108,9 +108,10 @@ Open, each with its reason and figure in signoff/pending:
   merged (runs/placement.rst).
 - Hold buffers on the routed top, tried outside the build: 6,698 RVT BUFx2
   in four rounds took hold to +3.2 ps (SS) and +0.7 ps (FF) on their pin
-  loads, but the incremental route was stopped for memory in its first pass
-  (571 violations at 10%), so neither its convergence nor the extracted
-  hold has been seen (runs/eco.rst). It is not in the flow.
+  loads, but the incremental route was stopped in its first pass, once for
+  memory and once at 60% with 8,609 violations to land the session, so
+  neither its convergence nor the extracted hold has been seen
+  (runs/eco.rst). It is not in the flow.
 - In the shift mode `rst_n` to `si_ready` misses setup by 1,533 ps: the
   limits allow a reset bound of 943 ps in every mode, which is less than
   the shift ports' 2 ns output budget. A bound of 8 ns made the path pass
@@ -137,9 +138,16 @@ Open, each with its reason and figure in signoff/pending:
   out of the tiles missing by 35.1 and 24.5 ps (`make flat-timing`).
 - The top is 102,313 cells at synthesis (DR-24), 94,994 as sign-off counts
   them, against the allowed 60,000 (runs/top_size.rst).
-- The top's verdict after commit 60c17b3 (shift resets at 943 ps, the
-  pending rows for gatesim and levels removed) rests on a partial run of
-  the checks that it touches; no whole run has judged that commit.
+- No whole run has judged commit 60c17b3 (shift resets at 943 ps, the
+  pending rows for gatesim and levels removed). A partial run on it
+  (`signoff run signoff/kfdp_top.toml --only
+  sdc,constrained,exceptions,slack,gatesim,levels -j 3 --out
+  build/signoff/partial_top`) passed gatesim with 24 of 24 items, and read
+  slack open with 27 of 42 items, the shift mode's `rst_n` to `si_ready`
+  at -1,533 ps among them. Its sdc, constrained, exceptions and levels
+  checks were still running at this commit. The early run of CI's
+  constraints on the top's synthesis netlist (`signoff run --early`)
+  passed all 4 of its checks on this SDC.
 - Only `POOL_SIZE` 8 is built. Pool sizes 6 and 7 miss the throughput target
   and 9 to 12 add multipliers for no throughput, so the bench runs at 8 only.
 
