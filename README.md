@@ -145,7 +145,8 @@ Open, each with its reason and figure in signoff/pending:
   build/signoff/partial_top`) passed gatesim with 24 of 24 items, and read
   slack open with 27 of 42 items, the shift mode's `rst_n` to `si_ready`
   at -1,533 ps among them. Its sdc, constrained, exceptions and levels
-  checks were still running at this commit. The early run of CI's
+  checks had not finished after 90 minutes and the run was stopped, so
+  they are not judged. The early run of CI's
   constraints on the top's synthesis netlist (`signoff run --early`)
   passed all 4 of its checks on this SDC.
 - Only `POOL_SIZE` 8 is built. Pool sizes 6 and 7 miss the throughput target
