@@ -33,10 +33,10 @@ kfdp_top,die_area_um2,259408
 kfdp_top,excepted_endpoints,340
 kfdp_top,exceptions,14
 kfdp_top,hold_slack_ns,-0.045848
-kfdp_top,max_delays_ns,8.943
+kfdp_top,max_delays_ns,0.943
 kfdp_top,period_ns,0.943
 kfdp_top,power_mw,340.635
-kfdp_top,setup_slack_ns,-0.370717
+kfdp_top,setup_slack_ns,-1.53296
 kfdp_top,synth_cells,102275
 kfdp_top,timed_endpoints,123762
 kfdp_top,wire_length_um,2.45712e+06

@@ -260,3 +260,74 @@ is eight times the tile's 13.97 mW; this run notes that each ``kfdp_tile``
 counts with the 13.97 mW of its own run. That the second whole run, which
 found no current run of the tile, left the tiles out is an inference: its
 report was emptied by the later runs and was not read.
+
+make signoff on commit 711c845
+------------------------------
+
+``make signoff`` ran as one command on commit 711c845, from 19:17 to 23:06
+(3 h 49 min), with the shift resets at the 943 ps bound of commit 60c17b3
+and without the pending rows for gatesim and levels. ``make views`` found
+every stage of both levels unchanged, so both layouts are those of the run
+on commit f3c54ad (top built by the flow of commit 89c05f5). The command
+ended with ``signoff: failed: flat-timing clock-tree``.
+
+======================= ======== ==================================================
+Step                    Verdict  Figures
+======================= ======== ==================================================
+check-floorplan-final   pass     both levels, 0 misses
+scan-tile               pass     8 chains
+scan-top                pass     16 chains with the tiles' netlists, 18 min
+xcheck                  pass     0 failures
+slvt                    pass     18.1% of all standard cells
+idle-power              pass     3.95% of the workload's standard-cell power at TT
+                                 (5.54% with the SRAMs), without parasitics
+signoff-tile            pass     SIGNOFF PASS, 26 checks passed, 30 min
+signoff-top             pass     SIGNOFF OPEN after 10,405 s, every miss under a
+                                 pending row, see below
+flat-timing             fail     func SS: setup -362.7 ps, hold -45.8 ps, into the
+                                 tiles -35.1 ps (setup), out of them -24.5 ps
+                                 (hold); func FF: setup -162.3 ps, hold -43.3 ps;
+                                 shift SS: setup -1,533.0 ps, hold -45.8 ps; shift
+                                 FF: setup -1,343.0 ps, hold -43.3 ps
+clock-tree              fail     clk at SS: insertion 851.9 ps, spread 270.2 ps,
+                                 path skew 383.6 ps; at FF 523.0, 169.3 and
+                                 235.6 ps; ``cfg_clk`` meets both
+======================= ======== ==================================================
+
+The make target of the top's run passes because the command exits without
+error on SIGNOFF OPEN; the top is not signed off. Its run ended in
+``SIGNOFF OPEN kfdp_top (not signed off): 24 passed; open: size, ir,
+slack, clocks, electrical``. Against the run on commit f3c54ad, gatesim
+(24 of 24), levels (1 of 1) and sdc (23 of 23) now pass, and the open
+checks read the same figures on the same layout:
+
+=========== ==================================================================
+Check       Result
+=========== ==================================================================
+slack       27 of 42: func output setup -271.2 ps (``so_data[473]``), setup
+            -370.7 ps from ``scan_in[1]`` into the SI pin of
+            ``u_regs/u_req_sync.q`` (65 endpoints at SS), hold -45.8 ps (SS,
+            219 endpoints), -37.0 ps (TT), -43.3 ps (FF, 3,239 endpoints) in
+            both modes; in shift, ``rst_n`` to ``si_ready`` -1,533 ps at SS
+            and -1,413 ps at TT under the 943 ps reset bound
+ir          7.52% on VDD at ``u_coef.u_bcast/u_table/u_macro`` and 5.42% on
+            VSS at ``clkbuf_leaf_336_clk_regs``, against 2.0%
+clocks      11 of 16: stream port registers spread 95.9 ps (SS), 71.4 ps
+            (TT), 58.5 ps (FF) against 47.15 ps; clock slew 80.1 ps at TT on
+            2 pins of ``u_output``
+electrical  7 of 13: 934 pins over the 320 ps slew limit at SS, 29 at TT and
+            FF, the worst the cloned clock gates' SE pins at 2.041 ns
+size        94,994 cells against 60,000
+=========== ==================================================================
+
+Lock, design, bench (16 of 16), structure, coverage, equivalence,
+placement, crossings, gatesim, mutants, parasitics, corners, grid, power
+(340.6 mW), rtl, exceptions, constrained, sdc, macros, LVS, routing, DRC
+(531 of 2,655 windows drawn) and goals passed, and levels found the tile's
+run. Both runs recorded their figures in runs/signoff.csv; the top's
+``max_delays_ns`` went from 8.943 to 0.943 and its ``setup_slack_ns`` from
+-0.371 to -1.533 with the reset bound.
+
+The signoff command judges each level's own misses against signoff/pending;
+the project's flat-timing and clock-tree scripts fail on their misses
+whatever that file says, and their rows there record the figures above.
