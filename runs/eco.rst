@@ -306,8 +306,36 @@ pass reported 571 violations at 10% after 4 minutes, at 18.9 GB. The run
 was stopped there, because beside the top's sign-off run the machine had
 9 GB of memory left. A second attempt on the saved legalized database, at
 10 threads after the sign-off run, reached 60% of its first pass with
-8,609 violations after 11 minutes (15.7 GB), and was stopped to land the
-session. The route stage's own first pass on the whole top ended with
-51,007 violations that later passes cleared, so a first pass's count
-decides nothing. Whether the passes converge, and what hold reads on an
-extraction of the buffers' wires, has not been seen.
+8,609 violations after 11 minutes (15.7 GB) and then stopped on an error,
+``[ERROR DRT-1231] Pin u_output/g_ring\[0\].entry\[87\]$_DFF_P_/SE does
+not have access point`` (1,542 s in all). The earlier version of this
+record said it was stopped to land the session; its log shows that it
+stopped on the error.
+
+The SE pin belongs to a scan flip-flop whose net was not among those
+routed again; a new buffer, ``eco_hold_4885``, abuts the cell on its west
+side, where a fill cell stood, and an older hold buffer abuts it on the
+east. Three more trials were run on that database, outside the build:
+
+============================================= =====================================
+Trial                                         Result
+============================================= =====================================
+buffers legalized again with one site of      the incremental route stopped on the
+padding on each side (largest move 7.6 um),   same DRT-1231 at the same pin, at 60%
+6 threads                                     of its first pass (8,857 violations)
+``pin_access`` alone on that database,        every signal pin of every placed cell
+then a count of pins without a preferred      has an access point, that SE pin
+access point                                  included (0 missing)
+every signal and clock wire removed and the   global route without overflow; first
+design routed again in full (global and       pass 51,181 violations (the route
+detailed), 7 threads                          stage's own: 51,007), second pass at
+                                              90% with 10,582; stopped by the
+                                              memory watch beside the sign-off run
+============================================= =====================================
+
+So pin access finds the pin, its net kept its wire and was not among the
+nets routed again, and the incremental route still stops on it; why, was
+not found. Routed in full, the buffered database's first pass came within
+0.4% of the route stage's on the unbuffered one, but whether its passes
+converge has not been seen. A second full route at 12 threads was started
+after the sign-off run (see below). Hold buffers are not in the flow.

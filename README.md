@@ -109,10 +109,12 @@ Open, each with its reason and figure in signoff/pending:
   merged (runs/placement.rst).
 - Hold buffers on the routed top, tried outside the build: 6,698 RVT BUFx2
   in four rounds took hold to +3.2 ps (SS) and +0.7 ps (FF) on their pin
-  loads, but the incremental route was stopped in its first pass, once for
-  memory and once at 60% with 8,609 violations to land the session, so
-  neither its convergence nor the extracted hold has been seen
-  (runs/eco.rst). It is not in the flow.
+  loads. Their incremental route stopped once for memory and twice on the
+  router's error DRT-1231 (no access point) at an SE pin whose net it was
+  not rerouting, though `pin_access` alone finds that pin; a full route of
+  the buffered database reached 90% of its second pass before the memory
+  watch stopped it. Neither convergence nor the extracted hold has been
+  seen (runs/eco.rst). It is not in the flow.
 - In the shift mode `rst_n` to `si_ready` misses setup by 1,533 ps: the
   limits allow a reset bound of 943 ps in every mode, which is less than
   the shift ports' 2 ns output budget. A bound of 8 ns made the path pass
