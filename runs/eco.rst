@@ -337,5 +337,17 @@ So pin access finds the pin, its net kept its wire and was not among the
 nets routed again, and the incremental route still stops on it; why, was
 not found. Routed in full, the buffered database's first pass came within
 0.4% of the route stage's on the unbuffered one, but whether its passes
-converge has not been seen. A second full route at 12 threads was started
-after the sign-off run (see below). Hold buffers are not in the flow.
+converge has not been seen. Hold buffers are not in the flow.
+
+A second full route of the same database, at 12 threads with nothing
+heavy beside it, gave the same counts at every step of the first two
+passes, and ended its second pass with 8,172 violations, against the route
+stage's 7,863 at that point (its third pass took that to 5,515 and its
+eighth to 0). It was stopped at the start of its third pass, after 1 h 26
+min, to land the session, at a peak of 19.6 GB. So whether the buffered
+route reaches zero, and what hold reads on its extraction, is still not
+seen.
+
+The stage that this would become, with the threshold swaps, then the hold
+buffers, then a full global and detailed route, is on branch ``hold-eco``
+as ``flow/kfdp_top/eco.tcl``; it has not run in the build.

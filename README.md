@@ -111,10 +111,12 @@ Open, each with its reason and figure in signoff/pending:
   in four rounds took hold to +3.2 ps (SS) and +0.7 ps (FF) on their pin
   loads. Their incremental route stopped once for memory and twice on the
   router's error DRT-1231 (no access point) at an SE pin whose net it was
-  not rerouting, though `pin_access` alone finds that pin; a full route of
-  the buffered database reached 90% of its second pass before the memory
-  watch stopped it. Neither convergence nor the extracted hold has been
-  seen (runs/eco.rst). It is not in the flow.
+  not rerouting, though `pin_access` alone finds that pin. A full route of
+  the buffered database ended its second pass with 8,172 violations, near
+  the route stage's 7,863, and was stopped there to land. Neither
+  convergence nor the extracted hold has been seen (runs/eco.rst). The
+  stage with the buffers and a full reroute is on branch `hold-eco`, not
+  run in the build and not in the flow.
 - In the shift mode `rst_n` to `si_ready` misses setup by 1,533 ps: the
   limits allow a reset bound of 943 ps in every mode, which is less than
   the shift ports' 2 ns output budget. A bound of 8 ns made the path pass
