@@ -7,7 +7,8 @@ case. The fix is in doc/spec.rst, and the last column names the test or run
 that covers it. Runs of the testbench are named by their ``+test`` argument.
 The cases DR-10 to DR-14 come from a second reading of the plan, and DR-15 to
 DR-17 from the reduction of the top's buffers and coefficient path
-(runs/top_size.rst).
+(runs/top_size.rst). DR-26 comes from a review of the output stage's select
+copies against the requirements and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +280,24 @@ DR-17 from the reduction of the top's buffers and coefficient path
      - Both items of ``resets`` pass from all four starts in a scratch build
        of the gate-level bench on the final netlist; sign-off's own verdict
        is that of ``make signoff`` on commit f3c54ad.
+   * - DR-26
+     - high
+     - The plan's output stage let only the register that is not presented
+       take the ring's oldest beat, so after reset, or once both registers
+       had drained, the presented register stayed empty, ``so_valid`` stayed
+       low and the pointer never moved. In the same plan a single pointer
+       selected all 512 ``so_data`` bits, and synthesis merges copies that
+       load the same next state into one register.
+     - The plan now states what the RTL does: the ring's oldest beat goes to
+       the presented register while it is empty, and to the other one
+       otherwise, and ``so_valid`` is the presented register's full flag.
+       Sixteen copies of the pointer, one for each group of 32 ``so_data``
+       bits, each toggling from its own output and kept apart in synthesis,
+       select the port multiplexer. ``so_ready`` reaches 19 registers and no
+       clock gate enable. The west edge has no such pair and was left as it
+       is, since ``si_valid`` to ``u_input/ready_q`` met by 10.1 ps on the
+       routed top of commit 711c845.
+     - Bench runs on the RTL of this change, 16 of 16 (``signoff run
+       --only lock,design,bench``), and the RTL assertion that the copies
+       equal the pointer. Back-pressure cases for every phase of the stage
+       are listed in tests/cases/README.rst. Not yet placed or routed.

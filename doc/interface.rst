@@ -64,6 +64,14 @@ edge at which both signals are high. ``so_data`` is held while ``so_valid``
 is high and ``so_ready`` is low. The fabric may lower ``si_valid`` or
 ``so_ready`` at any cycle.
 
+``si_ready``, ``so_valid`` and every ``so_data`` bit come from registers,
+through at most one two-way multiplexer or the gate of the ``rst_n`` port.
+``si_data`` enters only the port stage's registers, ``si_valid`` the
+stage's valid flag and three control registers, and ``so_ready`` 19
+registers of the output stage, so each stream port
+leaves the fabric's 424 ps and the rest of the cycle to wire and a few
+gates.
+
 ``si_ready`` is high only while a strip is running and not all of its input
 beats have been taken. Beats offered at other times are not taken.
 

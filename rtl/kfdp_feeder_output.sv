@@ -19,6 +19,8 @@ module kfdp_feeder_output
 );
 
   localparam int DEPTH = 4;
+  localparam int SELECT_COPIES = 16;
+  localparam int GROUP_W = SO_W / SELECT_COPIES;
 
   logic            ring_clk;
   logic            push_state;
@@ -29,6 +31,7 @@ module kfdp_feeder_output
   logic            out_full;
   logic            out_spare;
   logic            out_ptr;
+  (* keep *) logic [SELECT_COPIES-1:0] out_select;
   logic [SO_W-1:0] out_beat [2];
   logic [2:0]      count;
   logic [2:0]      count_next;
@@ -94,7 +97,7 @@ module kfdp_feeder_output
   // output registers
   // Two registers take turns at the port. out_ptr selects the one presented, and the other
   // takes the ring's oldest beat whenever it is free, so the loads follow only registers and
-  // so_ready reaches no more than out_ptr, out_full and out_spare.
+  // so_ready reaches no more than out_ptr, out_full, out_spare and the select copies.
   assign load = filled & ~out_spare;
   assign load_target = out_ptr ^ out_full;
 
@@ -107,6 +110,17 @@ module kfdp_feeder_output
       out_full <= load | out_spare | (out_full & ~so_ready);
       out_spare <= out_full & (out_spare | load) & ~so_ready;
       out_ptr <= out_ptr ^ (out_full & so_ready);
+    end
+  end
+
+  // Each group of so_data bits has its own copy of out_ptr, placed beside the group's pins, so
+  // that the port multiplexer's select does not cross the east edge. keep stops synthesis from
+  // merging the copies back into one register.
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      out_select <= '0;
+    end else if (out_full && so_ready) begin
+      out_select <= ~out_select;
     end
   end
 
@@ -132,7 +146,10 @@ module kfdp_feeder_output
   // from the first edge in reset until the synchronized reset ends, so the port reset's release
   // never raises it.
   assign so_valid = out_full & port_rst_n;
-  assign so_data = out_ptr ? out_beat[1] : out_beat[0];
+
+  for (genvar g = 0; g < SELECT_COPIES; g++) begin : g_port
+    assign so_data[g*GROUP_W +: GROUP_W] = out_select[g] ? out_beat[1][g*GROUP_W +: GROUP_W] : out_beat[0][g*GROUP_W +: GROUP_W];
+  end
 
   // hold and idle status
   // The hold stops pushes from the second cycle after the count that raises it. Those two cycles
@@ -167,6 +184,7 @@ module kfdp_feeder_output
     if (reset_seen && rst_n) begin
       assert (count_next <= 3'(DEPTH)) else $error("kfdp_feeder_output: output buffer overflow");
       assert (out_full || !out_spare) else $error("kfdp_feeder_output: spare register ahead of the presented one");
+      assert (out_select == {SELECT_COPIES{out_ptr}}) else $error("kfdp_feeder_output: port select copies differ");
     end
   end
 `endif
