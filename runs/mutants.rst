@@ -68,13 +68,11 @@ the SRAMs are disabled there.
 ``signoff run signoff/kfdp_top.toml --only coverage,mutants -j 3`` then
 caught 30 of 30 mutants over all modules and 18 of 20 in control logic, with
 99.84% of lines and 99.79% of branches covered. The two control survivors
-are taken to be equivalent by reasoning, and no proof was run:
+are equivalent under the inputs that the rest of the design gives them:
 
-- ``kfdp_coef_bcast.sv:129``, ``bank_load`` stuck at 1. The stall controller
-  changes ``bank_row`` only on the edge that raises ``bank_load`` and not
-  again until ``bank_done`` returns six or more cycles later, and the
-  coefficient unit reads the row only in the next two cycles, so loading it
-  every cycle gives the same value whenever it is used.
+- ``kfdp_coef_bcast.sv:129``, ``bank_load`` stuck at 1. No port sequence
+  tells it apart, and a formal proof under the stall controller's guarantee
+  shows it equal to the RTL (see the bank load survivor below).
 - ``kfdp_sram_256x64.sv:37``, ``~write_en`` stuck at 1 in ``read_pending`` of
   a west auxiliary store. It differs only when a read and a write meet in one
   cycle, and in the auxiliary store the write comes two front cycles after a
@@ -104,6 +102,97 @@ logic, in 282 s.
 On the RTL of commit d9896e0 (DR-23), ``signoff run signoff/kfdp_top.toml
 --only mutants -j 2`` caught 30 of 30 over all modules and 19 of 20 in
 control logic, in 2,000 s. The control survivor is ``kfdp_coef_bcast.sv:129``
-(``bank_load`` stuck at 1), taken to be equivalent above. That run compiled
+(``bank_load`` stuck at 1), proved equivalent below. That run compiled
 its bench while the ``shear`` case was being added, so which bench it used
 is not certain.
+
+The bank load survivor
+----------------------
+
+With ``bank_load`` stuck at 1 at ``kfdp_coef_bcast.sv:129``, the registers
+``bank_parity``, ``bank_stress_row`` and ``bank_velocity_row`` load
+``bank_row`` in every cycle instead of only in the cycle of ``bank_load``.
+They are read only while ``bank_active`` is high, in the two cycles after
+the load, so the mutant differs from the RTL only if ``bank_row`` changes
+over the edge that ends the load cycle. The stall controller never does
+that. It changes ``bank_row`` at ``bank_start``, which ``bank_wait`` blocks
+from the load until ``bank_done``, at ``strip_start``, which cannot meet a
+load because ``START`` is refused while ``BUSY``, and in reset, which clears
+``bank_active`` at the same edge. No bench test can therefore kill it, and
+none was added.
+
+The proof is a miter of the module and its mutant in
+tb/kfdp_bank_load_miter.sv. It assumes on the inputs that ``bank_row``
+keeps its value over the edge that ends a cycle with ``bank_load`` high and
+the core out of reset, starts both copies from zeros, and asserts in every
+cycle that the outputs are equal, and so are the profile table's chip
+enable, write enable, address (when enabled), write data (when written) and
+``read_pending``. The fakeram is replaced by one free word that both copies
+read, which is sound because the table's pins are asserted equal. It was run
+on the RTL of commit 6525a04, whose files in the proof are unchanged since,
+from the repository root as follows, with bank_load.sby saved in the scratch
+folder:
+
+.. code-block:: sh
+
+   mkdir -p /tmp/bank_load
+   sed -e 's/^module kfdp_coef_bcast$/module kfdp_coef_bcast_mutant/' \
+       -e "s/^    if (bank_load) begin$/    if (1'b1) begin/" \
+       rtl/kfdp_coef_bcast.sv > /tmp/bank_load/kfdp_coef_bcast_mutant.sv
+   cp rtl/kfdp_pkg.sv rtl/kfdp_clock_gate.sv rtl/kfdp_sram_256x64.sv \
+      rtl/kfdp_coef_bcast.sv tb/gate/ICGx1_ASAP7_75t_R.sv \
+      tb/kfdp_bank_load_miter.sv /tmp/bank_load/
+   cd /tmp/bank_load && sby -f bank_load.sby
+
+.. code-block:: ini
+
+   [options]
+   mode prove
+   multiclock on
+
+   [engines]
+   abc pdr
+
+   [script]
+   read_slang -DSYNTHESIS --top kfdp_bank_load_miter kfdp_pkg.sv ICGx1_ASAP7_75t_R.sv kfdp_clock_gate.sv kfdp_sram_256x64.sv kfdp_coef_bcast.sv kfdp_coef_bcast_mutant.sv kfdp_bank_load_miter.sv
+   prep -top kfdp_bank_load_miter
+   setundef -zero -init
+
+   [files]
+   kfdp_pkg.sv
+   ICGx1_ASAP7_75t_R.sv
+   kfdp_clock_gate.sv
+   kfdp_sram_256x64.sv
+   kfdp_coef_bcast.sv
+   kfdp_coef_bcast_mutant.sv
+   kfdp_bank_load_miter.sv
+
+``-DSYNTHESIS`` leaves out the module's own assertions, which the bench
+judges. Two variants show that the miter can fail: one with the ``assume``
+line deleted, and one whose mutant copy has ``1'b0`` in place of ``1'b1``.
+
+========================================== ============ ===================================
+Run                                        Engine       Result
+========================================== ============ ===================================
+mutant, with the assumption                abc pdr      PASS, proved in 54 to 66 s
+mutant, without the assumption             abc bmc3     FAIL at step 5, table chip enable
+                                                        and address differ
+``bank_load`` stuck at 0 instead, with     abc bmc3     FAIL at step 3, table chip enable
+the assumption                                          differs
+========================================== ============ ===================================
+
+The signoff bench may not reach inside the design, so the assumption is
+checked by tb/kfdp_bank_row_check.sv, which is bound into
+``kfdp_coef_bcast`` in a separate build of ``kfdp_tb``, made with the
+Verilator command of signoff's bench build and that file added last. On the
+RTL with the sixteen port select copies of DR-26, all twelve runs of design.json and ``+test=backpressure
++seed=4`` pass with it, and it saw 1,153 bank loads with no change of
+``bank_row`` after one. On a copy of kfdp_stall.sv that adds one to
+``bank_row`` in the cycle after each load, it fails on all 12 loads of the
+``workload`` run, while that run's own checks still pass (2,560 beats
+match, 4.00 points a cycle)::
+
+   %Error: kfdp_bank_row_check.sv:21: Assertion failed in kfdp_tb.dut.u_coef.u_bcast.u_bank_row_check: kfdp_bank_row_check: bank_row changed from 0 to 1 after bank_load
+
+This check is not part of ``signoff run``, so CI does not repeat it, and
+signoff's mutant draw still lists the mutant as a survivor.

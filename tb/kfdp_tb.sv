@@ -36,8 +36,33 @@ module kfdp_tb;
     FLOW_RANDOM,
     FLOW_LONG,
     FLOW_SWEEP,
-    FLOW_OFF
+    FLOW_OFF,
+    FLOW_BURSTS,
+    FLOW_TOGGLE,
+    FLOW_AFTER,
+    FLOW_EDGES,
+    FLOW_EMPTY,
+    FLOW_DENSITY
   } flow_t;
+
+  typedef enum int {
+    PHASE_EMPTY,
+    PHASE_EMPTIED,
+    PHASE_ONE,
+    PHASE_TWO,
+    PHASE_HOLD,
+    PHASE_TOGGLE_EVEN_FIRST,
+    PHASE_TOGGLE_EVEN_SECOND,
+    PHASE_TOGGLE_ODD_FIRST,
+    PHASE_TOGGLE_ODD_SECOND,
+    PHASE_ROW_END,
+    PHASE_AUX,
+    PHASE_SHELL_STATE,
+    PHASE_DENSITY_LOW,
+    PHASE_DENSITY_HALF,
+    PHASE_DENSITY_HIGH,
+    PHASE_COUNT
+  } phase_t;
 
   typedef enum int {
     SERVICE_LOAD,
@@ -163,6 +188,27 @@ module kfdp_tb;
   real first_out_ns = 0.0;
   real last_out_ns = 0.0;
   int mismatched_beats = 0;
+
+  // output back-pressure patterns
+  int press_left = 0;
+  int press_burst = 16;
+  int press_marked = -1;
+  int press_phase = 0;
+  int press_density = 0;
+  longint press_base = 0;
+  bit taken_last = 1'b0;
+  bit valid_last = 1'b0;
+  int run_length = 0;
+  int taken_since_reset = 0;
+
+  // output stage phases seen with so_ready low
+  int phase_hits [PHASE_COUNT];
+  int stall_length = 0;
+  int stall_input_held = 0;
+  int stall_two = 0;
+  bit stall_full_rate = 1'b0;
+  bit release_pending = 1'b0;
+  int release_two = 0;
 
   // register port
   int cfg_reset_epoch = 0;
@@ -303,6 +349,152 @@ module kfdp_tb;
     endcase
   endfunction
 
+  // beats at the edges of the output stream
+  function automatic bit row_last_beat(int index);
+    if (index + 1 >= out_total || index + 1 >= MAX_BEATS) return 1'b1;
+    return out_row[index + 1] != out_row[index];
+  endfunction
+
+  function automatic bit shell_state_beat(int index);
+    if (out_aux[index] || index + 1 >= out_total || index + 1 >= MAX_BEATS) return 1'b0;
+    return out_aux[index + 1];
+  endfunction
+
+  // so_ready patterns that follow the port, drawn after each edge from the last sample
+  function automatic bit output_gap();
+    bit edge_beat;
+    if (press_left > 0) begin
+      press_left--;
+      return 1'b1;
+    end
+    case (out_mode)
+      FLOW_BURSTS: begin
+        if (taken_last && run_length >= press_burst) begin
+          press_burst = 16 + int'(draw(1, 33));
+          if (draw(1, 6) == 0) begin
+            press_left = 120 + int'(draw(1, 100));
+          end else begin
+            press_left = int'(draw(1, 6));
+          end
+          return 1'b1;
+        end
+        return 1'b0;
+      end
+      FLOW_TOGGLE: return int'((cycle - press_base) % 2) == press_phase;
+      FLOW_AFTER: begin
+        if (taken_last) begin
+          press_left = int'(draw(1, 3));
+          return 1'b1;
+        end
+        return 1'b0;
+      end
+      FLOW_EDGES: begin
+        edge_beat = out_index < out_total && (row_last_beat(out_index) || out_aux[out_index] || shell_state_beat(out_index));
+        if (edge_beat && out_index != press_marked) begin
+          press_marked = out_index;
+          if (draw(1, 3) == 0) begin
+            press_left = 3 + int'(draw(1, 20));
+            return 1'b1;
+          end
+        end
+        return draw(1, 5) == 0;
+      end
+      FLOW_EMPTY: return !valid_last;
+      FLOW_DENSITY: return int'(draw(1, 100)) < press_density;
+      default: return flow_gap(1, out_mode);
+    endcase
+  endfunction
+
+  // Phases of the two output registers are told from the port alone. Right after a beat is
+  // taken the register behind the port is empty, so a stall that starts then holds one beat.
+  // At full rate the ring holds one beat, which that register takes in the stall's first
+  // cycle, so later cycles of the stall hold two; they count only if a beat follows the
+  // release at once. A stall whose input side stays refused shows the hold at the tiles.
+  function automatic void note_output(bit taken);
+    bit owed;
+    bit stalled;
+    owed = rst_n && out_index < out_total;
+    stalled = owed && so_valid && !so_ready;
+
+    if (release_pending) begin
+      release_pending = 1'b0;
+      if (rst_n && so_valid) phase_hits[PHASE_TWO] += release_two;
+    end
+
+    if (owed && !so_valid && !so_ready) begin
+      phase_hits[PHASE_EMPTY]++;
+      if (taken_last) phase_hits[PHASE_EMPTIED]++;
+    end
+
+    if (stalled) begin
+      if (stall_length == 0) begin
+        stall_full_rate = taken_last && run_length >= 16 && case_shell == 0 && in_mode == FLOW_FULL &&
+                          out_total - out_index >= 3;
+        stall_two = 0;
+        stall_input_held = 0;
+        if (taken_last) phase_hits[PHASE_ONE]++;
+      end
+      stall_length++;
+      if (stall_full_rate && stall_length >= 2) stall_two++;
+      if (in_enable && in_index < in_total && si_valid && !si_ready) begin
+        stall_input_held++;
+      end else begin
+        stall_input_held = 0;
+      end
+      if (stall_length >= 64 && stall_input_held >= 32) phase_hits[PHASE_HOLD]++;
+
+      if (out_mode == FLOW_TOGGLE) begin
+        case ({press_phase[0], taken_since_reset[0]})
+          2'b00: phase_hits[PHASE_TOGGLE_EVEN_FIRST]++;
+          2'b01: phase_hits[PHASE_TOGGLE_EVEN_SECOND]++;
+          2'b10: phase_hits[PHASE_TOGGLE_ODD_FIRST]++;
+          default: phase_hits[PHASE_TOGGLE_ODD_SECOND]++;
+        endcase
+      end
+      if (stall_length >= 4 && row_last_beat(out_index)) phase_hits[PHASE_ROW_END]++;
+      if (stall_length >= 2 && out_aux[out_index]) phase_hits[PHASE_AUX]++;
+      if (stall_length >= 2 && shell_state_beat(out_index)) phase_hits[PHASE_SHELL_STATE]++;
+      if (out_mode == FLOW_DENSITY) begin
+        if (press_density <= 20) phase_hits[PHASE_DENSITY_LOW]++;
+        else if (press_density <= 60) phase_hits[PHASE_DENSITY_HALF]++;
+        else phase_hits[PHASE_DENSITY_HIGH]++;
+      end
+    end else begin
+      if (stall_length > 0 && taken) begin
+        release_pending = 1'b1;
+        release_two = stall_two;
+      end
+      stall_length = 0;
+    end
+
+    if (!rst_n) taken_since_reset = 0;
+    else if (taken) taken_since_reset++;
+    if (taken) run_length++;
+    else run_length = 0;
+    taken_last = taken;
+    valid_last = rst_n && so_valid;
+  endfunction
+
+  function automatic string phase_name(int phase);
+    case (phase)
+      PHASE_EMPTY: return "the stage empty";
+      PHASE_EMPTIED: return "the stage emptied by the last beat";
+      PHASE_ONE: return "one beat, just after a beat";
+      PHASE_TWO: return "two beats at full rate";
+      PHASE_HOLD: return "stage and ring full, input held";
+      PHASE_TOGGLE_EVEN_FIRST: return "toggling, even cycles, first register";
+      PHASE_TOGGLE_EVEN_SECOND: return "toggling, even cycles, second register";
+      PHASE_TOGGLE_ODD_FIRST: return "toggling, odd cycles, first register";
+      PHASE_TOGGLE_ODD_SECOND: return "toggling, odd cycles, second register";
+      PHASE_ROW_END: return "the last beat of a row";
+      PHASE_AUX: return "an auxiliary beat";
+      PHASE_SHELL_STATE: return "the state beat of a shell step";
+      PHASE_DENSITY_LOW: return "random, 10% low";
+      PHASE_DENSITY_HALF: return "random, 50% low";
+      default: return "random, 90% low";
+    endcase
+  endfunction
+
   // clocks
   initial begin : core_clock
     wait (timing_ready);
@@ -372,8 +564,9 @@ module kfdp_tb;
     bit held;
     bit moved;
     logic [511:0] held_data;
-    logic [4:0] alarm;
-    logic [4:0] previous_alarm;
+    bit taken;
+    logic [5:0] alarm;
+    logic [5:0] previous_alarm;
 
     alarm = '0;
     previous_alarm = '0;
@@ -401,7 +594,7 @@ module kfdp_tb;
       end else begin
         si_valid = 1'b0;
       end
-      so_ready = !flow_gap(1, out_mode);
+      so_ready = !output_gap();
 
       #(sample_delay - drive_delay);
 
@@ -411,17 +604,21 @@ module kfdp_tb;
       alarm[1] = !rst_n && so_valid && so_ready;
       alarm[2] = si_ready && !stream_allowed;
       alarm[3] = so_valid && out_index >= out_total;
-      alarm[4] = held && rst_n && (!so_valid || so_data !== held_data);
+      alarm[4] = held && rst_n && so_valid && so_data !== held_data;
+      alarm[5] = held && rst_n && !so_valid;
       if (checks_on) begin
         if (alarm[0] && !previous_alarm[0]) fail("state-in beat taken while rst_n is low");
         if (alarm[1] && !previous_alarm[1]) fail("state-out beat taken while rst_n is low");
         if (alarm[2] && !previous_alarm[2]) fail("si_ready high with no state-in beat owed");
         if (alarm[3] && !previous_alarm[3]) fail("so_valid high with no state-out beat owed");
-        if (alarm[4] && !previous_alarm[4]) fail($sformatf("state-out beat %0d not held while so_ready was low", out_index));
+        if (alarm[4] && !previous_alarm[4]) fail($sformatf("so_data of state-out beat %0d changed while so_ready was low", out_index));
+        if (alarm[5] && !previous_alarm[5]) fail($sformatf("so_valid fell with state-out beat %0d not taken", out_index));
       end
       previous_alarm = alarm;
       held = rst_n && so_valid && !so_ready;
       held_data = so_data;
+      taken = rst_n && so_valid && so_ready && out_index < out_total;
+      note_output(taken);
 
       moved = 1'b0;
       if (rst_n && si_valid && si_ready && offered) begin
@@ -429,7 +626,7 @@ module kfdp_tb;
         moved = 1'b1;
         if (in_index == in_total) stream_allowed = 1'b0;
       end
-      if (rst_n && so_valid && so_ready && out_index < out_total) begin
+      if (taken) begin
         take_output_beat();
         moved = 1'b1;
       end
@@ -801,6 +998,10 @@ module kfdp_tb;
       sweep_position[i] = 0;
       sweep_pair[i] = int'((seed + 7 * i) % 15);
     end
+    press_left = 0;
+    press_burst = 16;
+    press_marked = -1;
+    press_base = cycle;
     stream_allowed = 1'b1;
     reg_write(REG_CTRL, START);
   endtask
@@ -949,6 +1150,54 @@ module kfdp_tb;
     start_strip();
     wait_strip();
     in_junk = 1'b0;
+
+    test_backpressure();
+  endtask
+
+  // a strip of the case already configured
+  task automatic press_strip(flow_t input_flow, flow_t output_flow);
+    in_mode = input_flow;
+    out_mode = output_flow;
+    arm_input();
+    start_strip();
+    wait_strip();
+  endtask
+
+  task automatic test_backpressure();
+    int densities [3] = '{10, 50, 90};
+
+    // DR-24 so_ready low in each phase of the two output registers
+    foreach (phase_hits[i]) phase_hits[i] = 0;
+
+    // interior at full input rate, stalls of 1 to 6 and of 120 to 219 cycles
+    run_case("workload", FLOW_FULL, FLOW_BURSTS);
+
+    // row ends and shell steps
+    run_case("shell", FLOW_FULL, FLOW_EDGES);
+
+    // so_ready toggling, low in even and in odd cycles
+    for (int phase = 0; phase < 2; phase++) begin
+      press_phase = phase;
+      press_strip(FLOW_FULL, FLOW_TOGGLE);
+    end
+
+    press_strip(FLOW_FULL, FLOW_AFTER);
+    for (int i = 0; i < 2; i++) begin
+      press_density = densities[i];
+      press_strip(FLOW_RANDOM, FLOW_DENSITY);
+    end
+
+    run_case("surface", FLOW_RANDOM, FLOW_EMPTY);
+    press_density = densities[2];
+    press_strip(FLOW_RANDOM, FLOW_DENSITY);
+
+    // one group a row, so a taken beat leaves the stage empty
+    run_case("narrow", FLOW_FULL, FLOW_AFTER);
+
+    for (int phase = 0; phase < PHASE_COUNT; phase++) begin
+      $display("so_ready low with %s: %0d cycles", phase_name(phase), phase_hits[phase]);
+      if (phase_hits[phase] == 0) fail($sformatf("so_ready never low with %s", phase_name(phase)));
+    end
   endtask
 
   task automatic test_full_width();
@@ -1397,6 +1646,7 @@ module kfdp_tb;
       "workload": test_workload();
       "idle": test_idle();
       "stalls": test_stalls();
+      "backpressure": test_backpressure();
       "fullwidth": test_full_width();
       "edges": test_edges();
       "layered": test_layered();
