@@ -27,7 +27,7 @@ module kfdp_tile_pool
 
   localparam int PRODUCTS = 32;
 
-  // the throughput target needs ceil(16/P) = 2 cycles a step, which this schedule gives for P = 8 only
+  // the schedule below is written out for eight multipliers
   if (POOL_SIZE != 8) begin : g_pool_size
     $error("kfdp_tile_pool: the schedule is written for POOL_SIZE = 8");
   end
