@@ -207,7 +207,7 @@ $(top)/taps.stamp: flow/scripts/tapcell.tcl $(top)/macros.stamp $(top_common)
 $(top)/pdn.stamp: flow/kfdp_top/pdn.tcl $(top)/taps.stamp $(top_common)
 $(top)/pins.stamp: flow/kfdp_top/pins.tcl $(top)/pdn.stamp $(top_common)
 $(top)/global_place.stamp: flow/scripts/global_place.tcl $(top)/pins.stamp $(top_common)
-$(top)/scan_stitch.stamp: flow/scripts/scan_stitch.tcl $(top)/global_place.stamp $(top_common)
+$(top)/scan_stitch.stamp: flow/kfdp_top/scan_stitch.tcl $(top)/global_place.stamp $(top_common)
 $(top)/resize.stamp: flow/scripts/resize.tcl $(top)/scan_stitch.stamp $(top_common) flow/kfdp_top/resize.tcl
 $(top)/placed.stamp: flow/kfdp_top/detail_place.tcl $(top)/resize.stamp $(top_common)
 $(top)/report.stamp: flow/scripts/report_place.tcl $(top)/placed.stamp $(top_common)

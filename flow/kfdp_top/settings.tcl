@@ -13,3 +13,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 set place_density 0.60
 set place_timing 0
 set place_routability 0
+
+# scan
+# A chain's run of flops behind one clock gate is cut along x where it is wider than this.
+set scan_bead_width 100.0
