@@ -352,8 +352,21 @@ flat_sta = $(PYTHON) scripts/flat_sta.py --top-netlist '$(TOP_NETLIST)' --tile-n
 flat-timing:
 	$(flat_sta) --checks timing --out $(BUILD)/flat/timing
 
+CLOCK_TREE_OUT ?= $(BUILD)/flat/clocks
 clock-tree:
-	$(flat_sta) --checks clocks --modes func --out $(BUILD)/flat/clocks
+	$(flat_sta) --checks clocks --modes func --out $(CLOCK_TREE_OUT)
+
+# The same check on the top's clock-tree stage, before routing, with its netlist and placement
+# parasitics against the routed tile.
+.PHONY: clock-tree-cts
+$(top)/cts_views.stamp: flow/scripts/estimate_views.tcl $(top)/cts.stamp $(top_backend)
+$(top)/cts_views.stamp: level = kfdp_top
+$(top)/cts_views.stamp: output = $(top)/cts_views.v
+$(top)/cts_views.stamp: export VIEW_BASE = $(abspath $(top))/cts_views
+$(top)/cts_views.stamp: private export FAST_LIB_FILES = $(call liberty,kfdp_top,BC)
+clock-tree-cts: $(top)/cts_views.stamp
+	$(MAKE) --no-print-directory clock-tree TOP_NETLIST=$(top)/cts_views.v TOP_SPEF_SLOW=$(top)/cts_views_slow.spef \
+	  TOP_SPEF_FAST=$(top)/cts_views_fast.spef CLOCK_TREE_OUT=$(BUILD)/flat/clocks_cts
 
 slvt:
 	$(PYTHON) scripts/slvt_share.py $(TOP_NETLIST) $(TILE_NETLIST)

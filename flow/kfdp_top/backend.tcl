@@ -4,12 +4,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root BUFx12_ASAP7_75t_L
 
 # One BUFx4 with its short wire takes about 20 ps at the slow corner, the step of the leaf
-# balancing, which leaves the latest 40 ps of leaves as they are.
-# At the top, leaves spread from 333 to 870 ps, and chains to the latest leaf took 28,043 buffers
-# and moved the latest to 2,061 ps, so the top builds no chains.
+# balancing. Below the taps the leaves spread from 542 to 677 ps on the placed top, so chains
+# bring every leaf to within 50 ps of the latest.
 set skew_buffer BUFx4_ASAP7_75t_L
 set skew_step 20.0
-set skew_slack 10000.0
+set skew_slack 50.0
 
 # repair
 # A scan link inside one leaf has about 15 ps of hold slack at the fast corner (QN at 29 ps, SI

@@ -1,12 +1,15 @@
-# tile clocks
-# The tiles' clock pins leave the clock net before the register tree is built. A small H-tree
-# from the clock port then drives them, and the earlier of the two branches gets a chain of
-# buffers at its root, so that the tiles' registers, behind the tiles' own trees, are clocked
-# with the top's.
+# clock distribution
+# A buffered H-tree from the clock port along the spine's centre line ends in eight taps, one
+# above each eighth of the die's width. Every clock gate stands at the tap above its registers,
+# and the tree builder builds only the local trees below the gates and the taps' register
+# buffers. The tiles' clock pins hang on a small H-tree of their own from the trunk's first
+# buffer, delayed where their registers would run ahead of the top's.
 set block_buffer BUFx12_ASAP7_75t_L
+set tile_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_step 120.0
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_register_cell BUFx16f_ASAP7_75t_L
+set tap_count 8
 set macro_step 50.0
 set macro_stage_delay 38.0
 set macro_tolerance 25.0
@@ -76,15 +79,17 @@ proc flatten_clock_gates {} {
 proc hold_block_clocks {} {
   flatten_clock_gates
 
-  # builder balancing
-  # With every gate one level below the root, the builder's own latency balancing evens out the
-  # gated branches here, so the top drops the stage's -no_insertion_delay, which the tile needs.
+  # The builder gets the gates' and the register buffers' nets as its roots and leaves the trunk
+  # alone. Its own latency balancing evens out each root's tree. Its long-wire repair stopped on
+  # the held port net (RSZ-3006), and the local trees span one tap's region, so it is left out.
   # Global routing dropped the double-spaced rule of the gated trees' root nets one net at a time,
-  # with a round of overflow iterations after each, and ran for over an hour, so the top's tree
-  # gets no such rule.
+  # with a round of overflow iterations after each, and ran for over an hour, so the top's trees
+  # get no such rule.
   rename ::clock_tree_synthesis ::clock_tree_builder
   proc ::clock_tree_synthesis {args} {
-    ::clock_tree_builder {*}[lsearch -all -inline -not -exact $args -no_insertion_delay] -apply_ndr none
+    set args [lsearch -all -inline -not -exact $args -no_insertion_delay]
+    set args [lsearch -all -inline -not -exact $args -repair_clock_nets]
+    ::clock_tree_builder {*}$args -clk_nets [join $::tree_roots " "] -apply_ndr none
   }
 
   # setup, then hold
@@ -104,15 +109,29 @@ proc hold_block_clocks {} {
     ::repair_timing_both -hold -hold_margin $hold_margin
   }
 
+  # test enables
+  # The gates and their clones move to the taps, away from the scan-enable buffers that the
+  # resize stage placed beside them, and two clones' SE pins read 2.04 and 1.80 ns of slew on
+  # the routed top of commit 711c845. repair_design leaves nets under case analysis alone, so the
+  # case analysis of scan_en and test_mode is lifted while the stage's repair runs.
+  rename ::repair_design ::repair_design_held
+  proc ::repair_design {args} {
+    set held [get_ports {scan_en test_mode}]
+    unset_case_analysis $held
+    ::repair_design_held {*}$args
+    set_case_analysis 0 $held
+  }
+
   set block [ord::get_db_block]
   set ::block_clock_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "kfdp_tile"} continue
     set pin [$inst findITerm clk]
-    set ::block_clock_net [$pin getNet]
     lappend ::block_clock_pins $pin
     $pin disconnect
   }
+  build_trunk
+  assign_taps
 }
 
 # a buffer on a legal site that legalization leaves where it is
@@ -176,6 +195,25 @@ proc max_arrival {name} {
   return $arrival
 }
 
+# The mean late arrival at the slow corner over the top's register clock pins is the target of
+# the SRAMs' chains and of the tiles' balance. The port budgets' reference (mean_clock_arrival)
+# read 45 ps earlier than this mean on the placed top.
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks clk] -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram_* $master] || $master eq "kfdp_tile"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival > 1e5} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
 # a chain of buffers between a net and some of its loads
 proc delay_loads {net loads count name} {
   lassign [[lindex $loads 0] getAvgXY] found x y
@@ -192,7 +230,7 @@ proc delay_loads {net loads count name} {
 # clock port
 # The channel above the clock pin has no rows, and legalization moved a buffer placed at the pin
 # 160 um west. The first buffer of the trunk therefore stands fixed on the nearest site above the
-# pin, at the spine, and more follow to the root where it is far.
+# pin, at the spine's edge, and the trunk's root at the spine's centre above it.
 # The tree builder's long-wire repair buffers the port's net along a route of its own, and on the
 # eighth tree the trunk below then drove its first buffer, wire19200, at (132, 13) um, 316 um
 # from the trunk's first buffer at (288.5, 173.3) um, with two more back beside it and the
@@ -228,79 +266,188 @@ proc unbuffer_port_net {net} {
   return $removed
 }
 
-proc buffer_clock_port {} {
+proc spine_centre {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set port [$block findBTerm clk]
-  set net [$port getNet]
-  puts "clock port: [unbuffer_port_net $net] long-wire buffers taken off the port's net"
-  set loads [$net getITerms]
-  foreach load $loads {
-    $load disconnect
-  }
-  set box [$port getBBox]
-  set input [add_buffer $::trunk_buffer clock_trunk_0 [$box xMin] [$box yMax] $net]
-  set first [$block findInst clock_trunk_0]
-  fix_on_site $first [$box xMin] [$box yMax]
-  lassign [$first getLocation] start_x start_y
-  lassign [center $loads] end_x end_y
-  set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / $dbu}]
-  set count [expr {int(ceil($length / $::trunk_step))}]
-  set previous [$first getLocation]
-  for {set index 1} {$index < $count} {incr index} {
-    set fraction [expr {double($index) / $count}]
-    set x [expr {$start_x + $fraction * ($end_x - $start_x)}]
-    set y [expr {$start_y + $fraction * ($end_y - $start_y)}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] clock_trunk_$index]
-    fix_on_site $buffer $x $y
-    # A step can land beside the previous buffer, and a second buffer that overlapped the first one
-    # failed the stage's placement check (DPL-0033), so a step of less than 5 um ends the trunk.
-    lassign [$buffer getLocation] buffer_x buffer_y
-    lassign $previous previous_x previous_y
-    if {abs($buffer_x - $previous_x) + abs($buffer_y - $previous_y) < 5 * $dbu} {
-      odb::dbInst_destroy $buffer
-      break
+  set south 0
+  set north [[$block getDieArea] dy]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "kfdp_tile"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < [[$block getDieArea] dy] / 2} {
+      set south [expr {max($south, [$box yMax])}]
+    } else {
+      set north [expr {min($north, [$box yMin])}]
     }
-    set previous [$buffer getLocation]
-    set output [odb::dbNet_create $block clock_trunk_${index}_out]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    set input $output
   }
-  foreach load $loads {
-    $load connect $input
-  }
-
-  # Repair buffers on the pin's wire land where the channel has no rows and are legalized far
-  # off, so the wire keeps its port's drive. The trunk's own nets are held once the tiles'
-  # branches hang on them (hold_trunk_nets).
-  $net setDoNotTouch 1
-  puts [format "clock port: first buffer at (%.1f, %.1f), %d more over %.0f um" [expr {$start_x / double($dbu)}] \
-    [expr {$start_y / double($dbu)}] [expr {$index - 1}] $length]
-  return $input
+  return [expr {($south + $north) / 2}]
 }
 
-# The trunk's own nets are held from the stage's repair too, so that no later long-wire buffer
-# takes them on a detour. A held net takes no new connections, so this runs after the balancing.
-proc hold_trunk_nets {} {
+proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
-  for {set trunk 0} {[set buffer [$block findInst clock_trunk_$trunk]] ne "NULL"} {incr trunk} {
-    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_cell] $name]
+  fix_on_site $inst $x $y
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc build_trunk {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[$block getDieArea] dx]
+  set spine [spine_centre]
+  set port [$block findBTerm clk]
+  set net [$port getNet]
+  puts "clock trunk: [unbuffer_port_net $net] long-wire buffers taken off the port's net"
+  set ::clock_sinks {}
+  foreach load [$net getITerms] {
+    lappend ::clock_sinks $load
+    $load disconnect
   }
-  puts "clock trunk: $trunk output nets held from repair"
+
+  # port to the spine
+  set box [$port getBBox]
+  set entry [trunk_buffer clock_trunk_0 [$box xMin] [$box yMax] $net]
+  $net setDoNotTouch 1
+  set root [trunk_buffer clock_trunk_root [expr {$width / 2}] $spine $entry]
+  set ::trunk_entry $entry
+
+  # H-tree
+  set nodes [list [list [expr {$width / 2}] $root]]
+  set span [expr {$width / 4.0}]
+  set level 1
+  while {[llength $nodes] < $::tap_count} {
+    set next {}
+    foreach node $nodes {
+      lassign $node x input
+      foreach side {-1 1} {
+        set branch_x [expr {$x + $side * $span}]
+        set name clock_trunk_${level}_[llength $next]
+        lappend next [list $branch_x [trunk_buffer $name $branch_x $spine $input]]
+      }
+    }
+    set nodes $next
+    set span [expr {$span / 2}]
+    incr level
+  }
+  set ::taps $nodes
+  foreach tap $::taps {
+    lassign $tap x output
+    puts [format "clock tap %s at x %.1f um" [$output getName] [expr {$x / double($dbu)}]]
+  }
+}
+
+proc nearest_tap {x} {
+  set best ""
+  set best_distance 1e30
+  foreach tap $::taps {
+    lassign $tap tap_x net
+    if {abs($tap_x - $x) < $best_distance} {
+      set best $net
+      set best_distance [expr {abs($tap_x - $x)}]
+    }
+  }
+  return $best
+}
+
+# gates at their taps
+# Every gate stands beside the tap above its registers and takes the tap's net straight, and a
+# gate whose registers lie under several taps is cloned once for each further tap, with the same
+# enable and scan enable. The registers without a gate hang on one buffer at the tap. The tree
+# builder then builds only the trees below the gates and those buffers.
+proc place_at_tap {inst tap} {
+  lassign [[[$tap getFirstOutput] getInst] getLocation] x y
+  $inst setLocation $x [expr {$y + 1080}]
+  $inst setPlacementStatus PLACED
+}
+
+proc assign_taps {} {
+  set block [ord::get_db_block]
+  set clones 0
+  set direct 0
+  set ::tree_roots {}
+  set register_nets {}
+  foreach tap $::taps {
+    lassign $tap x net
+    set name "[$net getName]_registers"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::tap_register_cell] $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    place_at_tap $inst $net
+    dict set register_nets $net $output
+    lappend ::tree_roots [$output getName]
+  }
+  foreach load $::clock_sinks {
+    set inst [$load getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lassign [$load getAvgXY] found x y
+      $load connect [dict get $register_nets [nearest_tap $x]]
+      incr direct
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set groups {}
+    foreach pin [$gated getITerms] {
+      if {[$pin isOutputSignal]} continue
+      lassign [$pin getAvgXY] found x y
+      dict lappend groups [nearest_tap $x] $pin
+    }
+    set order [lsort -integer -decreasing -stride 2 -index 1 [concat {*}[lmap {tap pins} $groups {list $tap [llength $pins]}]]]
+    set first 1
+    foreach {tap size} $order {
+      set pins [dict get $groups $tap]
+      if {$first} {
+        $load connect $tap
+        place_at_tap $inst $tap
+        lappend ::tree_roots [$gated getName]
+        set first 0
+        continue
+      }
+      set name "[$inst getName]_tap[incr clones]"
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      set output [odb::dbNet_create $block ${name}_gclk]
+      $output setSigType CLOCK
+      [$clone findITerm ENA] connect [[$inst findITerm ENA] getNet]
+      [$clone findITerm SE] connect [[$inst findITerm SE] getNet]
+      [$clone findITerm CLK] connect $tap
+      [$clone findITerm GCLK] connect $output
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $output
+      }
+      place_at_tap $clone $tap
+      lappend ::tree_roots [$output getName]
+    }
+  }
+  puts "clock taps: $direct registers on the taps' register buffers, $clones gate clones"
+}
+
+# The trunk's nets are held from the stage's repair, so that no long-wire buffer takes them on a
+# detour. A held net takes no new connections, so this runs after the tiles' balancing.
+proc hold_trunk_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^(clock_trunk|tile_clock|tile_delay)_} [$net getName]]} {
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "clock trunk: $count nets held from repair"
 }
 
 # macro clocks
-# The stage hangs each SRAM on the nearest leaf of any tree, which can be a gated one, and a
-# leaf's wire to a pin on the macro's edge took up to 370 ps. Each SRAM instead gets a chain of
-# buffers from the buffer below its own clock net that brings it closest to that net's leaves.
-proc root_net {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
+# Each SRAM gets a chain of buffers from the trunk buffer or tap that, with the chain, brings it
+# closest to the top's registers' mean. An SRAM behind a clock gate gets a clone of that gate
+# beside its clock pin at the chain's end, because a chain from the gate's own tree at the tap
+# reached the SRAMs at the die's edges up to 250 ps after the registers. The clone is an ICGx4,
+# because the ICGx1 of the RTL's wrapper took 157 ps and a 273 ps slew into an SRAM's clock pin.
+set gate_cell ICGx4_ASAP7_75t_L
+set gate_delay 35.0
 
 proc macro_chain {pin candidates target stage_delay name} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -342,128 +489,80 @@ proc remove_macro_chain {pin name stages} {
   }
 }
 
-proc rehook_macro_clocks {} {
+proc macro_gate {pin old_net name} {
   set block [ord::get_db_block]
-  set buffers {}
-  set leaves {}
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {[$net getSigType] ne "CLOCK"} continue
-    if {[catch {max_arrival "[[$driver getInst] getName]/Y"} arrival]} continue
-    set root [root_net $net]
-    dict lappend buffers $root [list [$driver getInst] $arrival]
-    if {[string match clkbuf_leaf* [[$driver getInst] getName]]} {
-      dict lappend leaves $root $arrival
+  set driver [$old_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return $pin
+  }
+  set gate [$driver getInst]
+  set clone [odb::dbInst_create $block [[ord::get_db] findMaster $::gate_cell] ${name}_gate]
+  set output [odb::dbNet_create $block ${name}_gate_gclk]
+  $output setSigType CLOCK
+  [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
+  [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
+  [$clone findITerm GCLK] connect $output
+  $pin disconnect
+  $pin connect $output
+  lassign [$pin getAvgXY] found x y
+  $clone setLocation [expr {int($x) - 2000}] [expr {int($y)}]
+  $clone setPlacementStatus PLACED
+  return [$clone findITerm CLK]
+}
+
+proc hook_macro_clocks {} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_trunk_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend candidates [list $inst [max_arrival "[$inst getName]/Y"]]
     }
   }
+  set target [register_mean]
 
   # first chains, with a stage delay from the tree's own buffers
   set chains {}
   set index 0
   foreach entry $::held {
     lassign $entry pin old_net
-    $pin disconnect
-    if {![dict exists $leaves $old_net]} {
-      $pin connect $old_net
-      puts "[[$pin getInst] getName]/clk on [$old_net getName]"
-      continue
-    }
-    set times [dict get $leaves $old_net]
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set name clock_macro_$index
     incr index
-    set chosen [macro_chain $pin [dict get $buffers $old_net] $target $::macro_stage_delay $name]
-    lappend chains [list $pin $old_net $target $name {*}$chosen]
+    set end [macro_gate $pin $old_net $name]
+    set end_target [expr {$end eq $pin ? $target : $target - $::gate_delay}]
+    set chosen [macro_chain $end $candidates $end_target $::macro_stage_delay $name]
+    lappend chains [list $pin $end $end_target $name {*}$chosen]
   }
   estimate_parasitics -placement
 
   # second chains
   # A chain's wires differ from the tree's, so each SRAM that is more than macro_tolerance off its
-  # leaves is built again with the stage delay that its first chain showed. Starts, leaves and
-  # ends are all timed with max_arrival. On the seventh tree the starts and leaves came from the
-  # arrival helper's mean of the early and late times and the ends from get_property's late time,
-  # 543.6 ps at an SRAM against a start buffer at 614.5 ps, and the negative stage delay that
-  # followed chose a start 6 buffers from a late leaf, which clocked the broadcast table's SRAM
-  # 408 ps after the registers that write it (hold -338.9 ps). A stage is also never taken as
-  # faster than min_stage_delay.
+  # target is built again with the stage delay that its first chain showed, never faster than
+  # min_stage_delay. Starts and ends are both timed with the late arrival.
   set rebuilt {}
   foreach chain $chains {
-    lassign $chain pin old_net target name buffer stages arrival
-    set macro_arrival [max_arrival "[[$pin getInst] getName]/clk"]
-    set stage_delay [expr {max($::min_stage_delay, ($macro_arrival - $arrival) / $stages)}]
-    if {abs($macro_arrival - $target) > $::macro_tolerance} {
-      remove_macro_chain $pin $name $stages
+    lassign $chain pin end end_target name buffer stages arrival
+    set end_arrival [max_arrival "[[$end getInst] getName]/[[$end getMTerm] getName]"]
+    set stage_delay [expr {max($::min_stage_delay, ($end_arrival - $arrival) / $stages)}]
+    if {abs($end_arrival - $end_target) > $::macro_tolerance} {
+      remove_macro_chain $end $name $stages
       set name ${name}_again
-      set chosen [macro_chain $pin [dict get $buffers $old_net] $target $stage_delay $name]
-      lassign $chosen buffer stages arrival
+      lassign [macro_chain $end $candidates $end_target $stage_delay $name] buffer stages arrival
     }
-    lappend rebuilt [list $pin $old_net $target $name $stages $buffer $arrival]
+    lappend rebuilt [list $pin $name $stages $buffer $arrival]
   }
   estimate_parasitics -placement
   foreach chain $rebuilt {
-    lassign $chain pin old_net target name stages buffer arrival
+    lassign $chain pin name stages buffer arrival
     set macro_arrival [max_arrival "[[$pin getInst] getName]/clk"]
-    puts [format "%s/clk below %s: %.1f ps against leaves at %.1f ps, after %d buffers from %s at %.1f ps" \
-      [[$pin getInst] getName] [$old_net getName] $macro_arrival $target $stages [$buffer getName] $arrival]
-  }
-}
-
-# chains by arrival
-# The stage keeps a chain's leaf groups in the order the chain first met them, and links into a
-# later leaf took 9,767 hold buffers at the top. The groups go latest first instead, so that each
-# link runs from a later leaf to an earlier one, and each chain keeps its first and last groups.
-proc order_chains {} {
-  set arrivals {}
-  dict for {clock leaves} [leaf_arrivals] {
-    set arrivals [dict merge $arrivals $leaves]
-  }
-  foreach port [get_ports scan_in*] {
-    set input [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-    if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
-      set cell [[lindex [$input getITerms] 0] getInst]
-      if {[string match BUF* [[$cell getMaster] getName]]} {
-        set input [[$cell findITerm Y] getNet]
-      }
-    }
-    if {$input eq "NULL"} continue
-    set members [chain_members $input]
-    if {[llength $members] < 2} continue
-    set groups {}
-    foreach inst $members {
-      dict lappend groups [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] $inst
-    }
-    set first [lindex [dict keys $groups] 0]
-    set last [[[[[lindex $members end] findITerm CLK] getNet] getFirstOutput] getInst]
-    set middle {}
-    dict for {leaf group} $groups {
-      if {$leaf ne $first && $leaf ne $last} {
-        lappend middle [list $leaf [expr {[dict exists $arrivals $leaf] ? [dict get $arrivals $leaf] : 0.0}]]
-      }
-    }
-    set ordered [dict get $groups $first]
-    foreach entry [lsort -real -decreasing -index 1 $middle] {
-      lappend ordered {*}[dict get $groups [lindex $entry 0]]
-    }
-    if {$last ne $first} {
-      lappend ordered {*}[dict get $groups $last]
-    }
-    set net $input
-    foreach inst $ordered {
-      set pin [$inst findITerm SI]
-      $pin disconnect
-      $pin connect $net
-      set net [[$inst findITerm QN] getNet]
-    }
-    puts "[get_full_name $port]: [dict size $groups] leaf groups, latest first"
+    puts [format "%s/clk: %.1f ps against the registers' mean of %.1f ps, after %d buffers from %s at %.1f ps" \
+      [[$pin getInst] getName] $macro_arrival $target $stages [$buffer getName] $arrival]
   }
 }
 
 proc build_block_clocks {} {
-  order_chains
-  rehook_macro_clocks
-  set ::block_clock_net [buffer_clock_port]
-  # H-tree
+  hook_macro_clocks
+
+  # tile H-tree
   # A column's north and south tiles face each other across the spine, so one buffer in the
   # spine serves each column, one more each pair of columns, and the root both pairs.
   set by_x [lsort -real -index 0 [lmap pin $::block_clock_pins {
@@ -474,11 +573,11 @@ proc build_block_clocks {} {
   for {set index 0} {$index < 8} {incr index 2} {
     lappend columns [list [lindex $by_x $index 1] [lindex $by_x [expr {$index + 1}] 1]]
   }
-  set root [add_buffer $::block_buffer tile_clock_root {*}[center $::block_clock_pins] $::block_clock_net]
+  set root [add_buffer $::tile_buffer tile_clock_root {*}[center $::block_clock_pins] $::trunk_entry]
   foreach side {west east} pair [list [lrange $columns 0 1] [lrange $columns 2 3]] {
-    set half [add_buffer $::block_buffer tile_clock_$side {*}[center [concat {*}$pair]] $root]
+    set half [add_buffer $::tile_buffer tile_clock_$side {*}[center [concat {*}$pair]] $root]
     foreach column $pair {
-      set leaf [add_buffer $::block_buffer tile_clock_column_$side[lsearch $pair $column] {*}[center $column] $half]
+      set leaf [add_buffer $::tile_buffer tile_clock_column_$side[lsearch $pair $column] {*}[center $column] $half]
       foreach pin $column {
         $pin connect $leaf
       }
@@ -486,11 +585,14 @@ proc build_block_clocks {} {
   }
   estimate_parasitics -placement
 
-  # balance
+  # tile balance
+  # The tiles' branch leaves the trunk before its root, so it is the one that takes delay. Tiles
+  # whose registers run later than the top's cannot be evened out without delay on the trunk,
+  # which would move every tap, so the stage reports them and goes on.
   source [file dirname $::env(BUILD_DIR)]/kfdp_tile/clock_insertion.tcl
   set tile_load [[[ord::get_db_block] findInst tile_clock_root] findITerm A]
   for {set round 0} {$round < 3} {incr round} {
-    set top_arrival [mean_clock_arrival clk slow]
+    set top_arrival [register_mean]
     set tile_arrival 0.0
     foreach pin $::block_clock_pins {
       set name [[$pin getInst] getName]/clk
@@ -499,21 +601,16 @@ proc build_block_clocks {} {
     set tile_registers [expr {$tile_arrival + [dict get $block_insertion slow]}]
     puts [format "tile clocks, round %d: top registers %.1f ps, tile pins %.1f ps, tile registers %.1f ps" \
       $round $top_arrival $tile_arrival $tile_registers]
-    set difference [expr {$tile_registers - $top_arrival}]
-    set count [expr {int(abs($difference) / 20.0)}]
-    if {$count == 0} break
-    if {$difference > 0} {
-      set register_loads {}
-      foreach load [$::block_clock_net getITerms] {
-        if {$load ne $tile_load && ![$load isOutputSignal]} {
-          lappend register_loads $load
-        }
+    set difference [expr {$top_arrival - $tile_registers}]
+    set count [expr {int($difference / 20.0)}]
+    if {$count <= 0} {
+      if {$difference < -20.0} {
+        puts [format "tile clocks: the tiles' registers run %.1f ps after the top's" [expr {-$difference}]]
       }
-      delay_loads $::block_clock_net $register_loads $count register_delay_$round
-    } else {
-      delay_loads $::block_clock_net [list $tile_load] $count tile_delay_$round
-      set tile_load [[[ord::get_db_block] findInst tile_delay_${round}_0] findITerm A]
+      break
     }
+    delay_loads $::trunk_entry [list $tile_load] $count tile_delay_$round
+    set tile_load [[[ord::get_db_block] findInst tile_delay_${round}_0] findITerm A]
     estimate_parasitics -placement
   }
   hold_trunk_nets

@@ -21,7 +21,12 @@ puts "overflow after global routing: [total_overflow $messages]"
 estimate_parasitics -global_routing
 
 # repair on global routes
+# The test enables are under case analysis, which repair_design leaves alone, so it is lifted
+# while repair_design runs.
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
 repair_design
+set_case_analysis 0 $held
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt

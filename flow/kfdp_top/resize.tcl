@@ -84,6 +84,36 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus PLACED
 }
 
+# stall decision copies
+# Each tile's copy of the stall decision register stands at the tile's tile_en pin, with the
+# inverter behind its QN, so that the enable leaves on a short wire and the clock tree clocks the
+# copy from the tap above it. Placed by the stall controller, the copy for u_tile_7 missed the
+# tile's input budget by 14.4 ps at SS on the routed top of commit 711c845 (DR-2).
+proc driving_cells {net} {
+  set cells {}
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    lappend cells $cell
+    if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} break
+    set net [[$cell findITerm A] getNet]
+  }
+  return $cells
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kfdp_tile"} continue
+  set pin [$inst findITerm tile_en]
+  set cells [driving_cells [$pin getNet]]
+  if {![string match *u_tile_en* [[lindex $cells end] getName]]} {
+    error "[$inst getName]/tile_en is not driven by its stall copy"
+  }
+  lassign [$pin getAvgXY] found x y
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+}
+
 # long wires
 # At placement single gates drove 200 to 300 um of wire at up to 270 ps a stage, on the stall
 # slots' paths to the east SRAMs and the stream handshakes' enables, with slews still under the
