@@ -557,3 +557,99 @@ Leaf chains improve setup by 31 ps and hold by 22 ps at this stage, for
 3,962 buffers and 28.5 ps more mean insertion, which is further over the
 600 ps target. The trial has no global route; it is not in the flow.
 
+
+Top, designed distribution
+--------------------------
+
+Nine builder trees left the spread inside and between the gated branches,
+so the top's distribution is now designed (``flow/kfdp_top/clock.tcl``):
+
+* A buffered H-tree of BUFx16f runs from the clock port to the spine's
+  centre and along it in three equal levels to eight taps, one above each
+  eighth of the die's width.
+* Every clock gate stands at the tap above its registers, taking the tap's
+  net straight. A gate whose registers lie under several taps is cloned once
+  for each further tap, with the same enable and scan enable (116 clones on
+  the placed top of commit 711c845).
+* The registers without a gate hang on one BUFx16f at their tap.
+* The tree builder gets only the gates' and those buffers' nets as roots,
+  so it builds the local trees and never puts delay on the trunk.
+* Each leaf more than 50 ps before the latest gets a chain of BUFx4.
+
+The trials below ran the stage's steps on the placed top of the 711c845 build
+(``placed.odb``, flow of 89c05f5) in a separate folder, and were read at SS
+with placement parasitics. The first three stop after the builder:
+
+=================================== =============== ========== =============
+Trial                               Top registers   Mean       Taps
+=================================== =============== ========== =============
+taps as roots, gates unbuilt        494 to 2,920 ps about 1 ns 411 ps
+taps and gated nets as roots        494 to 712 ps   643.3 ps   411 ps
+gates at the taps, tap buffers      542 to 677 ps   604.7 ps   423 to 446 ps
+=================================== =============== ========== =============
+
+With the taps alone as roots the builder built no tree below the gates, so
+their registers hung on unbuffered nets. With the gated nets as roots too,
+the gates stood at their registers and hung on the taps' own trees, which put
+three buffer levels and up to 345 um of clustering in front of every gate
+(``u_feeder_east/g_lane[0].u_lane/u_s1_gate`` at 551 ps behind a tap at
+411 ps). With the gates at the taps, the 1st to 99th percentiles lie from
+554 to 657 ps. The taps switch within 1.3 ps of each other unloaded, and
+within 23 ps with their gates, whose number differs from tap to tap. The
+port's 173 um pin wire and the first buffer take 204 ps in this estimate,
+against 115 ps on the routed top of commit 711c845, where the wire is
+extracted.
+
+The whole stage then ran in the same folder with the flow's script
+(``flow/scripts/cts.tcl`` and the new ``clock.tcl``), six times, each run
+fixing what the one before showed:
+
+* The builder's long-wire repair stopped on the held port net
+  (``RSZ-3006 Failed to insert buffer before loads for net clk``), so the
+  top's wrapper leaves ``-repair_clock_nets`` out.
+* The leaf chains could not be placed on a tap held from repair
+  (``ODB-0373 Attempt to connect iterm to dont_touch net
+  clock_trunk_3_4_out``), so the trunk is held only after the tiles'
+  balance.
+* The SRAMs hung on chains from their gates' trees at the taps and arrived
+  at 598 to 882 ps, up to 250 ps after the registers. Each gated SRAM now
+  gets a clone of its gate beside its clock pin, at the end of a chain from
+  the trunk. The clone was an ICGx1 at first, which took 157 ps and a
+  273 ps slew into the SRAM's clock pin, and is now an ICGx4.
+* The targets of the SRAMs' chains and of the tiles' balance were taken from
+  the port budgets' reference, 596.7 ps, which read 45 ps earlier than the
+  registers' own mean, so they are now taken from the registers' mean.
+
+Leaf balancing put 2,550 BUFx4 on the leaves in its first round and 44 in
+its second, and took the leaves from 507.1 to 630.2 ps to 564.4 to
+629.9 ps. The last run, stopped after the tiles' balance, read:
+
+=============================== =================================
+Sinks at SS                     Arrival
+=============================== =================================
+top registers                   622 to 692 ps, mean 641.8 ps
+SRAMs                           589 to 693 ps
+tile pins                       333.5 ps, registers 626.5 ps
+=============================== =================================
+
+The first whole run, with the SRAMs still on their gates' trees, went on
+through the stage's repair:
+
+================================ ======================== ========================
+Figure                           Designed tree            Ninth tree
+================================ ======================== ========================
+setup before repair              -325.9 ps, 1,470 ends    -341.9 ps, 1,717 ends
+setup after repair               -124.7 ps, 561 ends      -185.2 ps, 1,352 ends
+hold endpoints before repair     9,000 and more           12,829
+hold after repair                -32.9 ps                 -124.4 ps
+hold buffers                     13,825                   18,748
+================================ ======================== ========================
+
+The worst setup endpoint before repair was the enable of a clone of the
+register file's gate at a tap, ``u_regs_u_regs_gate_u_icg_tap56/ENA``. That
+gate clocks 285 registers from x = 23 to 556 um, so its eight clones stand
+at every tap and its enable crosses the die. After repair the worst endpoint
+was ``so_data[0]``, on the RTL before the select copies of DR-26. The
+estimate's insertion stays over the 600 ps target, and the tile's own spread
+of 70 ps, and 116 ps over all its registers, leaves the hierarchy's 100 ps
+out of reach until the tile's tree is rebuilt (doc/spec.rst, clock budget).
