@@ -71,7 +71,7 @@ define stage_recipe
 	else \
 	  echo "$(level) $(stage)"; start=$$(date +%s); \
 	  LEVEL=$(level) VIEW=$(view) BUILD_DIR=$(abspath $(@D)) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SDC_FILE=$(CURDIR)/flow/constraints/$(level).func.sdc \
+	  SDC_FILE=$(CURDIR)/flow/constraints/$(level).$(or $(sdc_mode),func).sdc \
 	  STAGE_INPUT=$(abspath $(patsubst %.stamp,%.odb,$(filter %.stamp,$^))) STAGE_OUTPUT=$(abspath $(@:.stamp=.odb)) \
 	    openroad -no_init -exit -threads $(THREADS) $(firstword $(inputs)) > $(@D)/logs/$(stage).log 2>&1 \
 	    || { tail -20 $(@D)/logs/$(stage).log; exit 1; }; \
@@ -171,6 +171,7 @@ $(tile)/abstract_fast.stamp: view = fast
 $(tile)/abstract_fast.stamp: output = $(tile)/kfdp_tile_fast.lib
 $(tile)/abstract_fast.stamp: export LIB_FILES = $(call liberty,kfdp_tile,BC)
 $(tile)/kfdp_tile.lef $(tile)/kfdp_tile_slow.lib: $(tile)/abstract_slow.stamp ;
+$(tile)/kfdp_tile_typical.lib: $(tile)/abstract_typical.stamp ;
 $(tile)/kfdp_tile_fast.lib: $(tile)/abstract_fast.stamp ;
 # The top's netlist and floorplan take only the tile's outline and pins from the abstract, so a
 # new abstract with the same pins, as from the routed tile, leaves them as they are.
@@ -258,18 +259,22 @@ check-floorplan-top: $(top)/placed.stamp
 	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # continuous integration
-# The bench, coverage and mutants of the top, then the tile placed and held to its floorplan,
-# then both levels' constraints held to their limits by signoff's early run. Each signoff run
-# gets its own folder because a run empties it.
-.PHONY: ci test bench early-tile early-top
+# Model tests, the bench, coverage and mutants of the top, the tile placed and held to its
+# floorplan, and both levels' constraints held to their limits by signoff's early run. Each
+# signoff run gets its own folder because a run empties it.
+.PHONY: ci test bench bench-top bench-tile early-tile early-top ci-synth-top ci-early-top
 SIGNOFF_CORES = 8
 ci_out = $(BUILD)/signoff/ci
 
 test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-bench:
+bench: bench-top bench-tile
+
+bench-top:
 	signoff run signoff/kfdp_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(ci_out)/top
+
+bench-tile:
 	signoff run signoff/kfdp_tile.toml --only lock,design -j $(SIGNOFF_CORES) --out $(ci_out)/tile
 
 early-tile: $(tile)/placed.stamp
@@ -278,26 +283,136 @@ early-tile: $(tile)/placed.stamp
 early-top: $(top)/synth.stamp $(tile)/abstract_typical.stamp $(tile)/abstract_fast.stamp
 	signoff run signoff/kfdp_top.toml --early $(top)/synth.v -j $(SIGNOFF_CORES) --out $(ci_out)/early_top
 
+# The top's synthesis reads only the tile's outline and pins, which are fixed at the tile's pin
+# stage, so CI synthesizes the top from an abstract of that stage while the tile is placed. The
+# placed tile's abstract then leaves kfdp_tile.pins as it is, and the top's synthesis unchanged.
 # The top's early run reads the views of the placed tile, so that CI stops short of routing.
-ci: test bench check-floorplan-tile early-tile
+ci-synth-top: $(tile)/pins.stamp
+	$(MAKE) --no-print-directory $(top)/synth.stamp TILE_ABSTRACT=pins
+
+ci-early-top: ci-synth-top $(tile)/placed.stamp
 	$(MAKE) --no-print-directory early-top TILE_ABSTRACT=placed
-	@echo "ci: 5 passed, 0 failed"
+
+# The parts run side by side, each with its output kept together, and a failed part stops none
+# of the others, so that every failure is shown. The parts are mostly single-threaded, so each
+# signoff run gets half of the host's cores.
+CI_JOBS = $(shell nproc)
+ci_parts = ci-early-top early-tile check-floorplan-tile bench-top bench-tile test
+
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going --output-sync=target \
+	  SIGNOFF_CORES=$$(( ($(CI_JOBS) + 1) / 2 )) $(ci_parts)
+	@echo "ci: 6 passed, 0 failed"
 
 # hand-off views
-# GDS, netlist, SPEF and the constraints as the flow read them for both levels, and the tile's
-# LEF and its Liberty for each corner.
+# Both levels are handed off from their final databases, one folder a level in HANDOFF, and the
+# top's folder carries the tile's views too, because its netlist instantiates kfdp_tile. The
+# tile's LEF and Liberty are its abstract, the views that the top was built and signed off with.
 .PHONY: views
-handoff = $(BUILD)/handoff
-views: $(tile)/gds.stamp $(top)/gds.stamp abstract-tile
-	@mkdir -p $(handoff)/kfdp_tile $(handoff)/kfdp_top
-	for level in kfdp_tile kfdp_top; do \
-	  for file in final.gds final.v final.spef final.sdc; do \
-	    cp $(BUILD)/$$level/$$file $(handoff)/$$level/$$level.$${file#final.}; \
+HANDOFF ?= $(BUILD)/handoff
+view_work = $(HANDOFF)/work
+tile_views = $(view_work)/kfdp_tile
+top_views = $(view_work)/kfdp_top
+corner_views = SS:slow TT:typical FF:fast
+level_views = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
+  $(foreach corner,SS TT FF,$(1)_$(corner).lib $(1)_$(corner).spef)
+handoff_files = $(addprefix $(HANDOFF)/kfdp_tile/,$(call level_views,kfdp_tile)) \
+  $(addprefix $(HANDOFF)/kfdp_top/,$(call level_views,kfdp_top)) \
+  $(addprefix $(HANDOFF)/kfdp_top/kfdp_tile/,$(call level_views,kfdp_tile))
+
+# constraints of each mode
+# Each mode is read on the routed tree at both corners and written out resolved.
+tile_sdcs = $(tile_views)/sdc_func.stamp $(tile_views)/sdc_shift.stamp
+$(tile_sdcs): $(tile_views)/sdc_%.stamp: flow/scripts/mode_sdc.tcl $(tile)/final.stamp flow/scripts/corners.tcl \
+  flow/scripts/stage.tcl flow/constraints/kfdp_tile.%.sdc FORCE
+	$(stage_recipe)
+$(tile_sdcs): private level = kfdp_tile
+$(tile_sdcs): private export LIB_FILES = $(call liberty,kfdp_tile)
+$(tile_sdcs): private export FAST_LIB_FILES = $(call liberty,kfdp_tile,BC)
+
+top_sdcs = $(top_views)/sdc_func.stamp $(top_views)/sdc_shift.stamp
+$(top_sdcs): $(top_views)/sdc_%.stamp: flow/scripts/mode_sdc.tcl $(top)/final.stamp flow/scripts/corners.tcl \
+  flow/scripts/stage.tcl flow/constraints/kfdp_top.%.sdc $(tile)/kfdp_tile_slow.lib $(tile)/kfdp_tile_fast.lib FORCE
+	$(stage_recipe)
+$(top_sdcs): private level = kfdp_top
+$(top_sdcs): private export LIB_FILES = $(call liberty,kfdp_top)
+$(top_sdcs): private export FAST_LIB_FILES = $(call liberty,kfdp_top,BC)
+
+$(tile_sdcs) $(top_sdcs): private sdc_mode = $(patsubst sdc_%.stamp,%,$(@F))
+$(tile_sdcs) $(top_sdcs): private stage = $(basename $(@F))
+$(tile_sdcs) $(top_sdcs): private output = $(@D)/$(level).$(sdc_mode).sdc
+
+# the top's timing models
+# The abstract's script serves the top too, one corner a session, with the tiles timed by their
+# own Liberty views of that corner.
+top_models = $(top_views)/model_slow.stamp $(top_views)/model_typical.stamp $(top_views)/model_fast.stamp
+$(top_models): $(top_views)/model_%.stamp: flow/scripts/abstract.tcl $(top)/final.stamp $(top_common) \
+  $(tile)/kfdp_tile_%.lib FORCE
+	$(stage_recipe)
+$(top_models): private level = kfdp_top
+$(top_models): private view = $(patsubst model_%.stamp,%,$(@F))
+$(top_models): private stage = $(basename $(@F))
+$(top_models): private output = $(@D)/kfdp_top_$(view).lib
+$(top_views)/model_slow.stamp: private export LIB_FILES = $(call liberty,kfdp_top)
+$(top_views)/model_typical.stamp: private export LIB_FILES = $(call liberty,kfdp_top,TC)
+$(top_views)/model_fast.stamp: private export LIB_FILES = $(call liberty,kfdp_top,BC)
+
+# Each session of the top holds about 4 GB, so they run one after another under make -j too.
+$(top_views)/model_typical.stamp: | $(top_views)/model_slow.stamp
+$(top_views)/model_fast.stamp: | $(top_views)/model_typical.stamp
+$(top_views)/sdc_func.stamp: | $(top_views)/model_fast.stamp
+$(top_views)/sdc_shift.stamp: | $(top_views)/sdc_func.stamp
+
+# packages
+# The platform has one set of extraction rules, which the final stage and signoff use at every
+# corner, so each corner's SPEF is the final stage's extraction under that corner's name, with a
+# comment that says so.
+define package_recipe
+	@set -e; package=$(HANDOFF)/$(level); \
+	stage_hash=$$( (echo '$(corner_views)'; cat $(inputs)) | sha256sum | cut -d' ' -f1); \
+	complete=1; \
+	for file in $(call level_views,$(level)); do [ -s $$package/$$file ] || complete=0; done; \
+	if [ -f $@ ] && [ $$complete = 1 ] && [ "$$(cat $@)" = "$$stage_hash" ]; then \
+	  echo "$(level) package: unchanged"; \
+	else \
+	  echo "$(level) package"; \
+	  mkdir -p $$package; \
+	  cp $(source)/final.gds $$package/$(level).gds; \
+	  cp $(source)/final.v $$package/$(level).v; \
+	  cp $(models)/$(level).lef $$package/$(level).lef; \
+	  cp $(@D)/$(level).func.sdc $(@D)/$(level).shift.sdc $$package/; \
+	  for pair in $(corner_views); do \
+	    corner=$${pair%:*}; view=$${pair#*:}; \
+	    cp $(models)/$(level)_$$view.lib $$package/$(level)_$$corner.lib; \
+	    sed "1a // corner $$corner, extracted with rcx_patterns.rules, the ASAP7 platform's only extraction rules" \
+	      $(source)/final.spef > $$package/$(level)_$$corner.spef; \
 	  done; \
-	done
-	cp $(tile)/kfdp_tile.lef $(tile)/kfdp_tile_slow.lib $(tile)/kfdp_tile_typical.lib $(tile)/kfdp_tile_fast.lib \
-	  $(handoff)/kfdp_tile/
-	@ls $(handoff)/*
+	  $(extra) \
+	  echo $$stage_hash > $@; \
+	fi
+endef
+
+$(tile_views)/package.stamp: $(tile)/gds.stamp $(tile)/abstract_slow.stamp $(tile)/abstract_typical.stamp \
+  $(tile)/abstract_fast.stamp $(tile_sdcs) FORCE
+	@if [ "$(TILE_ABSTRACT)" != final ]; then echo "views: the tile's abstract must come from final.odb"; exit 1; fi
+	$(package_recipe)
+$(tile_views)/package.stamp: private level = kfdp_tile
+$(tile_views)/package.stamp: private source = $(tile)
+$(tile_views)/package.stamp: private models = $(tile)
+
+$(top_views)/package.stamp: $(top)/gds.stamp $(top_models) $(top_sdcs) $(tile_views)/package.stamp FORCE
+	$(package_recipe)
+$(top_views)/package.stamp: private level = kfdp_top
+$(top_views)/package.stamp: private source = $(top)
+$(top_views)/package.stamp: private models = $(top_views)
+$(top_views)/package.stamp: private extra = rm -rf $$package/kfdp_tile; mkdir $$package/kfdp_tile; \
+  ln $(HANDOFF)/kfdp_tile/* $$package/kfdp_tile/;
+
+views: $(tile_views)/package.stamp $(top_views)/package.stamp
+	@missing=""; \
+	for file in $(handoff_files); do [ -s $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "views: missing or empty:$$missing"; exit 1; fi
+	@ls -l $(HANDOFF)/kfdp_tile $(HANDOFF)/kfdp_top $(HANDOFF)/kfdp_top/kfdp_tile
 
 # congestion
 # A quick global route of the top's clock-tree database, summed over 40 um squares.

@@ -1,11 +1,11 @@
 source $::env(FLOW_DIR)/scripts/stage.tcl
 open_stage 0
 
-# a routed tile is timed with its tree and extracted wires
+# a routed level is timed with its tree and extracted wires
 set routed [string match *final.odb $::env(STAGE_INPUT)]
 if {$routed} {
   set ::clock_tree_built 1
-  read_spef $::env(BUILD_DIR)/final.spef
+  read_spef [file rootname $::env(STAGE_INPUT)].spef
 }
 
 # constraints without the boundary driver

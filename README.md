@@ -65,7 +65,7 @@ behind it, and runs/table.rst lists the runs of earlier sessions.
 | Top cells | 40,000 planned, 60,000 allowed | 99,770 at synthesis (DR-23), 102,313 (DR-24) | `make place-top`, commit d9896e0; `make synth-top`, commit 7129ce7; runs/top_size.rst |
 | Die aspect, channels | about 1.3:1, 12 um | 1.298, 11.95 um, also on the final databases | `make signoff`, commits f3c54ad and 711c845, runs/placement.rst |
 | Scan shift on final netlists | every chain flushed | tile: 8 chains of 903 to 909 flops pass; top with the tiles: 16 chains, 84,908 flops, all pass | `make signoff`, commits f3c54ad (Verilator build of the top 829 s, 9.7 GB) and 711c845 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both levels in build/handoff | `make signoff`, commit 711c845 (its first step, `make views`) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all of them for both levels from the final databases, SPEF and Liberty at SS, TT and FF, SDC for func and shift, 1.70 GB in 1,801 s; read back in OpenSTA the top's views give setup -373.0 ps and hold -45.8 ps at SS, and its clock to `so_valid` is 1,033.8 ps at SS and 638.1 ps at FF; the run of commit 711c845 wrote no LEF or Liberty of the top | `make views` with `HANDOFF` outside build/, on the databases that `make signoff` judged at commit 711c845 |
 | Flat timing over both levels | setup and hold met | func at SS: setup -362.7 ps, hold -45.8 ps, into the tiles -35.1 ps (setup), out of the tiles -24.5 ps (hold); func at FF: setup -162.3 ps, hold -43.3 ps; shift at SS: setup -1,533.0 ps (`rst_n` to `si_ready`), hold -45.8 ps | `make signoff`, commit 711c845 |
 | Skew and insertion over both levels | 100 ps, 600 ps | clk in func at SS: insertion 851.9 ps, spread 270.2 ps, path skew 383.6 ps; at FF 523.0, 169.3 and 235.6 ps; cfg_clk meets both | `make signoff`, commit 711c845 |
 | Static IR drop | 2.0% top, 1.0% tile | top 7.52% on VDD at the broadcast table's SRAM, 5.42% on VSS; tile 0.19% at the workload's power | `make signoff`, commit 711c845 |
@@ -174,12 +174,12 @@ with pytest.
 | Command | Does |
 |---|---|
 | `bash .ci/run` | installs pytest and runs `make ci` |
-| `make ci` | model tests, bench with coverage and mutants, tile placed and checked, early sign-off of both levels |
+| `make ci` | model tests, bench with coverage and mutants, tile placed and checked, early sign-off of both levels, as parallel jobs (`CI_JOBS`, by default the host's core count) |
 | `make test` | model tests |
-| `make bench` | signoff's lock, design, bench, coverage and mutants checks |
+| `make bench` | signoff's lock, design, bench, coverage and mutants checks of the top (`make bench-top`), lock and design of the tile (`make bench-tile`) |
 | `make place-tile`, `make place-top` | the flow of a level through detailed placement |
 | `make route-tile`, `make route-top` | clock tree, routing, final database and GDS of a level |
-| `make views` | GDS, netlist, SPEF and SDC of both levels, the tile's LEF and Liberty, in build/handoff |
+| `make views` | GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and the func and shift SDC of both levels from their final databases, in build/handoff (or `HANDOFF`), the tile's views also in the top's folder |
 | `make signoff` | every level to GDS, `signoff run` on both and the project's own scripts |
 | `make xcheck`, `make scan-tile`, `make scan-top` | four-state reset check, scan shift simulations |
 | `make flat-timing`, `make clock-tree`, `make slvt` | flat timing, skew and insertion, SLVT share over both levels |
