@@ -73,8 +73,11 @@ set_output_delay {*}$config -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$config -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan chains
-# The flow stitches the cfg_clk flops last among the top's own chains, on chain 7, so its ports
-# count from cfg_clk like the register port. Chains 8 to 15 run through the tiles.
+# The chip holds scan_en and test_mode low in this mode and keeps scan_in still, so these ports
+# carry no data. They are timed because a scan flop's SI input keeps its checks whatever scan_en
+# is, and they get the tiles' scan port budget of 40% of the period. The flow stitches the cfg_clk
+# flops last among the top's own chains, on chain 7, so its ports count from cfg_clk like the
+# register port. Chains 8 to 15 run through the tiles.
 set core_chains {0 1 2 3 4 5 6 8 9 10 11 12 13 14 15}
 set scan_inputs [get_ports [lmap k $core_chains {format {scan_in[%d]} $k}]]
 set scan_outputs [get_ports [lmap k $core_chains {format {scan_out[%d]} $k}]]
