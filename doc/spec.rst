@@ -373,10 +373,23 @@ another, so the two cycles push at most three beats, and the ring needs four.
 At full rate with ``so_ready`` high the count stays at one.
 
 ``so_data`` comes from one of two output registers behind the ring, chosen
-by a pointer register. The register that is not presented takes the ring's
-oldest beat whenever it is free, and the pointer moves with each beat taken.
-So ``so_ready`` reaches only the pointer and the two full flags, and the
-registers load from registered state alone. The pair adds one cycle from
+by a pointer register. A full flag for each register tells whether it holds
+a beat, and ``so_valid`` is the presented register's flag. The ring's oldest
+beat goes to the presented register while that one is empty, and otherwise
+to the other register whenever it is free. The pointer moves with each beat
+taken, so a beat that waits in the other register is presented in the next
+cycle.
+The port multiplexer is selected by sixteen copies of the pointer, one for
+each group of 32 ``so_data`` bits, which are placed beside their group's
+pins at the east edge. A single pointer drove 512 selects through 0.66 ns
+of buffers along the edge and missed setup at the port by 271.2 ps at SS
+(``make signoff`` on commit 711c845). Each ``so_data`` bit therefore comes
+from a register through one two-way multiplexer whose select is a register
+of its own group. Each copy toggles from its own output, and the copies are
+kept apart in synthesis, which would otherwise merge them into one register.
+``so_ready`` reaches only the pointer, its sixteen copies and the two full
+flags, and the registers load from registered state alone. An assertion
+checks that the copies always equal the pointer. The pair adds one cycle from
 result to port and two places of storage, and at full rate with ``so_ready``
 high it takes a beat from the ring every cycle, so the count above is never
 higher. ``so_valid`` and ``si_ready`` are gated by the ``rst_n`` port
@@ -447,6 +460,19 @@ In mode ``shift``, ``scan_en`` and ``test_mode`` are 1, every clock gate is
 open and the SRAMs are disabled. Chains stay within one clock domain, and each
 tile has its own chains on its own ports.
 
+The flow stitches the top's own chains on ports 0 to 7 after global
+placement. Chains 0 to 6 hold the ``clk`` flops in equal shares, the last
+taking the remainder, and chain 7 holds the ``cfg_clk`` flops. Chains 8 to 15
+run through the tiles as the RTL connects them. The test ports sit together
+on the south edge below the east macros, so each chain starts at the flop
+nearest its ``scan_in`` port and ends at the flop nearest its ``scan_out``
+port. Within a chain the flops behind one clock gate are linked in a run of
+their own and in order of position, so that a link leaves a gated branch
+only where the chain moves on to the next one. In chains 0 to 6 the first
+and last flops are behind different clock gates, and no chain starts or ends
+on the first stage of a synchronizer. The tile's chains are stitched in
+strips of the tile by x.
+
 Floorplan and clocking
 ----------------------
 
@@ -470,12 +496,52 @@ write. A second gate level behind the entry gate would put those registers
 one gate and one buffer tree later than the others (see
 ``runs/clock_tree.rst``).
 
-The top drives the eight tiles' clock pins from a small tree of its own, one
-buffer for each column of tiles in the spine, one for each pair of columns and
-one at the root, and delays the earlier of that tree and the register tree,
-so that the tiles' registers are clocked with the top's. Within each level
-the leaves of the tree are balanced by buffers at their inputs. The targets
-are 100 ps of skew over the registers of both levels and 600 ps of insertion.
+The top's clock is distributed by a buffered H-tree of BUFx16f along the
+spine's centre line. The trunk's first buffer stands at the spine's edge
+above the clock pin, because the channel below has no rows, and its root at
+the spine's centre. Three levels of equal branches end in eight taps, one
+above each eighth of the die's width. Every clock gate of the top stands at
+the tap above its registers, and a gate whose registers lie under several
+taps is cloned once for each further tap, with the same enable. The
+registers without a gate hang on one buffer at their tap. The tree builder
+builds only the local trees below the gates and those buffers, with its own
+balancing inside each tree and no delay buffers on the trunk, and each leaf
+that is more than 50 ps earlier than the latest gets a chain of BUFx4 at its
+input. The stream ports' registers at each edge lie under the end tap of
+that edge.
+
+The eight tiles' clock pins face the spine and hang on a small tree of their
+own from the trunk's first buffer, one buffer for each column of tiles, one
+for each pair of columns and one at the root. That branch leaves the trunk
+before its root and is delayed by BUFx4 until the tiles' registers meet the
+mean of the top's.
+
+The fabric allows 600 ps of insertion and 100 ps of skew over the registers
+of both levels. The budget below shares them out at SS and FF, the FF
+figures being the SS ones scaled by the tile's ratio of 169 to 293 ps. The
+estimate beside it is that of the designed tree's last trial on the placed
+top of commit 711c845, with placement parasitics (``runs/clock_tree.rst``),
+and the tile's figures are its routed insertion
+(``build/kfdp_tile/clock_insertion.tcl``) and its spread on the routed tile
+(``make signoff`` on commit 711c845). The tap-to-register segment is over
+its share in the estimate, and the tile's spread of 70 ps over most of its
+registers and 116 ps over all of them is over its share, so the tile's tree
+must be rebuilt.
+
+================================== ======= ======= ============ ==========================================
+Segment                            SS ps   FF ps   Estimate SS  Basis
+================================== ======= ======= ============ ==========================================
+``clk`` port to the trunk's root   250     145     249          port driver, 173 um pin wire, two BUFx16f
+Root to the taps                   180     105     181          three equal levels of BUFx16f
+Tap to the top's registers         170     100     212 mean     gate or tap buffer and the local tree
+Top registers' insertion           600     350     692 latest   sum of the three above
+Trunk entry to the tile pins       130     75      130          three BUFx16f, delay only if tiles lead
+Tile pin to tile registers         293     169     293          the tile's own tree
+Skew, taps among themselves        20      12      23           equal branches, different loads
+Skew, leaves below the taps        40      25      70           leaf chains to 50 ps, mean inside them
+Skew, inside a tile                40      25      70 to 116    the tile's share
+Skew over both levels              100     62                   sum of the three above
+================================== ======= ======= ============ ==========================================
 
 Sizes and margins
 -----------------
@@ -495,3 +561,137 @@ Stall to tile held                2 cycles              decision register at ``t
 Input skid buffer                 5 beats               3 at full rate, the staged beat, the registered ``si_ready``
 Output skid buffer                4 beats               count of 1, then at most 3 beats in 2 cycles
 ================================= ===================== ====================================================
+
+Outlines
+~~~~~~~~
+
+The tile's outline follows from its synthesized cell area at the 58%
+utilization fixed at RTL freeze, and its shape from the top's aspect of 1.3.
+The top is two SRAM ends of ``E`` = 135 um, four tiles of width ``w`` and
+three channels of ``C`` = 12 um wide, and two tile rows of height ``h`` and
+the spine of ``S`` = 100 um high. With the tile's core area ``A``::
+
+    1.3 * (2 * h + S) = 2 * E + 4 * w + 3 * C
+    w * h = A
+
+flow/kfdp_tile/floorplan.tcl solves this for ``h`` and leaves the top's
+core margins out. The 6,844.8 um2 of cells of the tile's synthesis give
+``A`` = 11,801 um2 and ``h`` = 172.78 um. The height is rounded to whole row
+pairs of 0.54 um and the width to 0.216 um, which holds both the site and
+the M3 and M5 pin pitches. The tile is therefore 68.256 x 172.800 um,
+11,795 um2 at 58.03% utilization (``make signoff`` on commit 711c845), and
+its die-area goal holds it there.
+
+An SRAM end holds five columns of three macros, 26.2 um apart from 4 um
+inside the die edge, which leaves 9.48 um beside each 16.72 um macro for the
+lanes' logic, so an end is 135 um wide. Two 256x128 macros of 84 um, 2.4 um
+apart, fit in one tile row's height. The top's outline then follows from the
+tile's, as flow/kfdp_top/floorplan.tcl and macros.tcl compute it.
+
+============ ============ ===========================================================
+Quantity     Value        Derivation
+============ ============ ===========================================================
+Width        580.176 um   2 x 135 + 4 x 68.256 + 3 x 12 + 2 x 0.54 = 580.104 um,
+                          rounded up to 0.216 um
+Height       447.120 um   2 x 172.8 + 100 + 2 x 0.54 = 446.68 um, rounded up to
+                          row pairs
+Area         259,408 um2  width times height, under the top's goal of 259,410 um2
+Aspect       1.298        580.176 / 447.120
+Tile step    80.208 um    68.256 + 12 um rounded down to 0.144 um, which keeps the
+                          tile's pins on the top's tracks
+Channels     11.952 um    80.208 - 68.256 um
+Spine        100.44 um    447.12 - 2 x 172.8 - 2 x 0.54 um, with the height's rounding
+SRAM ends    135.072 um   135 um rounded up to 0.144 um in the west, and the rest of
+                          the width (136.224 um) in the east
+============ ============ ===========================================================
+
+IR-drop split
+~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% per rail. A tile's cells draw
+their current through the tile's own grid on M1 to M6 from its M6 straps,
+which the top's M7 mesh feeds, so a tile cell sees the top's drop at the
+straps plus the tile's own, and the limits of the two levels together must
+stay within 3%. The routed tile read 0.19% at its workload power (``make signoff`` on
+commit 711c845, tile layout of commit b962120), so the tile gets 0.5% and
+the top 2.5%. Each level is checked against its own share. The tile's check
+takes its M6 supply pins as ideal sources, and the top's takes ideal
+sources at its bump sites, with each tile drawing the power of its own run.
+
+Power grid
+~~~~~~~~~~
+
+The top is fed from a bump array over the whole die. The bump sites form a
+grid of 23 columns 25.2 um apart and 19 rows 23.53 um apart, centred on the
+die, and a bump takes every other site. The column decides the net, so each
+net has a bump every 50.4 um along a row and every 47.07 um along a column,
+110 for VDD and 108 for VSS, and the array is symmetric about both axes of
+the die. VDD bumps come within 38.1 um of the west and east edges and
+11.8 um of the south and north edges, and VSS bumps within 12.9 um and
+35.3 um. A bump's pad is 16 um wide.
+
+M8 and M9 carry power alone. Each is a mesh of 2 um straps, the widest that
+the design rules allow, at 7.2 um for each net. The M9 pitch is a seventh of
+the bump pitch along a row, so three straps of a bump's net lie under its
+pad. Those pieces of strap are the top's VDD and VSS pins, and sign-off takes
+a point every 4 um along each of them as a supply source. Below M8 the top
+keeps the platform's rails and its M5 and M6 straps, with M7 straps of
+0.544 um at 10.8 um, which feed each tile at its M6 supply pins. Each SRAM
+has straps of its own on M5 to M7, which take the place of the core's over
+the macro and a 2 um halo, and are joined to its M4 pins below and to the M8
+mesh above.
+
+The straps are sized from the current that each region draws at the
+workload's power and 0.7 V, as the top's sign-off run counts it (``make
+signoff`` on commit 711c845). That run adds the specification's 4 mW for a
+256x128 macro and 2.5 mW for a 256x64 macro to the power that the macro's
+Liberty view gives at the workload, and counts each tile with the power of
+the tile's own run.
+
+============================ ========= ======= =========== ==========
+Region                       Power     Current Area        Density
+============================ ========= ======= =========== ==========
+Tile, each                   13.97 mW  20.0 mA 11,795 um2  1.7 A/mm2
+Top's own cells              62.4 mW   89 mA   126,430 um2 0.70 A/mm2
+256x128 line buffer          5.7 mW    8.2 mA  1,404 um2   5.8 A/mm2
+Material table (256x128)     7.0 mW    10.0 mA 1,404 um2   7.1 A/mm2
+256x64 auxiliary memory      4.2 mW    6.0 mA  702 um2     8.5 A/mm2
+CPML profiles (256x64)       5.5 mW    7.8 mA  702 um2     11.2 A/mm2
+Whole top                    340.6 mW  487 mA  259,408 um2 1.9 A/mm2
+============================ ========= ======= =========== ==========
+
+A strap that the layer above taps every ``L`` carries between two taps the
+current ``I`` of the area that it serves, drawn evenly along it, and drops
+``I * R / 8``, with ``R`` the resistance of the length ``L``. The mesh
+spreads a bump's current ``Ib`` over a sheet of 0.401 ohm x 7.2 / 2.0 =
+1.44 ohm a square for each net and direction, and drops about
+``Ib * 1.44 / (2 pi) * ln(d / r)`` from the pad's half-width ``r`` = 8 um to
+the farthest point of the net's bump cell, ``d`` = 34.5 um. A bump's cell is
+50.4 x 47.07 um, so a bump carries 4.4 mA at the average density and 5.8 mA
+in an SRAM end, where the macros and the feeders' cells draw 2.5 A/mm2.
+Sheet and cut resistances are the PDK's as sign-off uses them.
+
+======= =================== =============================================== =======
+Layer   Straps of each net  Current and taps                                Drop
+======= =================== =============================================== =======
+M8, M9  2.0 um at 7.2 um    5.8 mA a bump in an SRAM end                    1.9 mV
+M7      0.544 um at 10.8 um a tile's 20 mA over six straps, M8 every 7.2 um 0.09 mV
+M6      0.288 um at 5.4 um  0.70 A/mm2, M7 every 10.8 um                    0.07 mV
+M5      0.12 um at 5.4 um   0.70 A/mm2, M6 every 5.4 um                     0.05 mV
+M1, M2  rails at 0.54 um    0.70 A/mm2, M5 every 5.4 um                     0.04 mV
+SRAM M7 0.544 um at 5.4 um  10 mA over three straps, M8 every 7.2 um        0.19 mV
+SRAM M6 0.288 um at 2.7 um  10 mA over 31 straps, M7 every 5.4 um           0.09 mV
+SRAM M5 0.216 um at 2.7 um  10 mA over six straps, M6 every 2.7 um          0.04 mV
+SRAM V4 two cuts a crossing 10 mA over 654 crossings of M4 pins and M5      0.09 mV
+======= =================== =============================================== =======
+
+From a bump in an SRAM end to the material table's pins these add up to
+about 2.3 mV (0.33%), and to the CPML profiles' macro, which draws 7.8 mA
+from half the height, to about 2.5 mV. Both macros lie at an end of the die,
+where the mesh is fed from one side only. The analysis of the routed top with
+this grid reads 4.06 mV (0.58%) at the CPML profiles' macro
+(``runs/ir_drop.rst``), against the top's 17.5 mV (2.5%).
+
+Note that M8 and M9 straps must stay at most 2 um wide and at least 1 um
+apart, and that the V6 and V8 arrays need the cut pitches set in
+``flow/kfdp_top/pdn.tcl``.
