@@ -243,6 +243,19 @@ $(top)/gds.stamp: gds_cells = $(call orfs_var,kfdp_top,GDS_FILES) $(abspath $(ti
 $(top)/gds.stamp: FORCE
 	$(gds_recipe)
 
+# The power sources that signoff reads are written from the grid's bump pins and committed, so
+# the pdn stage's pins are held to them.
+.PHONY: check-power-sources
+check-power-sources: $(top)/pdn.stamp
+	@GRID_DB=$(top)/pdn.odb SOURCES_FILE=$(top)/power_sources.toml \
+	  openroad -no_init -exit flow/kfdp_top/power_sources.tcl > $(top)/logs/power_sources.log 2>&1 \
+	  || { tail -5 $(top)/logs/power_sources.log; exit 1; }
+	@if cmp -s $(top)/power_sources.toml signoff/kfdp_top.power.toml; then \
+	  echo "power sources: signoff/kfdp_top.power.toml matches the pdn stage's bump pins"; \
+	else \
+	  echo "power sources: signoff/kfdp_top.power.toml differs from the pdn stage's bump pins"; exit 1; \
+	fi
+
 synth-top: $(top)/synth.stamp
 floorplan-top: $(top)/pins.stamp
 place-top: $(top)/placed.stamp
@@ -523,7 +536,7 @@ signoff-tile: $(tile)/gds.stamp abstract-tile
 signoff-top: $(top)/gds.stamp
 	signoff run signoff/kfdp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
-own_checks = check-floorplan-final scan-tile scan-top xcheck flat-timing clock-tree slvt idle-power
+own_checks = check-floorplan-final check-power-sources scan-tile scan-top xcheck flat-timing clock-tree slvt idle-power
 signoff_checks = signoff-tile signoff-top $(own_checks)
 verdict_targets = $(addprefix verdict-,$(signoff_checks))
 .PHONY: $(verdict_targets)
