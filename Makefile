@@ -134,7 +134,7 @@ $(tile)/report.stamp: output = $(tile)/reports/place_summary.txt
 # These stages time the fast corner for hold beside the slow one. The views are private to each
 # stage, so that the stages before them keep their hashes.
 tile_backend = $(tile_common) flow/scripts/corners.tcl flow/kfdp_tile/backend.tcl
-$(tile)/cts.stamp: flow/scripts/cts.tcl $(tile)/placed.stamp $(tile_backend)
+$(tile)/cts.stamp: flow/scripts/cts.tcl $(tile)/placed.stamp $(tile_backend) flow/kfdp_tile/clock_leaves.tcl
 $(tile)/groute.stamp: flow/scripts/groute.tcl $(tile)/cts.stamp $(tile_backend)
 $(tile)/route.stamp: flow/scripts/droute.tcl $(tile)/groute.stamp $(tile_backend)
 $(tile)/route.stamp: private THREADS = 8

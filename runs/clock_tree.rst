@@ -653,3 +653,148 @@ was ``so_data[0]``, on the RTL before the select copies of DR-26. The
 estimate's insertion stays over the 600 ps target, and the tile's own spread
 of 70 ps, and 116 ps over all its registers, leaves the hierarchy's 100 ps
 out of reach until the tile's tree is rebuilt (doc/spec.rst, clock budget).
+
+
+Tile, designed tree
+-------------------
+
+The 38 late registers of ``u_update`` hang on six leaves of the age gate
+``g_age_gate[1]``. On the routed tile (``build/kfdp_tile/final.odb`` with the
+sign-off SPEF at SS) the clock pin of ``u_sxx_line.g_stage[0].value[14]``
+switches at 395.6 ps, against 301.8 ps for ``g_stage[1].value[14]`` on a
+leaf of ``g_age_gate[3]``. Its path carries five chain buffers, three at the
+input of the level-2 buffer ``clkbuf_2_2__f_g_age_gate[1]`` and two at the
+input of the leaf ``clkbuf_leaf_7`` below it. That level-2 buffer drives six
+leaf buffers and also one register (``g_stage[0].value[0]``), so the leaf
+balancing took it for a leaf of one register at 243.7 ps and gave it three
+buffers. The six leaves below it had their own chains of two buffers for
+their arrival of about 278 ps, and got both delays. The stage's database
+(``build/kfdp_tile/cts.odb``) holds the same cells on that path, at 420.4 ps
+with placement parasitics, so the ``cts`` stage caused the detour and the
+later stages added nothing to it. It was the only buffer of the tile's tree
+that clocked registers beside other buffers.
+
+Two more causes held the spread of the other registers at about 55 ps:
+
+* The entry gate's tree (``tile_clk``, 1,798 registers) ended at 331.5 to
+  348.0 ps, while no leaf of another gated tree came later than 312.3 ps, so
+  it set the window alone. It has four H-tree levels of BUFx12 below its
+  root and BUFx8 leaves.
+* One BUFx4 in a chain took 22 to 23 ps where the balancing counted 20 ps.
+  With whole buffers the chained leaves landed from 10 ps before to 23 ps
+  after their target, and the four-buffer chains 20.5 ps after it on
+  average.
+
+The chains did not load the branches they hung on, because leaves without
+a chain moved by 0.3 ps on average when the first round's chains went in.
+
+Fix
+~~~
+
+The tree builder gets BUFx16f beside the other buffers, at the root and on
+the H-tree levels, with BUFx12 as its sink buffer
+(``flow/kfdp_tile/backend.tcl``). The tile then has 747 leaves instead of
+867, and the entry gate's leaves end at 305.1 to 319.6 ps with the same four
+levels. The tile balances its leaves in ``flow/kfdp_tile/clock_leaves.tcl``:
+
+* A tree buffer that clocks registers beside other buffers hands its
+  registers to a BUFx8 of their own before they get a chain. The final tree
+  has no such buffer.
+* Each leaf's earliest register is brought to no earlier than a target 22 ps
+  below the latest register. The earliest register is taken, not the mean,
+  because the leaves of the small gated trees spread their registers over
+  up to 12 ps.
+* Chains mix BUFx4 and BUFx3, whose stages measured 22.7 and 15.0 ps at SS,
+  and take the shortest mix that gives the delay needed. A leaf then lands
+  at most about one BUFx3 stage after the target and never before it.
+* Two more rounds time the tree again, with the stage delays fitted to the
+  first round's chains, and rebuild every chain whose leaf landed outside
+  that band.
+
+The trials of the new balancing ran with a ``flow/scripts/cts.tcl`` that
+passes the level's ``tree_options`` to the builder and sources the level's
+``clock_leaves.tcl`` in place of its own balancing loop.
+
+The window of 22 ps is set by the fast corner. The chains' delay is nearly
+all cell delay and shrinks more at FF than the entry gate's tree, whose
+long wires do not, so a trial with a 34 ps window read 38.6 ps at SS and
+27.8 ps at FF, over the tile's 25 ps share there. A 28 ps window read
+31.8 ps at SS and 23.6 ps at FF. The 22 ps window keeps 4 ps of the FF
+share for what routing changes. The final trial's log::
+
+    leaf balancing, round 0, clk: 747 leaves, registers from 208.8 to 319.8 ps, target 297.8 ps, stages 23.0 and 15.0 ps
+    leaf balancing, round 0: 1508 buffers placed, 0 chains rebuilt, 0 leaves split
+    leaf balancing, round 1, clk: 747 leaves, registers from 289.4 to 319.8 ps, target 297.8 ps, stages 22.7 and 15.0 ps
+    leaf balancing, round 1: 254 buffers placed, 95 chains rebuilt, 0 leaves split
+    leaf balancing, round 2, clk: 747 leaves, registers from 294.8 to 319.8 ps, target 297.8 ps, stages 22.7 and 15.0 ps
+    leaf balancing, round 2: 6 buffers placed, 2 chains rebuilt, 0 leaves split
+
+Other changes were tried on the tree alone and left out:
+
+=========================================== ======= ======================
+Tree, before balancing                      Leaves  Latest leaf
+=========================================== ======= ======================
+BUFx12 and BUFx8, as built                  867     348.0 ps
+``-sink_clustering_size 16``, 40 um         601     347.3 ps
+sink buffer BUFx12                          747     347.3 ps
+BUFx16f, and so BUFx16f leaves              595     315.5 ps
+BUFx16f, sink buffer BUFx12 (final)         747     319.6 ps
+=========================================== ======= ======================
+
+With BUFx16f leaves the entry gate's leaves spread from 285.6 to 315.5 ps,
+twice as wide as with BUFx12 leaves. BUFx12 in place of BUFx8 on the 87
+latest entry leaves of the first tree moved them 1.7 ps later, because their
+inputs load the level above. A target at the mean was not tried, since a
+chain can only delay a leaf and the entry gate's leaves lie 43 to 60 ps
+after the registers' mean of 288.1 ps on that tree. ``-balance_levels`` and
+``-delay_buffer_derate`` were not tried either, because the builder's own
+latency balancing is off and the sinks are clustered in one level.
+
+Results
+~~~~~~~
+
+Both trials ran the ``cts`` stage on ``build/kfdp_tile/placed.odb`` in a
+separate build folder, each with its own copy of the flow. The trial of the
+current settings repeats the build's log line for line. Arrivals are read
+on each stage's output database, after its repair and detailed placement,
+with placement parasitics, at all 7,266 register clock pins, as the mean of
+the early and late arrival (late arrivals in brackets):
+
+================================ ======================= =======================
+Figure                           Current settings        Final settings
+================================ ======================= =======================
+SS, minimum and 1st percentile   296.2 and 299.8 ps      294.2 and 295.3 ps
+SS, mean                         321.1 ps                306.0 ps
+SS, 99th percentile and maximum  347.4 and 397.8 ps      317.3 and 319.8 ps
+SS, spread                       101.6 ps (107.0 ps)     25.6 ps (29.0 ps)
+FF, minimum, mean and maximum    167.1, 182.0, 224.7 ps  167.7, 176.8, 188.3 ps
+FF, spread                       57.6 ps (61.1 ps)       20.6 ps (22.8 ps)
+leaves                           867                     747
+chain buffers                    1,177 BUFx4             662 BUFx4, 880 BUFx3
+clock buffer area                324.3 um2               391.8 um2
+hold buffers                     4,334                   4,411
+setup after repair, TNS          -5.6 ps, -41.0 ps       -8.4 ps, -47.8 ps
+hold after repair                +4.1 ps                 +4.5 ps
+stage runtime                    498 s                   515 s
+================================ ======================= =======================
+
+The spread at SS meets the tile's 40 ps share and the spread at FF its
+25 ps share. The mean arrival fell by 15 ps at SS and 5 ps at FF, against
+the current tree that gave 293 ps and 169 ps routed. The final settings ran
+twice with the same figures (545 s and 515 s). The
+runtimes were read while other sessions ran on the machine.
+
+After repair the worst setup path of the final trial runs from
+``u_broadcast/scale[23]``, at 311.2 ps behind a chain of five buffers on a
+leaf of ``g_gate[20]``, to ``u_update/rxx_partial_10[32]`` at 302.2 ps. The
+chain lies on the launching clock path alone, so its 113 ps take the 5%
+late derate, about 6 ps of this path's setup. The current tree's worst path
+(-5.6 ps) runs from the multiplier pool to ``u_update``. The tree buffers
+and chains take 67.5 um2 more, and the clock power of the wider buffers was
+not estimated.
+
+Neither trial ran the global route, the detailed route, the ECO or
+sign-off, so the tile's routed spread and insertion, the flat timing over
+both levels and the skew at the top are not known for the new tree. The
+tile's abstract and the top's balance of its tiles still use the insertion
+of the routed tile of commit 711c845.

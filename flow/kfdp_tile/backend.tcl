@@ -1,13 +1,23 @@
 # clock tree
-# LVT buffers, the flops' own flavour, with the widest at the root and at the entry gate
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root BUFx12_ASAP7_75t_L
+# LVT buffers, the flops' own flavour. BUFx16f at the root and on the H-tree levels, with BUFx12
+# as the sink buffer, ends the entry gate's tree about 28 ps sooner than BUFx12 and BUFx8 did.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root BUFx16f_ASAP7_75t_L
+set tree_options {-sink_clustering_buffer BUFx12_ASAP7_75t_L}
 
-# One BUFx4 with its short wire takes about 20 ps at the slow corner, the step of the leaf
-# balancing, which leaves the latest 40 ps of leaves as they are.
+# leaf balancing
+# Stage delays at the slow corner as the first round's chains measured them. BUFx3 is the faster
+# stage of the two, so chains of both come within a few ps of any delay over 15 ps. The window
+# is held well inside the tile's 40 ps because chains gain more than the wire-heavy entry tree at
+# the fast corner, where the tile's share is 25 ps. A 34 ps window read 27.8 ps there.
 set skew_buffer BUFx4_ASAP7_75t_L
-set skew_step 20.0
-set skew_slack 40.0
+set skew_step 23.0
+set skew_short_buffer BUFx3_ASAP7_75t_L
+set skew_short_step 15.0
+set skew_slack 22.0
+set skew_tolerance 2.0
+set skew_rounds 3
+set leaf_split_buffer BUFx8_ASAP7_75t_L
 
 # repair
 # Hold inside the tile reads a few ps worse in flat timing at the top than alone, so the tile

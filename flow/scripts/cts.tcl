@@ -30,8 +30,11 @@ if {[file exists $level_clock]} {
 # and the leaves are balanced below. Its dummy loads are left out too, because they crowded the
 # broadcast registers' corner of the tile.
 repair_clock_inverters
+if {![info exists tree_options]} {
+  set tree_options {}
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_clustering_enable \
-  -repair_clock_nets -no_insertion_delay -dont_use_dummy_load
+  -repair_clock_nets -no_insertion_delay -dont_use_dummy_load {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -87,31 +90,37 @@ proc delay_input {inst count cell round} {
   $pin connect $input
 }
 
-# The target is set in the first round, so that a leaf that a chain made later than the latest
-# does not raise it for the second.
-set block [ord::get_db_block]
-set targets {}
-for {set round 0} {$round < 2} {incr round} {
-  set added 0
-  dict for {clock leaves} [leaf_arrivals] {
-    set latest [tcl::mathfunc::max {*}[dict values $leaves]]
-    set earliest [tcl::mathfunc::min {*}[dict values $leaves]]
-    puts [format "leaf balancing, round %d, %s: %d leaves from %.1f to %.1f ps" $round $clock \
-      [dict size $leaves] $earliest $latest]
-    if {![dict exists $targets $clock]} {
-      dict set targets $clock [expr {$latest - $skew_slack}]
-    }
-    dict for {inst arrival} $leaves {
-      set count [expr {int(([dict get $targets $clock] - $arrival) / $skew_step + 0.5)}]
-      if {$count > 0} {
-        delay_input $inst $count $skew_buffer $round
-        incr added $count
+# A level can balance its leaves its own way.
+set level_leaves $::env(FLOW_DIR)/$::env(LEVEL)/clock_leaves.tcl
+if {[file exists $level_leaves]} {
+  source $level_leaves
+} else {
+  # The target is set in the first round, so that a leaf that a chain made later than the latest
+  # does not raise it for the second.
+  set block [ord::get_db_block]
+  set targets {}
+  for {set round 0} {$round < 2} {incr round} {
+    set added 0
+    dict for {clock leaves} [leaf_arrivals] {
+      set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+      set earliest [tcl::mathfunc::min {*}[dict values $leaves]]
+      puts [format "leaf balancing, round %d, %s: %d leaves from %.1f to %.1f ps" $round $clock \
+        [dict size $leaves] $earliest $latest]
+      if {![dict exists $targets $clock]} {
+        dict set targets $clock [expr {$latest - $skew_slack}]
+      }
+      dict for {inst arrival} $leaves {
+        set count [expr {int(([dict get $targets $clock] - $arrival) / $skew_step + 0.5)}]
+        if {$count > 0} {
+          delay_input $inst $count $skew_buffer $round
+          incr added $count
+        }
       }
     }
+    puts "leaf balancing, round $round: $added buffers"
+    if {$added == 0} break
+    estimate_parasitics -placement
   }
-  puts "leaf balancing, round $round: $added buffers"
-  if {$added == 0} break
-  estimate_parasitics -placement
 }
 
 # chains by leaf
