@@ -543,6 +543,38 @@ Skew, inside a tile                40      25      70 to 116    the tile's share
 Skew over both levels              100     62                   sum of the three above
 ================================== ======= ======= ============ ==========================================
 
+Tile boundary budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The tile's constraints count every port budget from the mean clock arrival
+of its registers, and a cycle leaves 915 ps after the 28 ps setup
+uncertainty. The budgets below are what the tile leaves outside its pins at
+SS. The top's registers may be clocked up to 60 ps after the tile's, half
+the skew target, and each budget carries that.
+
+======================== ======== ===============================================================
+Ports                    Budget   Outside the pin
+======================== ======== ===============================================================
+``pkt_*``, ``bc_*``      377 ps   clock to output of a feeder register (about 60 ps), up to
+                                  250 ps of buffered spine wire, 60 ps of skew
+``tile_en``, ``rst_n``   283 ps   clock to output of the copy beside the pin (DR-2), its
+                                  inverter and pin wire (about 100 ps), 60 ps of skew, and the
+                                  entry gate's clock, which runs about 90 ps ahead of the
+                                  registers
+``res_*``                377 ps   up to 250 ps of buffered spine wire to the feeders' result
+                                  registers, their setup, 60 ps of skew
+======================== ======== ===============================================================
+
+Hold has no allowance at the pins (``-min 0``). The top repairs hold on the
+paths into and out of the tiles against the tiles' Liberty views, which carry
+one clock latency for each tile, so a miss at the boundary comes from the
+skew between the tile's registers and the top's that the views do not show.
+Flat timing on commit 711c845 read such a miss of 24.5 ps out of
+``u_tile_2``, whose result register was clocked at 583 ps and the east
+feeder's at 735 ps, and 35.1 ps of setup into ``u_tile_7/tile_en`` from a
+stall copy placed 177 um from the pin. The clock budget above and the copy at
+the pin close both.
+
 Sizes and margins
 -----------------
 
