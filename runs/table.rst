@@ -40,6 +40,9 @@ top, same                      clock tree          -37.9    -94       -99.8    n
 top, same                      global route        n/a      n/a       n/a      16,063   n/a  stopped, overflow   routing.rst
 top, stage with ring entries   detailed placement  -32.3    -39       n/a      8,619 q  n/a  127,996 cells,59.6% placement.rst
 top, same, spread 95 um        detailed placement  -32.3    -39       n/a      24,910 q n/a  126,234 cells,59.5% placement.rst
+top, designed tree (trial)     clock tree          -124.7   -25,940   -32.9    n/a      n/a  13,825 hold buffers clock_tree.rst
+top, scan by port (trial)      resize              -241.2   n/a       n/a      n/a      n/a  15,817 repair bufs  scan_stitch.rst
+tile, designed leaves (trial)  clock tree          -8.4     -47.8     +4.5     n/a      n/a  4,411 hold buffers  clock_tree.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
