@@ -12,9 +12,10 @@ doc/spec.rst.
 
 The block is not signed off. ``make signoff`` on commit 711c845 ended in
 SIGNOFF PASS for ``kfdp_tile`` and in SIGNOFF OPEN for ``kfdp_top``, whose
-open checks are listed under Open items below. The clock tree, the output
-stage, the scan stitch and the power grid of the top are being redesigned.
-Every figure in these notes therefore comes from that run, on the layout
+open checks are listed under Open items below. The top's clock
+distribution, output stage, scan stitch and power grid, and the tile's clock
+tree, have since been redesigned in the flow, and the next layout is built
+with them. Every figure in these notes comes from that run, on the layout
 built by the flow of commit 89c05f5, unless another run is named, and will
 change with the next layout.
 
@@ -233,24 +234,21 @@ fast corner, nor any peak or dynamic current, has been computed.
 Bump sites and IR drop
 ----------------------
 
-On the layout of that run the top's grid is a mesh on M7 to M9 over the
-whole block, fed from M9 straps of 1.6 um at a 50 um pitch, as
-flow/kfdp_top/pdn.tcl of commit 711c845 builds it. The block expects a bump
-on every 50 um of each M9 strap, offset by half a pitch between the two
-nets. A bump's 16 um pad covers that length of its strap. The grid and its
-bump sites are being redesigned, so the sites below will move.
+The grid of the next layout (flow/kfdp_top/pdn.tcl, commit 7d6d807) is fed
+from an array of 110 VDD and 108 VSS bumps, centred on the die and symmetric
+about both axes, on sites 25.2 um apart in x and 23.53 um in y, every other
+site a bump and each column one net. VDD bumps lie 38.1 um from the west and
+east edges and 11.8 um from the south and north edges, VSS bumps 12.9 um and
+35.3 um. Each bump's 16 um pad covers three 2 um M9 straps of its net, and
+the pieces of M9 under the pads are the block's only VDD and VSS pins.
+flow/kfdp_top/power_sources.tcl writes them, a point every 4 um along each
+piece, into signoff/kfdp_top.power.toml, which the static IR check takes as
+its ideal sources, and ``make check-power-sources`` holds that file to the
+pdn stage. Any drop in the package or in a chip grid above the sites is
+outside the block's budget.
 
-====== ======= ===================================== =====================================
-Net    Sites   x (um)                                y (um)
-====== ======= ===================================== =====================================
-VDD    99      35.54 + 50 i, i = 0 to 10             10.53 + 50 j, j = 0 to 8
-VSS    108     10.54 + 50 i, i = 0 to 11             35.53 + 50 j, j = 0 to 8
-====== ======= ===================================== =====================================
-
-The sites are written to build/kfdp_top/reports/bumps.txt, five points 4 um
-apart along each pad, and signoff/kfdp_top.toml takes those points as the
-ideal sources of the static IR check. Any drop in the package or in a chip
-grid above the sites is outside the block's budget.
+The layout of the 711c845 run had 99 VDD and 108 VSS bump sites on 1.6 um
+M9 straps at a 50 um pitch, offset from the die's centre.
 
 The specification allows a static drop of 3% per rail. Because a tile's
 cells are fed through the tile's own grid from the top's mesh, the drops of
@@ -260,8 +258,10 @@ kfdp_tile.limits.toml). The derivation is in doc/spec.rst. At the workload
 the tile read 0.19% on VDD and 0.16% on VSS. The top read 7.52% on VDD
 (52.6 mV) at the broadcast table's SRAM ``u_coef.u_bcast/u_table/u_macro``,
 32 um east of the last VDD bump column, and 5.42% on VSS (37.9 mV), against
-the 2.0% that the limits of that run allowed. The top misses its share
-until the grid is redesigned.
+the 2.0% that the limits of that run allowed. With the new grid carried onto
+that layout, OpenROAD's ``analyze_power_grid`` estimated 0.58% on VDD and
+0.54% on VSS (runs/ir_drop.rst). Sign-off's IR check has not yet run on a
+layout built with the new grid.
 
 Tile abstract
 -------------
