@@ -425,6 +425,21 @@ proc assign_taps {} {
     }
   }
   puts "clock taps: $direct registers on the taps' register buffers, $clones gate clones"
+
+  # The register port's clock and any gate on it get trees of their own from the builder.
+  set port_net [[$block findBTerm cfg_clk] getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set port_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  lappend ::tree_roots [$port_net getName]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {[lsearch -exact $::tree_roots [$gated getName]] < 0} {
+      lappend ::tree_roots [$gated getName]
+    }
+  }
 }
 
 # The trunk's nets are held from the stage's repair, so that no long-wire buffer takes them on a
