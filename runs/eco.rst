@@ -348,6 +348,7 @@ min, to land the session, at a peak of 19.6 GB. So whether the buffered
 route reaches zero, and what hold reads on its extraction, is still not
 seen.
 
-The stage that this would become, with the threshold swaps, then the hold
-buffers, then a full global and detailed route, is on branch ``hold-eco``
-as ``flow/kfdp_top/eco.tcl``; it has not run in the build.
+A draft of the stage that this would become, with the threshold swaps, then
+the hold buffers, then a full global and detailed route, was written outside
+the repository and has not run in the build; the scripted hold stage that
+replaces it is recorded below.

@@ -351,10 +351,11 @@ as in the DR-24 trial and misses the ``so_data`` budget again; the output
 unit needs a layout in two dimensions, or a change of its structure, which
 has not been made.
 
-Output head register (branch out-head, commit 9c09c8f, not in the flow)
--------------------------------------------------------------------------
+Output head register (trial outside the flow)
+---------------------------------------------
 
-The output unit's change of structure was tried on its own branch. The
+The output unit's change of structure was tried in a separate checkout whose
+RTL never reached the repository. The
 presented beat comes from a head register that drives ``so_data`` with no
 logic behind it, and a spare register holds a second beat; the
 multiplexer at the port between two registers that took turns, and its
