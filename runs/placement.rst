@@ -393,3 +393,31 @@ merged: with the clock tree it is worse than the RTL of DR-24.
 Registers at the east end for the head and the spare alone would put no
 more wires across the spine than ``so_data`` does now; that has not been
 tried.
+
+Port select copies (DR-26)
+--------------------------
+
+With the sixteen select copies of DR-26, the resize stage of this build
+(``make place-top`` on commit 87bf786, new power grid and scan stitch) ended
+its setup repair at -120.1 ps on ``so_data[8]`` (TNS -23.7 ns, 502
+endpoints), against -156.5 ps for the single pointer in the DR-24 trial. The
+path read on the stage's database shows why the copies did not close it::
+
+    u_output/out_select[0]$_SDFFE_PN0P_/QN   45.3   45.3   at (343.9, 196.8) um
+    ...
+    u_output/_14539_/Y (AOI21x1)             36.8  282.1
+    wire9069/Y (BUFx12)                      54.9  337.0
+    wire9063/Y (BUFx12f)                    224.0  561.0
+    so_data[8] (out)                               611.6   against 491.0
+
+The placer put the copies among the two output registers, whose 1,024 flops
+spread from x = 185 to 489 um along the spine, so the multiplexer's output
+still crosses to the east edge on a long wire. A trial moved each bit's
+multiplexer and both of its registers beside the bit's pin, and each copy
+to the middle of its group, on the scan stitch database, then ran the
+resize stage on it in a separate folder. Setup repair then ended at
+-271.1 ps on ``so_data[44]`` with 2,027 failing endpoints, because the
+buffers that synthesis put on each copy's fanout stayed in the spine and
+the select went there and back (wire buffers from 57 to 613 ps before the
+AND gate). The output stage has to be placed at the east edge before global
+placement, with its buffers, which has not been done.
