@@ -419,5 +419,27 @@ resize stage on it in a separate folder. Setup repair then ended at
 -271.1 ps on ``so_data[44]`` with 2,027 failing endpoints, because the
 buffers that synthesis put on each copy's fanout stayed in the spine and
 the select went there and back (wire buffers from 57 to 613 ps before the
-AND gate). The output stage has to be placed at the east edge before global
-placement, with its buffers, which has not been done.
+AND gate).
+
+A second trial held the same cells beside the pins from the pins stage on
+(status FIRM on this build's ``pins.odb``), so that global placement put the
+copies' buffers and the rest of the output unit around them, released them
+before the resize stage, and ran the global placement, scan stitch and resize
+stages on it in a separate folder. A quick global route of two congestion
+rounds (``scripts/congestion.tcl``) was run on both resize databases:
+
+=============================== ==================== ===================
+Figure at the resize stage      Placed by the placer Held at the pins
+=============================== ==================== ===================
+setup after repair              -120.1 ps, 502 ends  +0.2 ps, 0 ends
+setup before repair             -463.8 ps            -423.4 ps
+quick global route overflow     1,587                1,218
+wire length                     2.574 m              2.571 m
+=============================== ==================== ===================
+
+The worst endpoint before repair is ``u_regs/prof_addr[1]`` in both, and
+after the stage's repair the held stage's worst was an output register's D
+pin (``g_out[1].beat[122]``), whose ring read now crosses the spine instead.
+``flow/kfdp_top/pins.tcl`` now holds the output stage at the pins and the
+top's resize step releases it. This build was placed without it, and the
+stage has not yet run past resize in the flow.

@@ -84,6 +84,15 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus PLACED
 }
 
+# output stage
+# The output stage's cells were held beside the so_data pins through global placement, and from
+# here on they are placed like the rest.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match u_output/* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # stall decision copies
 # Each tile's copy of the stall decision register stands at the tile's tile_en pin, with the
 # inverter behind its QN, so that the enable leaves on a short wire and the clock tree clocks the
