@@ -229,9 +229,11 @@ $(top)/groute.stamp: flow/kfdp_top/groute.tcl $(top)/cts.stamp $(top_backend)
 $(top)/groute.stamp: private THREADS = 8
 $(top)/route.stamp: flow/scripts/droute.tcl $(top)/groute.stamp $(top_backend)
 $(top)/route.stamp: private THREADS = 14
-# The top's last misses are mended by threshold swaps on the routed database, which keep every
-# cell's footprint and pins and so need no placement or routing.
-$(top)/eco.stamp: flow/kfdp_top/eco.tcl $(top)/route.stamp $(top_backend) flow/scripts/extract.tcl
+# The top's last misses are mended on the routed database by threshold swaps, which keep every
+# cell's footprint and pins, and then by hold buffers, which are placed and routed again.
+$(top)/eco.stamp: flow/kfdp_top/eco.tcl $(top)/route.stamp $(top_backend) flow/scripts/extract.tcl \
+  flow/kfdp_top/eco_hold.tcl
+$(top)/eco.stamp: private THREADS = 6
 $(top)/final.stamp: flow/scripts/final.tcl $(top)/eco.stamp $(top_backend)
 $(top)/cts.stamp $(top)/groute.stamp $(top)/route.stamp $(top)/eco.stamp $(top)/final.stamp: \
   private export FAST_LIB_FILES = $(call liberty,kfdp_top,BC)

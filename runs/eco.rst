@@ -352,3 +352,115 @@ A draft of the stage that this would become, with the threshold swaps, then
 the hold buffers, then a full global and detailed route, was written outside
 the repository and has not run in the build; the scripted hold stage that
 replaces it is recorded below.
+
+Hold buffers in the ECO stage
+-----------------------------
+
+``flow/kfdp_top/eco_hold.tcl`` puts the hold buffers of the trial above
+into the ECO stage. ``flow/kfdp_top/eco.tcl`` sources it after the
+threshold swaps, so it times on the same extraction of the routed input.
+It runs these steps:
+
+1. Clock nets lose their non-default rule, as on the tile (the routed top
+   carries none, so ``reports/eco_hold_ndr_nets.txt`` is empty), and global
+   routing starts in incremental mode.
+2. Each round puts an RVT BUFx2 in front of every register or macro pin
+   under the hold target at either corner whose setup slack at SS leaves
+   room for it, and times the design again.
+3. Fill is removed and the buffers are legalized with every other cell
+   locked. The changed nets lose their wires and the incremental global
+   route ends.
+4. Pin access runs once, and detailed routing (``-no_pin_access``) gets a
+   limited number of passes. When the router stops with DRT-1231, the wire
+   of the net on each pin that it names is removed and the route starts
+   again. After the last retry, or with violations left, every signal wire
+   is removed and the design is routed again on the guides that the global
+   router left, without a new global route.
+5. Antenna repair follows, then a check that every net is routed, and fill.
+   The stage fails if the router's report holds any violation.
+
+====================================== ==============
+Setting                                Value
+====================================== ==============
+hold target, either corner             +3.0 ps
+setup slack at SS that a buffer needs  40 ps
+buffer rounds                          at most 6
+incremental routing passes             12
+DRT-1231 retries for each route        3
+antenna rounds                         at most 3
+====================================== ==============
+
+The top's ``eco`` rule in the Makefile now depends on ``eco_hold.tcl`` and
+runs on 6 threads. Pin access runs apart from the routes because it takes
+22 minutes on the top and a retry changes no cell.
+
+Run on the routed top
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage ran outside the build on a copy of ``route.odb`` from the route
+stage of the flow of commit 89c05f5, with the scripts of commit 807f837
+and this stage, in the environment of the Makefile's stage recipe, at 6
+threads. Extraction and the threshold swaps took 10.7 minutes and made the
+same 3,847 swaps as before. The buffer rounds, on pin loads:
+
+===== ================= ======== ================= =================
+Round Pins under +3 ps  Buffers  Hold at SS after  Hold at FF after
+===== ================= ======== ================= =================
+0     4,464             4,464    -16.7 ps          -32.7 ps
+1     1,803             1,803    +3.2 ps           -21.6 ps
+2     409               409      +3.2 ps           -10.4 ps
+3     22                22       +3.2 ps           +0.7 ps
+4     1                 1        +3.2 ps           +3.0 ps
+5     0                 0        +3.2 ps           +3.0 ps
+===== ================= ======== ================= =================
+
+No pin was left for its setup slack, and setup stayed at -270.6 ps (SS).
+The 6,699 buffers were legalized without a failure (largest move 7.6 um),
+and 10,891 nets lost their wires. Pin access found an access point for
+every pin (``#stdCellPinNoAp = 0``). The router then stopped twice:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_output/g_ring\[0\].entry\[87\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_feeder_west/g_lane\[0\].u_lane/result_q\[81\]$_DFF_P_/SE does not have access point
+
+======= ======== ======================== ==========================================
+Attempt Time     Violations after passes  End
+======= ======== ======================== ==========================================
+1       1,448 s  none finished            DRT-1231 at 60% of the first pass (5,956)
+2       3,317 s  15,754, 7,911            DRT-1231 at 10% of the third pass (7,912)
+3       2,088 s  17,732                   stopped by hand at 10% of the second pass
+======= ======== ======================== ==========================================
+
+Both pins are SE inputs of scan flops, on nets of the scan-enable tree
+(``scan_en_buffered_tree_0_356_net``, ``scan_en_buffered_tree_0_341_net``)
+that kept their wires, and the retry removed those wires. A retry starts
+again from the first pass, because the router writes its wires to the
+database only when it ends. For comparison, the route stage's full route
+left 51,007 and 7,863 violations after its first two passes and reached
+zero after its eighth. At 10% of their first pass the three attempts had
+422, 6,378 and 8,334 violations, so a route after a stop in the same
+session starts worse. Why was not found.
+
+The incremental route did not converge in this run. It was stopped after
+2 h 29 min of the stage (8,941 s), so neither the fallback, antenna repair,
+fill and the final check nor timing on an extraction of the buffered top
+were reached. The ECO stage's figures below are those of its summary on
+the extraction of the routed input:
+
+==================== ================ ====================
+Figure               ECO stage        With hold buffers
+==================== ================ ====================
+hold at SS           -45.8 ps         +3.2 ps (pin loads)
+hold at FF           -43.3 ps         +3.0 ps (pin loads)
+setup at SS          -270.6 ps        -270.6 ps (pin loads)
+routing violations   0                not converged
+==================== ================ ====================
+
+The run used a stage that failed after four retries in all. The limit now
+applies to each route, and an incremental route that reaches it falls
+back to the full route. That logic was checked only on the flow's small
+``gcd`` example with DRT-1231 raised by hand four times, where the full
+route on the kept guides of 404 signal nets ended at zero violations in
+four passes. Sign-off, the shift mode and the clock wires' shapes were not
+checked on any database of this stage.

@@ -3,10 +3,10 @@ open_corners
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 
-# The top's ECO on its routed database swaps cells between threshold flavours of one cell, which
-# keep footprint and pins, so nothing is placed or routed again. Fixes that need new cells, such
-# as hold buffers, are not made here. OpenROAD's repair_timing with only its threshold move
-# crashed in repairSetup_Legacy on the routed tile, so the swaps are chosen here.
+# The top's ECO on its routed database first swaps cells between threshold flavours of one cell,
+# which keep footprint and pins. OpenROAD's repair_timing with only its threshold move crashed in
+# repairSetup_Legacy on the routed tile, so the swaps are chosen here. Hold buffers, which are
+# placed and routed, follow in eco_hold.tcl.
 
 # net names
 # Nets named like their buffers read back from a SPEF as pins of those buffers, so they take the
@@ -327,5 +327,7 @@ foreach change $changes {
   puts $file [join $change "  "]
 }
 close $file
+
+source $::env(FLOW_DIR)/kfdp_top/eco_hold.tcl
 file delete $spef
 save_stage
