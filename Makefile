@@ -507,26 +507,27 @@ check-floorplan-final:
 	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # idle power
-# The ratio is taken on the final netlists of both levels. TOP_SPEF and TILE_SPEF name the typical
-# corner's extracted parasitics from a signoff run of each level, and may be left empty. The
+# The ratio is taken on the final netlists of both levels with the extraction of each level's
+# sign-off run, the tile's read onto every tile instance. The platform has one set of extraction
+# rules, so signoff writes one extraction under the name of each corner, TT among them. The
 # gate-level build alone takes about 50 minutes and 7 GB on three threads.
 .PHONY: idle-power
 POWER_THREADS = 3
-TOP_SPEF ?=
-TILE_SPEF ?=
+TOP_SPEF ?= $(BUILD)/signoff/kfdp_top/parasitics/TT.spef
+TILE_SPEF ?= $(BUILD)/signoff/kfdp_tile/parasitics/TT.spef
+POWER_OUT ?= $(BUILD)/power
 
-idle-power: $(top)/final.v $(tile)/final.v
-	$(PYTHON) scripts/idle_power.py --top-netlist $(top)/final.v --tile-netlist $(tile)/final.v \
-	  $(if $(TOP_SPEF),--top-spef $(TOP_SPEF)) $(if $(TILE_SPEF),--tile-spef $(TILE_SPEF)) \
-	  --threads $(POWER_THREADS) --out $(BUILD)/power
+idle-power: $(TOP_NETLIST) $(TILE_NETLIST)
+	$(PYTHON) scripts/idle_power.py --top-netlist '$(TOP_NETLIST)' --tile-netlist '$(TILE_NETLIST)' \
+	  --top-spef '$(TOP_SPEF)' --tile-spef '$(TILE_SPEF)' --threads $(POWER_THREADS) --out $(POWER_OUT)
 
 # sign-off
 # Each level's run goes to signoff's own folder, where the top's check of its levels finds the
 # tile's. make signoff first builds both levels to GDS with their hand-off views, so that nothing
 # below builds a stage. Then it runs each level's run and each own script as a verdict target,
 # SIGNOFF_SLOTS at a time, each with its log in build/verdicts/: the tile's run before the top's,
-# flat timing and clock arrivals after both, since they read the runs' parasitics, and the
-# scripts that read only the final netlists beside the runs. Both runs record their figures in
+# flat timing, clock arrivals and idle power after both, since they read the runs' parasitics, and
+# the scripts that read only the final netlists beside the runs. Both runs record their figures in
 # runs/signoff.csv. make signoff fails if any run or script fails, and lists each one.
 .PHONY: signoff signoff-tile signoff-top
 SIGNOFF_SLOTS = 2
@@ -550,7 +551,7 @@ $(verdict_targets): verdict-%:
 	  echo "signoff: $* failed $$(date -u +%H:%M:%S), see $(verdicts)/$*.log"; \
 	fi
 verdict-signoff-top: verdict-signoff-tile
-verdict-flat-timing verdict-clock-tree: verdict-signoff-tile verdict-signoff-top
+verdict-flat-timing verdict-clock-tree verdict-idle-power: verdict-signoff-tile verdict-signoff-top
 
 signoff:
 	@rm -rf $(verdicts)

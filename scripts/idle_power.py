@@ -441,6 +441,14 @@ def pin_dump(source, target, modules):
 
 
 # power
+def parasitic_annotation(log):
+    found = re.search(r"^parasitic annotation: (\d+) unannotated drivers, (\d+) of them without loads,\s+(\d+) with "
+                      r"loads, (\d+) partially annotated$", open(log, errors="replace").read(), re.M)
+    if not found:
+        return None
+    return dict(zip(("unannotated", "unloaded", "loaded", "partial"), (int(value) for value in found.groups())))
+
+
 def power(label, out, run_name, libraries, netlists, vcd, scope, spef, timeout):
     env = dict(os.environ)
     env.update({
@@ -449,14 +457,25 @@ def power(label, out, run_name, libraries, netlists, vcd, scope, spef, timeout):
         "POWER_TOP": TOP,
         "POWER_TILE": TILE,
         "POWER_SDC": str(need(SDC, "constraints")),
-        "POWER_TOP_SPEF": str(spef[0]) if spef else "",
-        "POWER_TILE_SPEF": str(spef[1]) if spef else "",
+        "POWER_TOP_SPEF": str(spef[0]),
+        "POWER_TILE_SPEF": str(spef[1]),
         "POWER_VCD": str(vcd),
         "POWER_SCOPE": scope,
     })
     log = out / f"power_{run_name}.log"
-    run(label, ["sta", "-no_init", "-exit", str(TCL)], log, timeout, env=env)
+    try:
+        run(label, ["sta", "-no_init", "-exit", str(TCL)], log, timeout, env=env)
+    except Failure as failure:
+        annotation = parasitic_annotation(log)
+        if annotation and (annotation["loaded"] or annotation["partial"]):
+            examples = re.findall(r"^unannotated driver with loads: (.*)$", open(log, errors="replace").read(), re.M)
+            raise Failure(f"{label}: the SPEF files leave {annotation['loaded']} drivers with loads unannotated and "
+                          f"{annotation['partial']} partially annotated, see {log}\n" + "\n".join(examples))
+        raise failure
     text = open(log, errors="replace").read()
+    annotation = parasitic_annotation(log)
+    if not annotation:
+        raise Failure(f"{label}: no parasitic annotation counts in {log}")
     if "power report done" not in text:
         raise Failure(f"{label}: the power report did not finish, see {log}")
     errors = re.findall(r"^Error.*$", text, re.M)
@@ -492,15 +511,15 @@ def power(label, out, run_name, libraries, netlists, vcd, scope, spef, timeout):
     cells = total - macro - groups["Pad"][3]
     return {"pins": pins, "annotated": annotated, "share": share, "total_w": total,
             "macro_w": macro, "cells_w": cells, "groups_w": groups, "macro_instances": len(instances),
-            "parasitics": "read" if spef else "none"}
+            "parasitics": annotation}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Idle to workload standard-cell power on the gate-level netlists.")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--tile-netlist", required=True)
-    parser.add_argument("--top-spef")
-    parser.add_argument("--tile-spef")
+    parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--tile-spef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--limit", type=float, default=LIMIT)
@@ -514,11 +533,7 @@ def main():
     (out / "idle_power.json").unlink(missing_ok=True)
     try:
         netlists = [need(args.top_netlist, "top netlist").resolve(), need(args.tile_netlist, "tile netlist").resolve()]
-        if bool(args.top_spef) != bool(args.tile_spef):
-            raise Failure("give both SPEF files or neither")
-        spef = None
-        if args.top_spef:
-            spef = [need(args.top_spef, "top SPEF").resolve(), need(args.tile_spef, "tile SPEF").resolve()]
+        spef = [need(args.top_spef, "top SPEF").resolve(), need(args.tile_spef, "tile SPEF").resolve()]
         libraries, macro_libraries = tt_libraries()
         plusargs, period, bench_files, rtl = bench()
         need(MAIN, "simulation main")
@@ -570,6 +585,13 @@ def main():
             cycles = int(values["cycles"])
             print(f"gate {name}: BENCH PASS, {cycles} cycles in {seconds:.0f} s ({cycles / seconds:.1f} cycles/s), "
                   f"dump {raw.stat().st_size / 1e9:.2f} GB", flush=True)
+            if name == "workload":
+                if "interior_points_per_cycle" not in values:
+                    raise Failure(f"gate workload printed no FIGURE interior_points_per_cycle, "
+                                  f"see {gate / 'workload.log'}")
+                throughput = float(values["interior_points_per_cycle"])
+                print(f"gate workload: {throughput:.2f} interior points a cycle on the final netlists, as on RTL",
+                      flush=True)
 
             start = time.time()
             scope, counts = pin_dump(raw, vcd, modules)
@@ -583,7 +605,9 @@ def main():
             result.update({"window_ns": [windows[name][0] / 1000, windows[name][1] / 1000], "cycles": cycles,
                            "simulation_s": round(seconds), "pins_without_net": counts["missing"]})
             results[name] = result
-            print(f"power {name}: {result['annotated']} of {result['pins']} pins annotated "
+            parasitics = result["parasitics"]
+            print(f"power {name}: parasitics on every driver with loads, {parasitics['unloaded']} drivers without "
+                  f"loads left out; {result['annotated']} of {result['pins']} pins annotated "
                   f"({100 * result['share']:.1f}%), total {1e3 * result['total_w']:.3f} mW, "
                   f"macros {1e3 * result['macro_w']:.3f} mW, standard cells {1e3 * result['cells_w']:.3f} mW",
                   flush=True)
@@ -597,7 +621,7 @@ def main():
         summary = {"ratio": ratio, "ratio_with_macros": total_ratio, "limit": args.limit, "verdict": verdict,
                    "gate_build_s": build_seconds, "runs": results,
                    "netlists": [str(path) for path in netlists],
-                   "spef": [str(path) for path in spef] if spef else None}
+                   "spef": [str(path) for path in spef], "interior_points_per_cycle": throughput}
         (out / "idle_power.json").write_text(json.dumps(summary, indent=2) + "\n")
         print(f"idle power ratio: {100 * ratio:.2f}% of workload standard-cell power at TT {TT_VOLTAGE} V "
               f"{TT_TEMPERATURE:.0f} C ({100 * total_ratio:.2f}% with the SRAM macros), limit "
