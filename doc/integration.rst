@@ -210,25 +210,25 @@ is the power divided by 0.7 V, all at TT 0.7 V 25 C:
 ======================================= ========== ========== ==================================
 Run                                     Power      Current    Source
 ======================================= ========== ========== ==================================
-workload, standard cells and SRAMs      379.4 mW   542.0 mA   ``make idle-power``
-workload, standard cells                289.8 mW   414.0 mA   same run
+workload, standard cells and SRAMs      447.2 mW   638.9 mA   ``make idle-power``
+workload, standard cells                357.6 mW   510.9 mA   same run
 workload, SRAMs                         89.6 mW    128.0 mA   same run
-idle, standard cells and SRAMs          21.0 mW    30.0 mA    same run
-idle, standard cells                    11.4 mW    16.3 mA    same run
+idle, standard cells and SRAMs          22.5 mW    32.1 mA    same run
+idle, standard cells                    12.9 mW    18.4 mA    same run
 idle, SRAMs                             9.6 mW     13.7 mA    same run
 workload, sign-off's power check        340.6 mW   486.6 mA   ``signoff run``, kfdp_top
 ======================================= ========== ========== ==================================
 
 ``make idle-power`` simulates both levels' final netlists together in
-Verilator and reads the power without parasitics, so wire power beyond the
-pin loads is left out. Sign-off's check reads its activity from a run
-without cell delays, which leaves glitch power out, and counts each tile at
-the 13.97 mW of its own run. Both take the SRAMs' power from their
-typical-only views, so every figure here is an estimate. Eight blocks draw
-about 4.3 A on the workload and 240 mA at idle. The idle standard-cell power
-is 3.95% of the workload's (5.54% with the SRAMs), against the
-specification's 15%, which is the chip's standby budget across the eight
-blocks. Neither the slow nor the
+Verilator and reads the power with each level's extraction, the tile's on
+every tile instance (runs/idle_power.rst, layout of the 711c845 run).
+Sign-off's check reads its activity from a run without cell delays, which
+leaves glitch power out, and counts each tile at the 13.97 mW of its own
+run. Both take the SRAMs' power from their typical-only views, so every
+figure here is an estimate. Eight blocks draw about 5.1 A on the workload
+and 260 mA at idle. The idle standard-cell power is 3.62% of the workload's
+(5.03% with the SRAMs), against the specification's 15%, which is the
+chip's standby budget across the eight blocks. Neither the slow nor the
 fast corner, nor any peak or dynamic current, has been computed.
 
 Bump sites and IR drop
