@@ -798,3 +798,36 @@ sign-off, so the tile's routed spread and insertion, the flat timing over
 both levels and the skew at the top are not known for the new tree. The
 tile's abstract and the top's balance of its tiles still use the insertion
 of the routed tile of commit 711c845.
+
+Top, designed tree in the build
+-------------------------------
+
+The ``cts`` stage ran in the build on this session's placement (RTL of
+DR-26, the scan stitch by port and the new power grid; flow content of
+commit 87bf786), in 1,517 s. The tile's views were those of its layout of
+commit b962120 (insertion 293 ps at SS, 169 ps at FF), because the tile's
+new leaf balancing has not been routed. Its log and reports read:
+
+================================ ============================== ========================
+Figure                           This build                     Ninth tree, build
+================================ ============================== ========================
+gate clones at the taps          122                            none
+leaves before chains             482.1 to 612.6 ps              529.6 to 697.0 ps
+leaf chain buffers               1,085 and 32                   none
+leaves after chains              547.6 to 612.6 ps
+SRAMs                            569.2 to 672.4 ps              -18.3 to +176.5 ps off
+tiles' registers / top's mean    627.9 / 626.1 ps               669.4 / 663.8 ps
+setup before repair              -383.7 ps, 620 ends            -341.9 ps, 1,717 ends
+setup after repair               -109.0 ps, 44 ends             -185.2 ps, 1,352 ends
+hold endpoints before repair     2,938                          12,829
+hold buffers                     6,954                          18,748
+after detailed placement         -111.7 / +0.1 ps, TNS -3.43 ns -188.1 / -128.0 ps, TNS -92.5 ns
+================================ ============================== ========================
+
+The SRAM figures are their arrivals at the slow corner against the
+registers' mean of 616.5 ps when the chains were built. The worst setup
+endpoints are the select copies of DR-26, whose ``so_ready`` path crosses
+the spine to copies that the placer spread from x = 194 to 477 um, and
+``so_data`` from them; the output stage held at its pins (runs/placement.rst)
+is the fix and was committed after this placement. The worst setup before
+repair was again the enable of a tap clone of the register file's gate.

@@ -43,6 +43,9 @@ top, same, spread 95 um        detailed placement  -32.3    -39       n/a      2
 top, designed tree (trial)     clock tree          -124.7   -25,940   -32.9    n/a      n/a  13,825 hold buffers clock_tree.rst
 top, scan by port (trial)      resize              -241.2   n/a       n/a      n/a      n/a  15,817 repair bufs  scan_stitch.rst
 tile, designed leaves (trial)  clock tree          -8.4     -47.8     +4.5     n/a      n/a  4,411 hold buffers  clock_tree.rst
+top, east output stage (trial) resize              +0.2     0         n/a      1,218 q  n/a  held at the pins    placement.rst
+top, designed tree             detailed placement  -87.2    -1,787    n/a      1,587 q  n/a  121,192 cells,59.2% placement.rst
+top, same                      clock tree          -111.7   -3,435    +0.1     n/a      n/a  6,954 hold buffers  clock_tree.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
@@ -61,4 +64,6 @@ global route left none.
 The overflow marked q is that of a quick global route of the placed
 database, two congestion rounds without a clock tree
 (``scripts/congestion.tcl``), which read 2,067 for the DR-24 trial and
-25,513 for the placement with the output stage.
+25,513 for the placement with the output stage; for this session's build
+and for the trial that holds the output stage at its pins it was read on
+the resize databases, 1,587 and 1,218.
