@@ -831,3 +831,34 @@ the spine to copies that the placer spread from x = 194 to 477 um, and
 ``so_data`` from them; the output stage held at its pins (runs/placement.rst)
 is the fix and was committed after this placement. The worst setup before
 repair was again the enable of a tap clone of the register file's gate.
+
+Read on the stage's database at SS with placement parasitics (the late
+arrival at every register clock pin of the top, in a separate session):
+
+=============================== ===================================
+Sinks at SS                     Arrival
+=============================== ===================================
+top registers                   598.8 to 670.0 ps, mean 627.0 ps
+top registers, 1st to 99th      605.0 to 662.1 ps
+SRAMs                           581.9 to 678.6 ps
+taps                            434.1 to 456.0 ps
+tile clock pins                 355.9 to 357.2 ps
+=============================== ===================================
+
+The tiles' registers follow from their pins and the tile's own tree. With
+the routed tile of commit b962120 (293 ps mean, registers from about 30 ps
+before to 86 ps after it) they lie from about 620 to 736 ps, so the
+hierarchy would spread about 155 ps and insert about 736 ps. With the
+tile's new leaf balancing (306.0 ps mean and 25.6 ps of spread at its own
+clock-tree stage) they would lie from about 650 to 676 ps, so the spread
+over both levels would be about 97 ps and the insertion about 679 ps, over
+the 600 ps target. These are sums of estimates. The port's pin wire and the
+trunk's first buffer take 205.5 ps here against 115 ps on the routed top of
+commit 711c845.
+
+``make clock-tree-cts``, the flat check over both levels' netlists at this
+stage, did not run: the netlist and the placement estimate written from the
+stage's database left 876 loaded drivers of the top without parasitics and
+1,181 partly annotated, so ``scripts/flat_design.tcl`` stopped, as it must.
+Escaping the slashes of the flattened names in the estimate, tried once,
+changed neither count and was taken out. The cause has not been found.
