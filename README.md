@@ -81,7 +81,8 @@ runs.
 
 Closed: the specification, the reference model and its tests, the RTL and
 testbench with its twelve runs, coverage and mutants of both levels, RTL
-freeze and the one change after it (DR-26, reviewed), the four-state reset
+freeze at commit 3781b90 with the four changes after it, each from a report
+and in doc/design_review.rst (DR-23 to DR-26), the four-state reset
 check, the constraints of both modes, both levels placed at full size, and
 the tile routed to GDS with its ECO stage. The tile is signed off on its
 layout of commit b962120 (`make signoff` on commit 711c845, SIGNOFF PASS,
@@ -90,9 +91,9 @@ on the layout of commit 89c05f5, and in its run on commit 711c845 24 checks
 pass, DRC, LVS, routing, gatesim, levels and sdc among them. The top's size
 check now passes, and its pending row is gone. The hand-off views of both
 levels, the top's timing model included, are written by `make views`. CI
-(`bash .ci/run`) passed on commit 711c845 in 2,149 s, and its parallel
-parts took 1,582 s in a trial on a loaded host (2,502 s serial in the same
-trial).
+(`bash .ci/run`) passed on commit 6525a04 in 1,999 s with its parts in
+series, and its parallel parts took 1,582 s in a trial on a loaded host
+(2,502 s in series in the same trial).
 
 Open, each with its figure in signoff/pending, all from the run on commit
 711c845 unless named:
