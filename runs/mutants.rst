@@ -196,3 +196,18 @@ match, 4.00 points a cycle)::
 
 This check is not part of ``signoff run``, so CI does not repeat it, and
 signoff's mutant draw still lists the mutant as a survivor.
+
+Draw on the RTL of DR-26
+------------------------
+
+``signoff run signoff/kfdp_top.toml --only lock,design,bench,coverage,mutants
+-j 6`` on the RTL of commit 97716a8 and the bench of commit ffa0164 passed
+every check in 618 s for the mutants: 30 of 30 caught over all modules and
+18 of 20 in control logic, with 99.85% of lines and 99.62% of branches
+covered. The survivors are ``bank_load`` stuck at 1, proved equivalent
+above, and ``rtl/kfdp_feeder_input.sv:71``, the input stage's clock-gate
+enable stuck at 1, which clocks the stage in cycles where its registers
+would hold. No test or proof has yet been written for the second one, which
+is taken to be equivalent by reasoning only: with the clock gated off,
+``ready_q`` is low, so ``push`` and the loads that the enable stands for are
+off too.
