@@ -289,3 +289,25 @@ The ``route`` stage ran in 4,691 s at 14 threads: pin access in 7 minutes
 2,457,119 um of wire and 1,658,823 vias. The antenna check found no net or
 pin violation, so no repair round ran, and 373,973 filler cells were
 placed. The tile's route took 6,891 s at 8 threads for 312,416 um.
+
+Top, designed tree
+------------------
+
+The ``groute`` stage ran on this build's clock-tree database (flow content
+of commit 87bf786: the designed tree, the new power grid and the scan stitch
+by port) at 8 threads. Its first global route left no overflow::
+
+    Total         20222081       4237074           20.95%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2701146 um
+    overflow after global routing: 0
+
+Its repair on the global routes fixed 135 slew violations with 229 buffers,
+the scan-enable nets among them now that their case analysis is lifted, and
+started its setup repair from -223.4 ps on ``so_data[24]`` (543 endpoints),
+against -111.7 ps after the clock-tree stage on placement parasitics. The
+stage was stopped after 70 minutes, with that repair at -209.1 ps, to land
+the session, so its hold repair, its second
+global route and its antenna repair did not run and the stage wrote no
+database. The ``so_data`` paths are those of the output stage that the
+placer spread along the spine, which the flow now holds at the pins
+(runs/placement.rst).

@@ -46,6 +46,7 @@ tile, designed leaves (trial)  clock tree          -8.4     -47.8     +4.5     n
 top, east output stage (trial) resize              +0.2     0         n/a      1,218 q  n/a  held at the pins    placement.rst
 top, designed tree             detailed placement  -87.2    -1,787    n/a      1,587 q  n/a  121,192 cells,59.2% placement.rst
 top, same                      clock tree          -111.7   -3,435    +0.1     n/a      n/a  6,954 hold buffers  clock_tree.rst
+top, same                      global route        -209.1   -30,034   n/a      0        n/a  stopped in repair   routing.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.

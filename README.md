@@ -28,16 +28,19 @@ another run is named.
 Since that run the flow carries, each change from a report of it: sixteen
 copies of the state-out port's select (DR-26, after RTL freeze, from the
 `so_data` setup miss), a designed clock distribution for the top (an
-H-tree to eight taps over the spine, every clock gate at its tap), a new
-leaf balancing in the tile's tree, the top's scan chains stitched by port
-and clock gate, a bump array and power grid symmetric to the die, the stall
-copies at the tiles' `tile_en` pins (DR-2), scan-enable repair after the
-gates move, and the stream ports' 424 ps in the shift mode as in func. The
-top was built with them through its clock-tree stage in this build
-(flow of commit 87bf786), and the rest was judged by trials outside the build.
-None of it is routed or signed off yet, and the tile's new tree means that
-the tile must be routed and signed off again. Placement and clock-tree
-figures are at the slow corner with placement parasitics and rest on the
+H-tree to eight taps over the spine, every clock gate at its tap), the top's
+scan chains stitched by port and clock gate, a bump array and power grid
+symmetric to the die, the stall copies at the tiles' `tile_en` pins (DR-2),
+scan-enable repair after the gates move, and the stream ports' 424 ps in
+the shift mode as in func. The top was built with these through its
+clock-tree stage in this build (flow of commit 87bf786); its global route
+left no overflow and was stopped in its setup repair. Three later changes
+were judged by trials outside the build only: the output stage held at its
+pins through global placement, a new leaf balancing in the tile's tree, and
+hold buffers with an incremental route in the top's ECO stage. None of it is
+routed to the end or signed off, and the tile's new tree means that the
+tile must be routed and signed off again. Placement and clock-tree figures
+are at the slow corner with placement parasitics and rest on the
 typical-only SRAM views, so they are estimates. runs/table.rst lists the
 runs.
 
@@ -58,7 +61,7 @@ runs.
 | Tile power | no limit of its own | 13.97 mW on the workload | same run |
 | Top setup at placement | WNS -47 ps or better | -87.2 ps, TNS -1.79 ns, on `so_data`, whose select copies and output registers lie along the spine (runs/placement.rst); -156.5 ps and TNS -50.6 ns before the copies and the stitch by port | `make place-top report-top`, this build (flow of commit 87bf786); DR-24 trial of commit 7129ce7 |
 | Top clock tree | skew 100 ps, insertion 600 ps | designed tree, clock-tree stage: top registers 598.8 to 670.0 ps, SRAMs 581.9 to 678.6 ps, tile pins 355.9 to 357.2 ps at SS; with the routed tile the hierarchy spreads about 155 ps and inserts about 736 ps, with the tile's new leaves about 97 and 679 ps (sums of estimates); setup -111.7 ps and hold +0.1 ps after the stage, 6,954 hold buffers; ninth tree -188.1 and -128.0 ps, 18,748 hold buffers; `make clock-tree-cts` cannot run (876 loaded drivers unannotated in the stage's estimate) | `cts` stage of the top, this build, and `make clock-tree-cts`; ninth tree of commit 7b2f132, runs/clock_tree.rst |
-| Top global routing (DR-7) | no overflow | 0 on the ninth tree (commit 7b2f132) after 6,218 hold buffers, setup -265.8 ps and hold -36.6 ps on its routes; 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); on the eighth tree 30,321 hold buffers and 910 in the full route after them (commit bc40329) | `groute` stage of the top, runs/routing.rst |
+| Top global routing (DR-7) | no overflow | 0 on the designed tree of this build, whose setup repair on the routes started at -223.4 ps on `so_data` and was stopped at -209.1 ps; 0 on the ninth tree (commit 7b2f132) after 6,218 hold buffers, setup -265.8 ps and hold -36.6 ps on its routes; 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); on the eighth tree 30,321 hold buffers and 910 in the full route after them (commit bc40329) | `groute` stage of the top, runs/routing.rst |
 | Top detailed routing | no violation | 0 router violations after 8 passes (51,007 after the first), 0 antenna violations, 2.46 m of wire; streamed to GDS | `route` and `gds` stages of the top, commit 89c05f5, 4,691 s at 14 threads, runs/routing.rst |
 | Top gate-level runs | every bench run on both netlists | 24 of 24 items: every run passes on both netlists from every start, test `resets` included after DR-25 (runs/gatesim.rst) | `make signoff`, commit 711c845 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass, among them DRC (531 windows), LVS, routing, equivalence, crossings, gatesim (24 of 24), levels, sdc (23 of 23), bench, coverage, mutants and rtl; open, each under its pending row: size, IR, slack (27 of 42), clocks (11 of 16), electrical (7 of 13) | `make signoff`, commit 711c845, 10,405 s, runs/signoff.rst, runs/signoff.csv |
