@@ -103,9 +103,11 @@ Open, each with its figure in signoff/pending, all from the run on commit
 
 - Setup on the top: -271.2 ps at SS on the output pointer's paths to
   `so_data`. The select copies of DR-26 leave -87.2 ps at placement in this
-  build, because the copies and the output registers lie along the spine;
-  moving the stage to the east edge after global placement made it worse
-  (-271.1 ps), so the stage must be placed before global placement
+  build (-223.4 ps on its global routes), because the copies and the output
+  registers lie along the spine. Moving the stage to the east edge after
+  global placement made it worse (-271.1 ps); holding it at its pins through
+  global placement, now in the flow (commit bff5081), gave +0.2 ps with no
+  failing endpoint at the resize stage of a trial, not yet built further
   (runs/placement.rst). Setup from `scan_in[1]`, -370.7 ps then, is gone at
   the resize stage with the stitch by port (+305.0 ps, runs/scan_stitch.rst).
 - Hold on the top: -45.8 ps (SS) and -43.3 ps (FF). With the designed
