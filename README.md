@@ -95,8 +95,9 @@ pass, DRC, LVS, routing, gatesim, levels and sdc among them. The top's size
 check now passes, and its pending row is gone. The hand-off views of both
 levels, the top's timing model included, are written by `make views`. CI
 (`bash .ci/run`) passed on commit 6525a04 in 1,999 s with its parts in
-series, and its parallel parts took 1,582 s in a trial on a loaded host
-(2,502 s in series in the same trial).
+series. With its parts in parallel it passed on a clean copy of commit
+454c7e3 with an empty HOME in 1,082 s on ten cores of this host, while
+other runs used the rest.
 
 Open, each with its figure in signoff/pending, all from the run on commit
 711c845 unless named:
