@@ -16,9 +16,6 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # boundary cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-# The top drives each tile's clock pin from a BUFx16f of its tile tree, so the tile's insertion,
-# which the top balances against, is measured behind that buffer.
-set_driving_cell -lib_cell BUFx16f_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 3 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -48,10 +48,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # boundary cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-# The chip's clock tree ends at each clock pin in a clock buffer, not in a data driver. A BUFx2
-# here would drive the core clock's 173 um pin wire up the channel, a delay that the chip's own
-# clock buffer does not have.
-set_driving_cell -lib_cell BUFx16f_ASAP7_75t_L -pin Y [get_ports {clk cfg_clk}]
 set_load 3 [all_outputs]
 
 source /opt/signoff/sdc.tcl
