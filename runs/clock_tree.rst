@@ -862,3 +862,21 @@ stage's database left 876 loaded drivers of the top without parasitics and
 1,181 partly annotated, so ``scripts/flat_design.tcl`` stopped, as it must.
 Escaping the slashes of the flattened names in the estimate, tried once,
 changed neither count and was taken out. The cause has not been found.
+
+Clock pin driver
+----------------
+
+The constraints time every input, the clock pins among them, with a
+BUFx2_ASAP7_75t_L driver, and at the top that BUFx2 drives the 173 um pin
+wire up the middle channel of the south tile row to the trunk's first
+buffer. Commit 4e8a9ed gave ``clk`` and ``cfg_clk`` a BUFx16f driver at
+both levels. ``signoff run signoff/kfdp_tile.toml --early
+build/kfdp_tile/placed.odb`` then failed its sdc check in both modes::
+
+   fail driver/func: clk: driven by BUFx16f_ASAP7_75t_L, and the specification has BUFx2_ASAP7_75t_L
+   fail driver/shift: clk: driven by BUFx16f_ASAP7_75t_L, and the specification has BUFx2_ASAP7_75t_L
+
+The specification's port driver (``name = "*"``, at most drive 8) holds
+clocks too, so commit 378dbb1 put the BUFx2 back, and the pin wire stays in
+the clock budget. A buffer at the pin would need rows in the channel, which
+is a placement blockage without rows from the south edge to the spine.
