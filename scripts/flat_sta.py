@@ -73,11 +73,24 @@ def start(arguments, mode, corner):
         if "clocks" in arguments.checks:
             file.write(f"source {SCRIPTS}/clock_tree.tcl\n")
     log = open(os.path.join(reports, "session.log"), "w")
+    environment = session_environment(arguments, mode, corner, reports)
     process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", session],
-                               stdout=log, stderr=subprocess.STDOUT, cwd=ROOT,
-                               env=session_environment(arguments, mode, corner, reports), start_new_session=True)
+                               stdout=log, stderr=subprocess.STDOUT, cwd=ROOT, env=environment,
+                               start_new_session=True)
     return {"mode": mode, "corner": corner, "reports": reports, "process": process, "log": log,
-            "started": time.time(), "error": None}
+            "parasitics": (environment["TOP_SPEF"], environment["TILE_SPEF"]), "started": time.time(), "error": None}
+
+
+def parasitics_warnings(log, files):
+    """Count and first line of the warnings that sta gave while reading the SPEF files."""
+    places = tuple(f"{path} line " for path in files if path)
+    count, first = 0, None
+    with open(log, errors="replace") as file:
+        for line in file:
+            if line.startswith("Warning") and line.partition(": ")[2].startswith(places):
+                count += 1
+                first = first or line.strip()
+    return count, first
 
 
 def read_figures(path):
@@ -190,6 +203,13 @@ def main():
     for session in sorted(finished, key=lambda s: (s["mode"], s["corner"])):
         label = f"{session['mode']} {session['corner']}"
         log = os.path.join(session["reports"], "session.log")
+
+        # read_spef drops a node that names no pin with only a warning, and the net can still count
+        # as annotated, so any such warning fails the session.
+        count, first = parasitics_warnings(log, session["parasitics"]) if os.path.exists(log) else (0, None)
+        if count:
+            misses.append(f"{label}: {count} warnings while reading parasitics, the first: {first}")
+
         if session["error"]:
             errors = [line.strip() for line in open(log) if line.startswith("Error")] if os.path.exists(log) else []
             misses.append(f"{label}: cannot run, {session['error']}" + (f": {errors[-1]}" if errors else ""))
