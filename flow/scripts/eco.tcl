@@ -339,6 +339,8 @@ foreach inst $resized {
       set best [list $distance $run]
     }
   }
+  # A run is emptied once, since a second driver taking it would destroy its fillers again.
+  set runs [lsearch -all -inline -not -exact $runs [lindex $best 1]]
   foreach filler [lindex $best 1 3] {
     odb::dbInst_destroy $filler
   }
