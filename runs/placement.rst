@@ -441,5 +441,9 @@ The worst endpoint before repair is ``u_regs/prof_addr[1]`` in both, and
 after the stage's repair the held stage's worst was an output register's D
 pin (``g_out[1].beat[122]``), whose ring read now crosses the spine instead.
 ``flow/kfdp_top/pins.tcl`` now holds the output stage at the pins and the
-top's resize step releases it. This build was placed without it, and the
-stage has not yet run past resize in the flow.
+top's resize step releases it. The build of the flow of commit 378dbb1,
+placed with it from the pins stage on, ended detailed placement with setup
+met at SS (worst slack +1.8 ps, TNS 0) at 59.3% utilization, against
+-87.2 ps and a TNS of -1.79 ns for the build placed without it
+(reports/place_summary.txt). The detailed placement stage took 591 s
+against 3,001 s.

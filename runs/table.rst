@@ -47,6 +47,8 @@ top, east output stage (trial) resize              +0.2     0         n/a      1
 top, designed tree             detailed placement  -87.2    -1,787    n/a      1,587 q  n/a  121,192 cells,59.2% placement.rst
 top, same                      clock tree          -111.7   -3,435    +0.1     n/a      n/a  6,954 hold buffers  clock_tree.rst
 top, same                      global route        -209.1   -30,034   n/a      0        n/a  stopped in repair   routing.rst
+top, output stage at the pins  detailed placement  +1.8     0         n/a      n/a      n/a  120,720 cells,59.3% placement.rst
+top, same                      clock tree          -49.1    -244      -1.7     n/a      n/a  6,412 hold buffers  clock_tree.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
