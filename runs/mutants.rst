@@ -207,7 +207,142 @@ every check in 618 s for the mutants: 30 of 30 caught over all modules and
 covered. The survivors are ``bank_load`` stuck at 1, proved equivalent
 above, and ``rtl/kfdp_feeder_input.sv:71``, the input stage's clock-gate
 enable stuck at 1, which clocks the stage in cycles where its registers
-would hold. No test or proof has yet been written for the second one, which
-is taken to be equivalent by reasoning only: with the clock gated off,
-``ready_q`` is low, so ``push`` and the loads that the enable stands for are
-off too.
+would hold. The second one is proved equivalent in the functional mode
+below.
+
+The input gate survivor
+-----------------------
+
+With ``u_input.u_gate.enable`` stuck at 1 at ``kfdp_feeder_input.sv:71``,
+the input stage is clocked in every cycle. In a cycle where the RTL's gate
+is closed, ``ready_q``, ``stage_valid``, ``pop``, ``strip_start`` and
+``mat_push`` are low and the core is out of reset, and every register of the
+stage except ``stage_data`` reloads the value it holds. That rests on two
+facts of the RTL: the head is valid whenever the ring holds a beat, and
+while no beat is staged ``ready_q`` already equals ``active`` with fewer than
+five beats counted. ``stage_data`` then takes ``si_data``, which reaches the
+ports only through ``mat_index``. The material cache is its one reader, and
+it copies ``mat_index`` into ``wait_beat`` in cycles without a push but uses
+that copy only after a push. So the proof carries the cache in both halves.
+
+tb/kfdp_feeder_gate_miter.sv holds two copies of ``kfdp_feeder_input``, the
+second made by sed from the real file with the enable tied to ``1'b1``, and
+each drives its own ``kfdp_coef_cache``. Both start from zeros, which is the
+reset state of every control register, with equal data registers. In every
+cycle it asserts that the stage's outputs are equal (``mat_index`` only with
+``mat_push``), and so are the cache's outputs and its material table pins.
+It also asserts that the state of both copies is equal (``stage_data`` only
+with ``stage_valid``, ``wait_beat`` only with ``waiting_any``), together with
+the two facts above, so that k-induction closes at depth 4. The fakeram is
+replaced by one free word that both caches read, as for ``bank_load``.
+
+The proof assumes ``scan_en`` low, which the specification requires in
+``func``. A high ``scan_en`` switches every flop of the netlist to its scan
+input, and the RTL does not model that. The first form of the miter, with
+output assertions only and no assumption, failed on ``abc pdr`` after 24
+minutes at step 25 on ``mat_coef``. ``scan_en`` had opened the queue gates
+of the cache, which took ``mat_index`` in a cycle without a push.
+
+It was run on the RTL of commit f950916, whose files in the proof are
+unchanged since 97716a8, from the repository root as follows, with
+feeder_gate.sby in an empty scratch folder ``$work``:
+
+.. code-block:: sh
+
+   sed -e 's/^module kfdp_feeder_input$/module kfdp_feeder_input_mutant/' \
+       -e "s/^    \.enable(ready_q | stage_valid | pop | strip_start | mat_push | ~rst_n),$/    .enable(1'b1),/" \
+       rtl/kfdp_feeder_input.sv > $work/kfdp_feeder_input_mutant.sv
+   cp rtl/kfdp_pkg.sv rtl/kfdp_clock_gate.sv rtl/kfdp_sram_256x128.sv \
+      rtl/kfdp_coef_cache.sv rtl/kfdp_feeder_input.sv \
+      tb/gate/ICGx1_ASAP7_75t_R.sv tb/kfdp_feeder_gate_miter.sv $work/
+   cd $work && sby -f feeder_gate.sby
+
+.. code-block:: ini
+
+   [options]
+   mode prove
+   multiclock on
+   depth 4
+
+   [engines]
+   smtbmc yices
+
+   [script]
+   read_slang -DSYNTHESIS --top kfdp_feeder_gate_miter kfdp_pkg.sv ICGx1_ASAP7_75t_R.sv kfdp_clock_gate.sv kfdp_sram_256x128.sv kfdp_coef_cache.sv kfdp_feeder_input.sv kfdp_feeder_input_mutant.sv kfdp_feeder_gate_miter.sv
+   prep -top kfdp_feeder_gate_miter
+   memory_map
+   setundef -zero -init
+
+   [files]
+   kfdp_pkg.sv
+   ICGx1_ASAP7_75t_R.sv
+   kfdp_clock_gate.sv
+   kfdp_sram_256x128.sv
+   kfdp_coef_cache.sv
+   kfdp_feeder_input.sv
+   kfdp_feeder_input_mutant.sv
+   kfdp_feeder_gate_miter.sv
+
+``memory_map`` turns the cache's ``tag`` and ``slot`` arrays into flops, so
+that ``setundef`` starts them at zero in both copies too. Without it they
+start free and unequal, and a pop of a beat that is not ready would tell the
+copies apart for that reason alone. SBY v0.68 with Yices 2.7.0 reported:
+
+.. code-block:: text
+
+   engine_0.induction: ##   1:51:36  Temporal induction successful.
+   summary: Elapsed clock time [H:MM:SS (secs)]: 1:51:42 (6702)
+   summary: engine_0 (smtbmc yices) returned pass for basecase
+   summary: engine_0 (smtbmc yices) returned pass for induction
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+The bad inputs ran from the same files in ``mode bmc`` at depth 12. A step is
+half a clock cycle, because the clock is a free input.
+
+============================================ ============= ====================================
+Run                                          Engine        Result
+============================================ ============= ====================================
+enable stuck at 1, ``scan_en`` low           smtbmc yices  PASS, k-induction at depth 4,
+                                                           in 6,702 s
+enable stuck at 0 instead (``1'b0`` in sed)  smtbmc yices  FAIL at step 1, ``ready_q`` and
+                                                           ``active`` differ
+the same, state assertions removed,          smtbmc yices  FAIL at step 1, ``in_count``
+depth 30                                                   differs
+enable stuck at 1, ``assume`` line deleted   smtbmc yices  FAIL at step 3, the cache's
+                                                           ``beat_index`` and ``beat_same``
+                                                           differ
+============================================ ============= ====================================
+
+In the third run the RTL copy counts a pop that the other copy, never
+clocked, misses. The proof shared the machine with a routing run, and the
+same miter with its assertions in another order had passed in 2,353 s.
+``abc pdr`` on the miter with its state assertions had not closed after 34
+minutes, and the proof at depths 2 and 3 had not closed after an hour. All
+three were stopped, so they give no result.
+
+The assumption is checked by tb/kfdp_func_mode_check.sv, bound into
+``kfdp_feeder_input`` in a separate build of ``kfdp_tb``, made with the
+Verilator command of signoff's bench build and that file added last. It
+fails a run where ``scan_en`` is high while the stage holds work, or where a
+strip starts or a beat is taken after ``scan_en`` without a core reset in
+between. All twelve runs of design.json and ``+test=backpressure +seed=4``
+pass with it, and they took 38,315 beats. ``scan_en`` was high only in the
+two resets runs, for 295 cycles each, during the shift-mode table writes. On
+a copy of kfdp_tb.sv without the core reset after those writes, both resets
+runs stop at the checker::
+
+   [11066000] %Error: kfdp_func_mode_check.sv:34: Assertion failed in kfdp_tb.dut.u_input.u_func_mode_check: kfdp_func_mode_check: strip or beat after scan_en without a core reset
+
+Several things were not checked. The proof starts from one reset state with
+zeroed data registers. The core reset that follows the shift-mode writes
+clears the control registers, but the data that shift mode leaves in the two
+versions is not a start state of the proof. Only the cache is taken as the
+reader of ``mat_index``, which was found by reading kfdp_coef.sv and
+kfdp_top.sv, and the rest of the top is not in the miter. The default
+``RING`` of 4 is the only depth proved, and the top does not override it.
+``-DSYNTHESIS`` leaves out the module's own assertions, but the state they
+read is asserted equal. The extra clocking of the mutant changes power and
+not function. Neither the proof nor the check is part of ``signoff run``,
+so CI does not repeat them, and signoff's mutant draw still lists the
+mutant as a survivor.

@@ -49,7 +49,7 @@ runs.
 | Interior throughput | 4 points a cycle | 4.00 (workload), 4.00 (layered), 4.00 (staggered) on RTL; 4.00 on the workload over both levels' final netlists | `signoff run --only lock,design,bench,coverage`, top, commit d9896e0; `make idle-power` on the layout of the 711c845 run |
 | Bench, twelve runs | all pass | 16 of 16 items pass, with back-pressure on `so_ready` in every phase of the output stage in the `stalls` runs (15 phase counters, none zero), 129 s | `signoff run --only lock,design,bench`, top, RTL of commit 97716a8 and bench of ffa0164 |
 | Coverage | 90% lines and branches | 99.85% lines, 99.62% branches | same run |
-| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20; survivors `bank_load` stuck at 1 (proved equivalent by an SBY miter under the stall controller's `bank_row` rule, held by a bound checker in every bench run) and the input stage's clock-gate enable stuck at 1 (equivalent by reasoning only) | `signoff run --only lock,design,bench,coverage,mutants`, RTL of commit 97716a8, bench of ffa0164; proof by hand, runs/mutants.rst |
+| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20; survivors `bank_load` stuck at 1 (proved equivalent by an SBY miter under the stall controller's `bank_row` rule, held by a bound checker in every bench run) and the input stage's clock-gate enable stuck at 1 (proved equivalent with `scan_en` low by an SBY miter, the assumption held by a bound checker in every bench run) | `signoff run --only lock,design,bench,coverage,mutants`, RTL of commit 97716a8, bench of ffa0164; proof by hand, runs/mutants.rst |
 | Mutants, tile | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run` (whole), tile, commit b962120 |
 | Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` and 196 `cfg_clk` cycles | `make signoff`, commits f3c54ad and 711c845 |
 | Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3 (RTL before freeze); top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile`; `signoff run --early` on the top's synthesis netlist, commit ebefaab |
