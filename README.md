@@ -32,14 +32,16 @@ H-tree to eight taps over the spine, every clock gate at its tap), the top's
 scan chains stitched by port and clock gate, a bump array and power grid
 symmetric to the die, the stall copies at the tiles' `tile_en` pins (DR-2),
 scan-enable repair after the gates move, and the stream ports' 424 ps in
-the shift mode as in func. The top was built with these through its
-clock-tree stage in this build (flow of commit 87bf786); its global route
-left no overflow and was stopped in its setup repair. Three later changes
-were judged by trials outside the build only: the output stage held at its
-pins through global placement, a new leaf balancing in the tile's tree, and
-hold buffers with an incremental route in the top's ECO stage. None of it is
-routed to the end or signed off, and the tile's new tree means that the
-tile must be routed and signed off again. Placement and clock-tree figures
+the shift mode as in func. The flow of commit 378dbb1 placed the top with the output stage held at
+its pins (setup met at placement) and built its clock tree against the old
+routed tile; its global route left no overflow and was stopped in its setup
+repair when the session ended. The tile with its new leaf balancing was
+routed (8,353 s), but its ECO stage stopped twice, first on a filler run
+taken twice (fixed in commit 99e59dc) and then on DRT-1231 in its
+incremental route, so the tile has no final database of the new tree and
+must be routed and signed off again. Hold buffers with an incremental route
+in the top's ECO stage have not been seen to converge. None of this is
+signed off. Placement and clock-tree figures
 are at the slow corner with placement parasitics and rest on the
 typical-only SRAM views, so they are estimates. runs/table.rst lists the
 runs.
@@ -59,8 +61,8 @@ runs.
 | Tile gate-level runs | every bench run on both netlists | 24 of 24 items, from three random starts and from all ones | `make signoff`, commit 711c845 |
 | Tile clocks at sign-off | skew 100 ps, insertion 600 ps | skew 109 ps, latency 293 ps at SS; the new leaf balancing reads 25.6 ps of spread at SS and 20.6 ps at FF at the clock-tree stage, not yet routed | same run; `cts` stage trial on the placed tile, commit aaba407, runs/clock_tree.rst |
 | Tile power | no limit of its own | 13.97 mW on the workload | same run |
-| Top setup at placement | WNS -47 ps or better | -87.2 ps, TNS -1.79 ns, on `so_data`, whose select copies and output registers lie along the spine (runs/placement.rst); -156.5 ps and TNS -50.6 ns before the copies and the stitch by port | `make place-top report-top`, this build (flow of commit 87bf786); DR-24 trial of commit 7129ce7 |
-| Top clock tree | skew 100 ps, insertion 600 ps | designed tree, clock-tree stage: top registers 598.8 to 670.0 ps, SRAMs 581.9 to 678.6 ps, tile pins 355.9 to 357.2 ps at SS; with the routed tile the hierarchy spreads about 155 ps and inserts about 736 ps, with the tile's new leaves about 97 and 679 ps (sums of estimates); setup -111.7 ps and hold +0.1 ps after the stage, 6,954 hold buffers; ninth tree -188.1 and -128.0 ps, 18,748 hold buffers; `make clock-tree-cts` cannot run (876 loaded drivers unannotated in the stage's estimate) | `cts` stage of the top, this build, and `make clock-tree-cts`; ninth tree of commit 7b2f132, runs/clock_tree.rst |
+| Top setup at placement | WNS -47 ps or better | +1.8 ps, TNS 0, with the output stage held at its pins; -87.2 ps and TNS -1.79 ns without it (flow of commit 87bf786); -156.5 ps and TNS -50.6 ns before the copies and the stitch by port | `make place-top report-top`, flow of commit 378dbb1, runs/placement.rst; DR-24 trial of commit 7129ce7 |
+| Top clock tree | skew 100 ps, insertion 600 ps | designed tree, clock-tree stage: top registers 598.8 to 670.0 ps, SRAMs 581.9 to 678.6 ps, tile pins 355.9 to 357.2 ps at SS; with the routed tile the hierarchy spreads about 155 ps and inserts about 736 ps, with the tile's new leaves about 97 and 679 ps (sums of estimates); setup -111.7 ps and hold +0.1 ps after the stage, 6,954 hold buffers; ninth tree -188.1 and -128.0 ps, 18,748 hold buffers; on the held output stage (flow of commit 378dbb1) setup -49.1 ps and hold -1.7 ps after the stage with 6,412 hold buffers, and `make clock-tree-cts` (now running, commit 3d69a21) reads 769.1 ps insertion, 140.9 ps spread and 260.7 ps path skew at SS against the old routed tile (top registers 628.2 to 730.1 ps) | `cts` stage of the top and `make clock-tree-cts`, flow of commit 378dbb1; ninth tree of commit 7b2f132, runs/clock_tree.rst |
 | Top global routing (DR-7) | no overflow | 0 on the designed tree of this build, whose setup repair on the routes started at -223.4 ps on `so_data` and was stopped at -209.1 ps; 0 on the ninth tree (commit 7b2f132) after 6,218 hold buffers, setup -265.8 ps and hold -36.6 ps on its routes; 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); on the eighth tree 30,321 hold buffers and 910 in the full route after them (commit bc40329) | `groute` stage of the top, runs/routing.rst |
 | Top detailed routing | no violation | 0 router violations after 8 passes (51,007 after the first), 0 antenna violations, 2.46 m of wire; streamed to GDS | `route` and `gds` stages of the top, commit 89c05f5, 4,691 s at 14 threads, runs/routing.rst |
 | Top gate-level runs | every bench run on both netlists | 24 of 24 items: every run passes on both netlists from every start, test `resets` included after DR-25 (runs/gatesim.rst) | `make signoff`, commit 711c845 |
