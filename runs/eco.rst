@@ -464,3 +464,20 @@ back to the full route. That logic was checked only on the flow's small
 route on the kept guides of 404 signal nets ended at zero violations in
 four passes. Sign-off, the shift mode and the clock wires' shapes were not
 checked on any database of this stage.
+
+Tile with the new leaf balancing
+--------------------------------
+
+The tile of commit 378dbb1's flow, with the leaf balancing of its tree, was
+routed in 8,353 s at eight threads. Its ECO stage then stopped twice. The
+first run destroyed the fillers of one run twice, when two wider drivers
+beside each other took the same run (``ODB-0362`` on a freed instance), and
+commit 99e59dc drops a run from the list once it is taken. The second run
+got past that point and stopped in the incremental route::
+
+   [ERROR DRT-1231] Pin u_broadcast/g_x_profile\[6\].value\[4\]$_DFF_P_/SE does not have access point
+
+This is the same stop as in the top's ECO route, again on a scan flop's SE
+pin, and the tile's ECO has no retry for it. The tile therefore has no final
+database of the new tree, and its abstract and sign-off are still those of
+commit b962120.
