@@ -60,9 +60,9 @@ Streams
 -------
 
 Both streams are valid/ready streams on ``clk``. A beat moves at each rising
-edge at which both signals are high. ``so_data`` is held while ``so_valid``
-is high and ``so_ready`` is low. The fabric may lower ``si_valid`` or
-``so_ready`` at any cycle.
+edge at which both signals are high. ``so_valid`` and ``so_data`` are held
+until the beat is taken. The fabric may lower ``si_valid`` or ``so_ready`` at
+any cycle.
 
 ``si_ready``, ``so_valid`` and every ``so_data`` bit come from registers,
 through at most one two-way multiplexer or the gate of the ``rst_n`` port.
@@ -115,22 +115,27 @@ The register port is a four-phase handshake on ``cfg_clk``.
 4. The block lowers ``reg_ack``. The master may raise the next request in
    the cycle after it sees ``reg_ack`` low.
 
-A transfer takes about ten ``cfg_clk`` cycles. ``reg_ack`` is low while
-``cfg_rst_n`` is low and in the cycle after its release. A request that is
-high in the first cycle after either reset ends is taken. While the core is
-in reset a request waits without acknowledge and completes after the core
-reset ends. A core reset that arrives before the core has taken a request
-lets the access happen after the reset, so a write lands in the reset
-registers and a read returns a reset value. A core reset that arrives after
-the core has performed the access, but before its acknowledge has reached
-``cfg_clk``, does not repeat it. A configuration reset during a transfer drops it, and the access may
-or may not have happened.
+With ``clk`` at its rated period, ``reg_ack`` rises at most four ``cfg_clk``
+cycles after ``reg_req`` is first sampled high, and falls at the first edge
+that samples ``reg_req`` low. ``cfg_clk`` may stop while no transfer is under
+way. While ``clk`` is stopped, a request waits without acknowledge and
+completes once ``clk`` runs. ``reg_ack`` is low while ``cfg_rst_n`` is low and
+in the cycle after its release. A request that is high in the first cycle
+after either reset ends is taken. While the core is in reset a request waits
+without acknowledge and completes after the core reset ends. A core reset that
+arrives before the core has taken a request lets the access happen after the
+reset, so a write lands in the reset registers and a read returns a reset
+value. A request that is not yet acknowledged when a core reset arrives is
+performed after the reset, even if the core had performed it before. A core
+reset after ``reg_ack`` has risen does not repeat the access. A configuration
+reset during a transfer drops it, and the access may or may not have happened.
 
 Registers
 ~~~~~~~~~
 
 All registers are in the core domain and reset with ``rst_n``. Addresses are
-word addresses. Unlisted addresses read 0 and ignore writes.
+word addresses. Unlisted addresses read 0 and ignore writes. Bits outside the
+listed fields read 0 and ignore writes.
 
 ========== ========== ====== ========== =============================================================
 Address    Name       Access Reset      Fields
@@ -162,7 +167,9 @@ bits 31:16, in the order ``M``, ``M2``, ``MU``, ``CR``, ``CP``, ``CS``, ``CQ``,
 three staged words and itself, and invalidates the material cache. Profile
 word 0 holds ``b`` (15:0) and ``a`` (31:16) at the integer point and word 1
 the same at the half point. A write of word 1 writes the entry from the
-staged word 0 and itself. Table areas read 0.
+staged word 0 and itself. One set of staged words serves each table, so word
+3 of entry ``m`` takes the words 0 to 2 last accepted for any entry, and
+profile word 1 the word 0 last accepted. Table areas read 0.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~
@@ -180,7 +187,9 @@ Request in the first cycle after a reset     taken
 Output hold and issue hold in one cycle      output hold wins. Both release independently
 Credit, padding and cache waits together     issue waits until every one has cleared, in any
                                              order
-``CLEAR`` and a refusal in one access        cannot meet: one access a transfer
+``START`` and ``CLEAR`` in one write         a refused ``START`` refuses the whole write and
+                                             sets ``REFUSED``, and an accepted one clears
+                                             ``REFUSED``
 ============================================ ==================================================
 
 Tile ports
@@ -208,8 +217,8 @@ Port           Dir    Width   Function
 An enabled cycle is a cycle in which ``tile_en`` is high or ``rst_n`` is
 low. The tile counts only enabled cycles. A packet may start only 2 enabled
 cycles after the start of an interior step and 4 after a shell step. Its
-result half 0 appears a fixed number of enabled cycles after half A, the same
-for both kinds of step.
+result half 0 appears ``TILE_LATENCY`` = 21 enabled cycles after half A, the
+same for both kinds of step.
 
 Packet
 ~~~~~~
@@ -230,21 +239,21 @@ A 5         ``xshell``  column in a side shell
 A 6         ``xside``   0 left, 1 right
 A 9:7       ``xslot``   group within the side shell
 A 15:10     0
-A 79:16     ``vx[i-2..i+1][r]``
-A 143:80    ``vz[i][r-2..r+1]``
-A 207:144   ``vx[i][r-1..r+2]``
-A 271:208   ``vz[i-1..i+2][r]``
-A 367:272   ``sxx``, ``szz``, ``sxz``, ``rxx``, ``rzz``, ``rxz`` of ``(i, r)``
-A 431:368   ``psi`` of ``Dxvx``, ``Dzvz``, ``Dzvx``, ``Dxvz`` of row ``r``
+A 79:16                 ``vx[i-2..i+1][r]``
+A 143:80                ``vz[i][r-2..r+1]``
+A 207:144               ``vx[i][r-1..r+2]``
+A 271:208               ``vz[i-1..i+2][r]``
+A 367:272               ``sxx``, ``szz``, ``sxz``, ``rxx``, ``rzz``, ``rxz`` of ``(i, r)``
+A 431:368               ``psi`` of ``Dxvx``, ``Dzvz``, ``Dzvx``, ``Dxvz`` of row ``r``
 A 479:432   0
-B 63:0      ``sxx[i-1..i+2][q]``
-B 127:64    ``sxz[i][q-2..q+1]``
-B 191:128   ``sxz[i-2..i+1][q]``
-B 239:192   ``szz[i][q-1..q+1]``
-B 271:240   ``vx``, ``vz`` of ``(i, q)``
+B 63:0                  ``sxx[i-1..i+2][q]``
+B 127:64                ``sxz[i][q-2..q+1]``
+B 191:128               ``sxz[i-2..i+1][q]``
+B 239:192               ``szz[i][q-1..q+1]``
+B 271:240               ``vx``, ``vz`` of ``(i, q)``
 B 287:272   ``Bq``
-B 351:288   ``psi`` of ``Dxsxx``, ``Dzsxz``, ``Dxsxz``, ``Dzszz`` of row ``q``
-B 479:352   ``M``, ``M2``, ``MU``, ``CR``, ``CP``, ``CS``, ``CQ``, ``B`` of ``(i, r)``
+B 351:288               ``psi`` of ``Dxsxx``, ``Dzsxz``, ``Dxsxz``, ``Dzszz`` of row ``q``
+B 479:352               ``M``, ``M2``, ``MU``, ``CR``, ``CP``, ``CS``, ``CQ``, ``B`` of ``(i, r)``
 =========== =========== ===============================================================
 
 Result

@@ -151,8 +151,11 @@ Field       Image rows                     Mirror axis
 
 The vertical strain rate of row 0 is therefore formed from the imaged
 velocities. A rigid motion (``vx`` or ``vz`` equal in every point) gives zero
-strain rates everywhere, including row 0. Columns outside the strip and rows
-below it read as zero.
+strain rates at every point whose differences read no sample outside the
+strip, row 0 included. Columns outside the strip and rows below it read as
+zero.
+
+An odd image of -32768 is +32767.
 
 Shell
 ~~~~~
@@ -214,15 +217,18 @@ Throughput
 An interior group takes one cycle and a shell group two. The pool of
 ``POOL_SIZE`` = 8 multipliers gives a tile a step every ``ceil(16/8) = 2``
 cycles in the interior and every ``ceil(32/8) = 4`` in the shell, and the
-eight tiles give 4 interior points a cycle. After the last group of a left
-shell the next tile of the lane is still busy, which costs one cycle a row.
+eight tiles give 4 interior points a cycle. A shell step issues in the
+second cycle of its group, so after the last group of a left shell both tiles
+of the lane are still busy, which costs two cycles a row.
 A group of row ``n + 1`` reads the returned stresses of the same group of
-row ``n``, so a row starts only when at least ``TILE_LATENCY + 6`` cycles,
+row ``n``, so a row starts only when at least ``TILE_LATENCY + 6`` cycles
+(``TILE_LATENCY`` as in Tile ports of doc/interface.rst),
 less ``G - 1``, have passed since the last issue of the previous row, and at
 least 64 front cycles since that row started. Narrow strips are padded with
 empty front cycles to meet this. A beat in which
 more than one material index misses the cache costs one cycle for each
-further miss.
+further miss, and a cycle for each entry next in turn that a beat in flight
+still uses.
 
 The throughput figure ``interior_points_per_cycle`` is measured on an
 interior strip (``S = 0``) of width 1,024 with ``si_valid`` and ``so_ready``
@@ -320,8 +326,8 @@ Coefficient unit
 The material indices of a beat are looked up as the beat enters the input
 skid buffer, in a cache of eight entries with four read ports. A miss
 allocates the next entry in turn and reads the table, one refill a cycle. An
-entry that a beat in flight still uses is never reallocated. The lookup waits
-instead. The refill engine and the table are never held by a stall. Every
+entry that a beat in flight still uses is never reallocated. The lookup
+passes it over and tries the next entry in the following cycle. The refill engine and the table are never held by a stall. Every
 table write invalidates the cache.
 
 At the start of a strip the unit broadcasts the strip constants and the x
