@@ -384,23 +384,86 @@ tee -quiet -append -file $reports/eco_summary.txt [list puts "rerouted nets [dic
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # detailed routing
-set arguments [list -verbose 1 -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10]
-detailed_route {*}$arguments
+# After an ECO the router can stop with DRT-1231 (a pin without an access point) on a net that
+# kept its wire. The wire of the net on each pin that it names is removed and the route is run
+# again, up to a fixed count of retries. A route that reaches the limit returns -1.
+set route_retry_limit 3
+proc route_eco {phase} {
+  global reports route_retry_limit
+  set block [ord::get_db_block]
+  set drc $reports/eco_drc.rpt
+  set arguments [list -verbose 1 -output_drc $drc -drc_report_iter_step 10]
+  set attempt 0
+  while {1} {
+    incr attempt
+    set log $reports/eco_route_${phase}_$attempt.log
+    file delete $drc
+    set start [clock seconds]
+    set failed [catch {tee -file $log [list detailed_route {*}$arguments]} message]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set counts [lmap {line count} [regexp -all -inline {Number of violations = ([0-9]+)} $text] {set count}]
+    tee -quiet -append -file $reports/eco_summary.txt [list puts \
+      "$phase route $attempt: [expr {[clock seconds] - $start}] s, violations after each pass: $counts"]
+    if {!$failed} {
+      break
+    }
+    set pins [lmap {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      error "detailed routing stopped: $message"
+    }
+    if {$attempt > $route_retry_limit} {
+      tee -quiet -append -file $reports/eco_summary.txt [list puts "$phase route stopped on DRT-1231 $attempt times"]
+      return -1
+    }
+    foreach pin $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose cell is not in the design"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      tee -quiet -append -file $reports/eco_summary.txt [list puts "  DRT-1231 at $pin, wire of [$net getName] removed"]
+    }
+  }
+  # The router ends without an error when violations remain, so they are counted from its report.
+  set file [open $drc]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
+  return $markers
+}
+
+# Where the incremental route stops on DRT-1231 too often or leaves violations, every signal
+# wire is removed and the block is routed again on the guides that the global router kept.
+set markers [route_eco incremental]
+if {$markers != 0} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  tee -quiet -append -file $reports/eco_summary.txt [list puts "signal wires removed $removed"]
+  set markers [route_eco full]
+}
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {$markers == 0 && [check_antennas] && $rounds < 3} {
   repair_antennas -ratio_margin 20
-  detailed_route {*}$arguments
+  set markers [route_eco antenna]
   incr rounds
+}
+if {$markers < 0} {
+  error "detailed routing stopped on DRT-1231 more than $route_retry_limit times"
 }
 check_antennas -report_file $reports/eco_antennas.txt
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
-
-# The router ends without an error when violations remain, so they are counted from its report.
-set file [open $reports/eco_drc.rpt]
-set markers [regexp -all {violation type} [read $file]]
-close $file
 tee -quiet -append -file $reports/eco_summary.txt [list puts "routing violations $markers"]
 
 # filler
