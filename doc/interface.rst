@@ -169,7 +169,8 @@ word 0 holds ``b`` (15:0) and ``a`` (31:16) at the integer point and word 1
 the same at the half point. A write of word 1 writes the entry from the
 staged word 0 and itself. One set of staged words serves each table, so word
 3 of entry ``m`` takes the words 0 to 2 last accepted for any entry, and
-profile word 1 the word 0 last accepted. Table areas read 0.
+profile word 1 the word 0 last accepted. Staged words are kept through a core
+reset. Table areas read 0.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~

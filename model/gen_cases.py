@@ -327,8 +327,29 @@ def shear():
     return case
 
 
+def one_row():
+    # a one-row strip lies wholly in the bottom shell, so beat rows 2 and 4 are shell steps
+    # in every group and beat row 3 only in the side groups
+    case = Case("one_row", 12, 1, 4, seed=115)
+    case.materials = {30: material(0.4), 31: material(0.9, density=0.2)}
+    case.index = [[30 + (c // 4) % 2 for c in range(12)]]
+    case.smooth_state()
+    case.random_psi(2500)
+    return case
+
+
+def one_row_wide():
+    case = Case("one_row_wide", 64, 1, 4, seed=116, cm=-700)
+    case.materials = {k: material(case.rng.random(), case.rng.random()) for k in (70, 71, 72)}
+    case.index = [[case.rng.choice((70, 71, 72)) for c in range(64)]]
+    case.smooth_state()
+    case.random_psi(2500)
+    return case
+
+
 def main():
-    for build in (workload, layered, shell, fullshell, oddgroups, narrow, surface_rigid, surface, tables, misses, staggered, short, extremes, shear):
+    for build in (workload, layered, shell, fullshell, oddgroups, narrow, surface_rigid, surface, tables, misses, staggered, short, extremes, shear,
+                  one_row, one_row_wide):
         build().write()
 
 

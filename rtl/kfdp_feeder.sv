@@ -556,13 +556,23 @@ module kfdp_feeder
 
   // beat flags for the output ring in the east
   if (EAST) begin : g_east
-    logic result_side;
-    logic result_shell;
-    logic result_shell_q;
+    logic [12:0] velocity_shell_row;
+    logic        result_side;
+    logic        result_bottom;
+    logic        result_shell;
+    logic        result_shell_q;
+
+    always_ff @(posedge strip_clk) begin
+      if (strip_start) begin
+        velocity_shell_row <= shell_deep ? 13'd4 : {1'b0, cfg_rows} - {7'd0, cfg_shell} + 13'd4;
+      end
+    end
 
     // half 1 of a result makes an auxiliary beat only after a shell step
     assign result_side = (result_group < {4'd0, left_groups}) | ({1'b0, result_group} >= right_group);
-    assign result_shell = result_side | (shell_on & (result_row >= shell_row));
+    // row r leaves the strip at flush_row, and row q stays in it to the last beat row
+    assign result_bottom = ((result_row >= shell_row) & (result_row < flush_row)) | (result_row >= velocity_shell_row);
+    assign result_shell = result_side | (shell_on & result_bottom);
 
     always_ff @(posedge strip_clk) begin
       if (!rst_n || strip_start) begin

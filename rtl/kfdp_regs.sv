@@ -171,8 +171,10 @@ module kfdp_regs (
   end
 
   // table word staging
+  // These registers load only on an accepted write, because regs_clk also runs in reset and
+  // they have no reset of their own.
   always_ff @(posedge regs_clk) begin
-    if (in_material) begin
+    if (accept && in_material) begin
       case (access_addr[1:0])
         2'd0: material_stage[0] <= access_wdata;
         2'd1: material_stage[1] <= access_wdata;
@@ -180,17 +182,17 @@ module kfdp_regs (
         default: material_last <= access_wdata;
       endcase
     end
-    if (in_profile) begin
+    if (accept && in_profile) begin
       if (access_addr[0]) begin
         profile_last <= access_wdata;
       end else begin
         profile_stage <= access_wdata;
       end
     end
-    if (in_material && access_addr[1:0] == 2'd3) begin
+    if (accept && in_material && access_addr[1:0] == 2'd3) begin
       mat_addr <= access_addr[9:2];
     end
-    if (in_profile && access_addr[0]) begin
+    if (accept && in_profile && access_addr[0]) begin
       prof_addr <= access_addr[8:1];
     end
   end

@@ -49,7 +49,8 @@ module kfdp_stall_seq
     logic        flush;
     logic        issue;
     logic        south;
-    logic        bottom;
+    logic        stress_bottom;
+    logic        velocity_bottom;
     logic        final_slot;
     logic        pop;
     logic        mat;
@@ -67,7 +68,7 @@ module kfdp_stall_seq
   logic        seq_clk;
   logic        shift;
   logic        load;
-  // final_slot and bottom are read only in the lookahead slot
+  // final_slot and the bottom flags are read only in the lookahead slot
   /* verilator lint_off UNUSEDSIGNAL */
   slot_t       now_slot;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -81,13 +82,16 @@ module kfdp_stall_seq
   logic [8:0]  right_group;
   logic [12:0] flush_row;
   logic [12:0] last_row;
-  logic [12:0] bottom_row;
+  logic [12:0] stress_bottom_row;
+  logic [12:0] velocity_bottom_row;
   logic [7:0]  group_step;
   logic [12:0] row_step;
   logic [7:0]  next_group;
   logic [12:0] next_row;
   logic        next_side;
-  logic        next_bottom;
+  logic        next_stress_bottom;
+  logic        next_velocity_bottom;
+  logic        next_shell;
   logic        next_flush;
   logic        next_issue;
   logic        next_last;
@@ -117,11 +121,14 @@ module kfdp_stall_seq
       flush_row <= {1'b0, cfg_rows} + 13'd2;
       last_row <= {1'b0, cfg_rows} + 13'd3;
       if (cfg_shell == 6'd0) begin
-        bottom_row <= {1'b0, cfg_rows} + 13'd4;
+        stress_bottom_row <= {1'b0, cfg_rows} + 13'd4;
+        velocity_bottom_row <= {1'b0, cfg_rows} + 13'd4;
       end else if ({6'd0, cfg_shell} > cfg_rows) begin
-        bottom_row <= 13'd2;
+        stress_bottom_row <= 13'd2;
+        velocity_bottom_row <= 13'd4;
       end else begin
-        bottom_row <= {1'b0, cfg_rows} - {7'd0, cfg_shell} + 13'd2;
+        stress_bottom_row <= {1'b0, cfg_rows} - {7'd0, cfg_shell} + 13'd2;
+        velocity_bottom_row <= {1'b0, cfg_rows} - {7'd0, cfg_shell} + 13'd4;
       end
     end
   end
@@ -143,10 +150,16 @@ module kfdp_stall_seq
   assign next_group = after_slot.last ? 8'd0 : group_step;
   assign next_row = after_slot.last ? row_step : after_slot.row;
   assign next_side = (next_group < {4'd0, shell_groups}) | ({1'b0, next_group} >= right_group);
-  assign next_bottom = after_slot.bottom | (after_slot.last & (row_step == bottom_row));
   assign next_flush = after_slot.flush | (after_slot.last & (row_step == flush_row));
   assign next_issue = after_slot.issue | (after_slot.last & (after_slot.row == 13'd1));
   assign next_last = next_group == last_group;
+
+  // bottom shell rows by r and by q
+  // r leaves the strip at the flush rows, so its flag clears there. q stays in the strip to
+  // the last beat row, so its flag holds once set.
+  assign next_stress_bottom = (after_slot.stress_bottom | (after_slot.last & (row_step == stress_bottom_row))) & ~next_flush;
+  assign next_velocity_bottom = after_slot.velocity_bottom | (after_slot.last & (row_step == velocity_bottom_row));
+  assign next_shell = next_side | next_stress_bottom | next_velocity_bottom;
 
   always_comb begin
     following = '0;
@@ -172,14 +185,15 @@ module kfdp_stall_seq
         following.last = next_last;
         following.flush = next_flush;
         following.issue = next_issue;
-        following.bottom = next_bottom;
-        following.shell = next_side | next_bottom;
+        following.stress_bottom = next_stress_bottom;
+        following.velocity_bottom = next_velocity_bottom;
+        following.shell = next_shell;
         following.final_slot = next_last & (next_row == last_row);
         following.south = after_slot.south ^ after_slot.issue;
         following.pop = ~next_flush;
         following.mat = next_issue & ~next_flush;
         following.row_start = after_slot.last;
-        following.row_end = next_last & next_issue & ~(next_side | next_bottom);
+        following.row_end = next_last & next_issue & ~next_shell;
       end
     end
   end

@@ -188,6 +188,7 @@ module kfdp_tb;
   real first_out_ns = 0.0;
   real last_out_ns = 0.0;
   int mismatched_beats = 0;
+  int extra_beats = 0;
 
   // output back-pressure patterns
   int press_left = 0;
@@ -618,6 +619,7 @@ module kfdp_tb;
       held = rst_n && so_valid && !so_ready;
       held_data = so_data;
       taken = rst_n && so_valid && so_ready && out_index < out_total;
+      if (rst_n && so_valid && so_ready && out_index >= out_total) extra_beats++;
       note_output(taken);
 
       moved = 1'b0;
@@ -993,6 +995,7 @@ module kfdp_tb;
     out_total = case_out_beats;
     state_beats = 0;
     mismatched_beats = 0;
+    extra_beats = 0;
     for (int i = 0; i < 2; i++) begin
       gap_left[i] = 0;
       sweep_position[i] = 0;
@@ -1030,6 +1033,9 @@ module kfdp_tb;
     end
     if (status[0]) fail($sformatf("%s: STATUS.BUSY still set after the last output beat", case_name));
     if (status[1]) fail($sformatf("%s: STATUS.REFUSED set after a strip", case_name));
+    if (extra_beats > 0) begin
+      fail($sformatf("%s: %0d state-out beats expected, %0d taken", case_name, case_out_beats, case_out_beats + extra_beats));
+    end
     if (mismatched_beats == 0) begin
       $display("%s: %0d output beats match", case_name, case_out_beats);
     end else begin
@@ -1225,6 +1231,14 @@ module kfdp_tb;
     run_case("tables", FLOW_RANDOM, FLOW_RANDOM);
     // a beat whose refills are still out must wait behind the beat that issues before it
     run_case("misses", FLOW_FULL, FLOW_FULL);
+    test_one_row();
+  endtask
+
+  // one-row strips, in which beat row 3 has neither of its rows in the strip
+  task automatic test_one_row();
+    run_case("one_row", FLOW_FULL, FLOW_FULL);
+    run_case("one_row_wide", FLOW_FULL, FLOW_FULL);
+    press_strip(FLOW_RANDOM, FLOW_RANDOM);
   endtask
 
   task automatic test_layered();
@@ -1335,6 +1349,80 @@ module kfdp_tb;
     in_mode = FLOW_FULL;
     wait_strip();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the strip");
+
+    // table words staged across a core reset
+    test_staged();
+  endtask
+
+  task automatic case_word(input logic [11:0] address, output logic [31:0] data);
+    for (int i = 0; i < case_writes; i++) begin
+      if (case_regs[i][43:32] == address) begin
+        data = case_regs[i][31:0];
+        return;
+      end
+    end
+    fatal($sformatf("case %s writes no word to %03h", case_name, address));
+  endtask
+
+  // The entry is first filled with the inverse of its value, so that a last word which writes
+  // nothing, or writes stale staged words, shows in the strip's results. The access that must
+  // leave the staged words alone is the last one before the reset, so its address and data
+  // are still on the port when the reset comes.
+  task automatic staged_over_reset(bit material, bit refused);
+    int entry;
+    int words;
+    logic [11:0] base;
+    logic [31:0] value [4];
+    string table_name;
+    string access;
+    string label;
+
+    entry = material ? 7 : 5;
+    words = material ? 4 : 2;
+    base = material ? MATERIAL_BASE + 12'(4 * entry) : PROFILE_BASE + 12'(2 * entry);
+    if (material && !material_used[entry]) fatal($sformatf("case %s reads no material %0d", case_name, entry));
+    if (!material && entry >= case_shell) fatal($sformatf("case %s reads no profile %0d", case_name, entry));
+    for (int w = 0; w < words; w++) case_word(base + 12'(w), value[w]);
+    table_name = "profile";
+    if (material) table_name = "material";
+    access = "table read";
+    if (refused) access = "refused write";
+    label = $sformatf("%s words staged before a %s, then a core reset", table_name, access);
+    $display("%s", label);
+
+    for (int w = 0; w < words; w++) reg_write(base + 12'(w), ~value[w]);
+    for (int w = 0; w < words - 1; w++) reg_write(base + 12'(w), value[w]);
+
+    if (refused) begin
+      in_mode = FLOW_OFF;
+      arm_input();
+      start_strip();
+      reg_write(base + 12'(words), 32'hBADB_AD00);
+      reg_expect(REG_STATUS, BUSY | REFUSED, label);
+      reg_write(base + 12'(words), 32'hBADB_AD00);
+    end else begin
+      reg_access(1'b0, base + 12'(2 * words), 32'hDEAD_BEEF, 1'b1, 32'h0, label, 1'b1);
+    end
+    core_reset(CORE_RESET_CYCLES);
+    reg_write(base + 12'(words - 1), value[words - 1]);
+
+    short_strip(1'b1);
+
+    // a wrong entry would fail the passes that follow too
+    if (mismatched_beats > 0) begin
+      for (int w = 0; w < words; w++) reg_write(base + 12'(w), value[w]);
+    end
+  endtask
+
+  task automatic test_staged();
+    load_case("shell");
+    in_mode = FLOW_FULL;
+    out_mode = FLOW_FULL;
+    apply_config(1'b1);
+    for (int material = 1; material >= 0; material--) begin
+      staged_over_reset(material[0], 1'b0);
+      staged_over_reset(material[0], 1'b1);
+    end
   endtask
 
   // reset during a strip, after a random amount of traffic
@@ -1650,6 +1738,8 @@ module kfdp_tb;
       "fullwidth": test_full_width();
       "edges": test_edges();
       "layered": test_layered();
+      "one_row": test_one_row();
+      "staged": test_staged();
       "registers": test_registers();
       "resets": test_resets();
       "transfers": test_transfers();
