@@ -301,3 +301,27 @@ copies against the requirements and the plan alone.
        --only lock,design,bench``), and the RTL assertion that the copies
        equal the pointer. Back-pressure cases for every phase of the stage
        are listed in tests/cases/README.rst. Not yet placed or routed.
+   * - DR-27
+     - high
+     - A one-row strip with a shell (W 12, N 1, S 4) gives 18 state-out
+       beats for 17. The slot sequencer and the east feeder take every beat
+       row from the first bottom-shell row to the last as a shell row, so
+       beat row 3 (``r = 1``, ``q = -1``, both outside the strip) gets an
+       auxiliary beat after every group, and every later beat is one place
+       late. Strips with ``N >= 2`` are right.
+     - The sequencer keeps one bottom flag by ``r``, cleared at the flush
+       rows, and one by ``q``, set from beat row ``N - S + 4`` (4 for a shell
+       deeper than the strip). The east feeder tests the same two ranges.
+     - ``edges`` runs the cases ``one_row`` and ``one_row_wide``, with the
+       beat count checked for every strip (commit 82ef91c).
+   * - DR-28
+     - high
+     - A table read with nonzero ``reg_wdata``, or a refused write in a
+       strip, followed by a core reset, writes the next entry with that
+       access's data as word 0, because the reset opens ``regs_clk`` and the
+       staged words load on the address decode alone.
+     - The staged words, the last words and the entry addresses load only on
+       an accepted write.
+     - ``registers`` stages words of material 7 and profile 5 across a core
+       reset after each kind of access and runs the ``shell`` case (commit
+       82ef91c).

@@ -65,3 +65,15 @@ packet ports (runs/gatesim.rst). The two lines changed in place inside the
 simulation-only block, and ``make views`` found both levels' synthesized
 netlists unchanged ("same netlist, later stages kept"), so the layouts
 stand.
+
+Commit 82ef91c (DR-27, DR-28) mends two faults of the top's RTL that two new
+tests showed. ``edges`` failed on the RTL before it at beat 11 of the
+``one_row`` case ("one_row: 17 state-out beats expected, 18 taken"), and
+``registers`` at beat 0 of the ``shell`` case after words staged across a
+core reset. On the mended RTL ``signoff run signoff/kfdp_top.toml --only
+lock,design,bench,coverage,mutants -j 6`` passed 16 of 16 bench items with
+4.00 interior points a cycle, 99.85% of lines and 99.62% of branches
+covered, and 30 of 30 mutants over all modules and 18 of 20 in control
+logic in 542 s, the survivors the two proved in runs/mutants.rst. The tile's
+RTL is unchanged. The top synthesizes to 102,135 cells and is laid out
+again from synthesis.
