@@ -18,40 +18,36 @@ runs/kfdp_tile_placed.png and runs/kfdp_tile_routed.png.
 
 ## Targets and results
 
-The tile is signed off, the top is not. `make signoff` ran as one command
-on commit 711c845: the tile's run ended in SIGNOFF PASS and the top's in
-SIGNOFF OPEN, every miss under a row of signoff/pending (runs/signoff.rst).
-The top of that run is the layout built by the flow of commit 89c05f5 with
-its ninth clock tree, and the figures in the table come from it unless
-another run is named.
+Neither level is signed off on the present RTL and flow. The last
+`make signoff` ran as one command on commit 711c845: the tile's run ended in
+SIGNOFF PASS and the top's in SIGNOFF OPEN, every miss under a row of
+signoff/pending (runs/signoff.rst). The top of that run is the layout built
+by the flow of commit 89c05f5 with its ninth clock tree, and the figures in
+the table come from it unless another run is named.
 
-Since that run the flow carries, each change from a report of it: sixteen
-copies of the state-out port's select (DR-26, after RTL freeze, from the
-`so_data` setup miss), a designed clock distribution for the top (an
-H-tree to eight taps over the spine, every clock gate at its tap), the top's
-scan chains stitched by port and clock gate, a bump array and power grid
-symmetric to the die, the stall copies at the tiles' `tile_en` pins (DR-2),
-scan-enable repair after the gates move, and the stream ports' 424 ps in
-the shift mode as in func. The flow of commit 378dbb1 placed the top with the output stage held at
-its pins (setup met at placement) and built its clock tree against the old
-routed tile; its global route left no overflow and was stopped in its setup
-repair when the session ended. The tile with its new leaf balancing was
-routed (8,353 s), but its ECO stage stopped twice, first on a filler run
-taken twice (fixed in commit 99e59dc) and then on DRT-1231 in its
-incremental route, so the tile has no final database of the new tree and
-must be routed and signed off again. Hold buffers with an incremental route
-in the top's ECO stage have not been seen to converge. None of this is
-signed off. Placement and clock-tree figures
-are at the slow corner with placement parasitics and rest on the
-typical-only SRAM views, so they are estimates. runs/table.rst lists the
-runs.
+Since that run the top's RTL has changed twice for failing tests
+(commit 82ef91c, DR-27 and DR-28 in doc/design_review.rst): one-row strips
+with a shell sent an extra auxiliary beat, and a core reset loaded staged
+table words from the last access. The tile's RTL is unchanged, but its flow
+now balances its leaves (runs/clock_tree.rst) and its ECO stage retries a
+route that stops on DRT-1231 (commit 14a409c), so both levels are being
+laid out again from synthesis. Since the 711c845 run the top's flow carries,
+each change from a report of it: sixteen copies of the state-out port's
+select (DR-26), a designed clock distribution (an H-tree to eight taps over
+the spine, every clock gate at its tap), scan chains stitched by port and
+clock gate, a bump array and power grid symmetric to the die, the stall
+copies at the tiles' `tile_en` pins (DR-2), scan-enable repair after the
+gates move, the stream ports' 424 ps in the shift mode as in func, and the
+output stage held at its pins through placement (commit 378dbb1). Placement and clock-tree figures are at the slow corner with placement
+parasitics and rest on the typical-only SRAM views, so they are estimates.
+runs/table.rst lists the runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Interior throughput | 4 points a cycle | 4.00 (workload), 4.00 (layered), 4.00 (staggered) on RTL; 4.00 on the workload over both levels' final netlists | `signoff run --only lock,design,bench,coverage`, top, commit d9896e0; `make idle-power` on the layout of the 711c845 run |
-| Bench, twelve runs | all pass | 16 of 16 items pass, with back-pressure on `so_ready` in every phase of the output stage in the `stalls` runs (15 phase counters, none zero), 129 s | `signoff run --only lock,design,bench`, top, RTL of commit 97716a8 and bench of ffa0164 |
+| Bench, twelve runs | all pass | 16 of 16 items pass, 34 s, one-row strips with a shell (`edges`) and staged words across a core reset (`registers`) included; back-pressure on `so_ready` in every phase of the output stage in the `stalls` runs (15 phase counters, none zero) | `signoff run --only lock,design,bench,coverage,mutants -j 6`, top, commit 82ef91c |
 | Coverage | 90% lines and branches | 99.85% lines, 99.62% branches | same run |
-| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20; survivors `bank_load` stuck at 1 (proved equivalent by an SBY miter under the stall controller's `bank_row` rule, held by a bound checker in every bench run) and the input stage's clock-gate enable stuck at 1 (proved equivalent with `scan_en` low by an SBY miter, the assumption held by a bound checker in every bench run) | `signoff run --only lock,design,bench,coverage,mutants`, RTL of commit 97716a8, bench of ffa0164; proof by hand, runs/mutants.rst |
+| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 in 542 s; survivors `bank_load` stuck at 1 (proved equivalent by an SBY miter under the stall controller's `bank_row` rule, held by a bound checker in every bench run) and the input stage's clock-gate enable stuck at 1 (proved equivalent with `scan_en` low by an SBY miter, the assumption held by a bound checker in every bench run); both proofs ran on the RTL before commit 82ef91c and not again | same run; proofs by hand, runs/mutants.rst |
 | Mutants, tile | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run` (whole), tile, commit b962120 |
 | Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` and 196 `cfg_clk` cycles | `make signoff`, commits f3c54ad and 711c845 |
 | Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3 (RTL before freeze); top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile`; `signoff run --early` on the top's synthesis netlist, commit ebefaab |
@@ -84,35 +80,33 @@ runs.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its tests, the RTL and
-testbench with its twelve runs, coverage and mutants of both levels, RTL
-freeze at commit 3781b90 with the four changes after it, each from a report
-and in doc/design_review.rst (DR-23 to DR-26), the four-state reset
-check, the constraints of both modes, both levels placed at full size, and
-the tile routed to GDS with its ECO stage. The tile is signed off on its
-layout of commit b962120 (`make signoff` on commit 711c845, SIGNOFF PASS,
-26 checks). The top is routed to GDS with no router or antenna violation
-on the layout of commit 89c05f5, and in its run on commit 711c845 24 checks
-pass, DRC, LVS, routing, gatesim, levels and sdc among them. The top's size
-check now passes, and its pending row is gone. The hand-off views of both
-levels, the top's timing model included, are written by `make views`. CI
-(`bash .ci/run`) passed on commit 6525a04 in 1,999 s with its parts in
-series. With its parts in parallel it passed on a clean copy of commit
-454c7e3 with an empty HOME in 1,082 s on ten cores of this host, while
-other runs used the rest.
+Closed: the specification and interface, the reference model and its
+tests, the RTL and testbench with its twelve runs, coverage and mutants of
+both levels, RTL freeze at commit 3781b90 with the six changes after it,
+each from a report or a failing test and in doc/design_review.rst (DR-23 to
+DR-28), the four-state reset check, the constraints of both modes and both
+levels placed at full size. The tile was signed off on its layout of commit
+b962120 (`make signoff` on commit 711c845, SIGNOFF PASS, 26 checks), and
+the top was routed to GDS with no router or antenna violation on the layout
+of commit 89c05f5, where 24 of its checks passed in the same run, DRC, LVS,
+routing, gatesim, levels and sdc among them. Both layouts are older than
+the present flow, and the top's than its RTL. The hand-off views of both
+levels are written by `make views`. CI (`bash .ci/run`) passed on commit
+77e1ec7 in 1,145 s.
 
 Open, each with its figure in signoff/pending, all from the run on commit
 711c845 unless named:
 
+- Layout of the present RTL and flow: the tile must be routed and signed off
+  again with its new leaf balancing, and the top laid out on the RTL of
+  commit 82ef91c. Neither has a final database yet.
 - Setup on the top: -271.2 ps at SS on the output pointer's paths to
-  `so_data`. The select copies of DR-26 leave -87.2 ps at placement in this
-  build (-223.4 ps on its global routes), because the copies and the output
-  registers lie along the spine. Moving the stage to the east edge after
-  global placement made it worse (-271.1 ps); holding it at its pins through
-  global placement, now in the flow (commit bff5081), gave +0.2 ps with no
-  failing endpoint at the resize stage of a trial, not yet built further
-  (runs/placement.rst). Setup from `scan_in[1]`, -370.7 ps then, is gone at
-  the resize stage with the stitch by port (+305.0 ps, runs/scan_stitch.rst).
+  `so_data`. With the output stage held at its pins through placement
+  (flow of commit 378dbb1) the top met setup at placement (+1.8 ps, TNS 0,
+  runs/placement.rst) and reached -49.1 ps after its clock tree, on the RTL
+  before commit 82ef91c. Setup from `scan_in[1]`, -370.7 ps then, is gone
+  at the resize stage with the stitch by port (+305.0 ps,
+  runs/scan_stitch.rst).
 - Hold on the top: -45.8 ps (SS) and -43.3 ps (FF). With the designed
   tree the clock-tree stage of this build ends at +0.1 ps with 6,954 hold
   buffers, where the ninth tree ended at -128.0 ps with 18,748
@@ -122,13 +116,12 @@ Open, each with its figure in signoff/pending, all from the run on commit
   incremental route stopped twice on DRT-1231 and was stopped after 2 h
   29 min (runs/eco.rst).
 - Clocks over both levels: insertion 851.9 ps at SS against 600 ps, spread
-  270.2 ps and path skew 383.6 ps against 100 ps. The designed tree's
-  clock-tree stage, summed with the tile's new leaves, estimates 97 ps of
-  spread and 679 ps of insertion, still over 600 ps (runs/clock_tree.rst),
-  and the flat check at that stage (`make clock-tree-cts`) cannot yet run
-  on its estimated parasitics. The tile's new
-  leaf balancing (25.6 ps of spread at SS at its clock-tree stage) has not
-  been routed, so the tile must be rebuilt and signed off again.
+  270.2 ps and path skew 383.6 ps against 100 ps. On the clock-tree stage of
+  the 378dbb1 build, with placement parasitics and the old routed tile,
+  `make clock-tree-cts` read 769.1 ps of insertion, 140.9 ps of spread and
+  260.7 ps of path skew (runs/clock_tree.rst). Our script's path skew counts
+  clock-gate enable checks, whose gates sit at their taps about 290 ps ahead
+  of their registers, and both ways tried to leave them out crashed OpenSTA.
 - Electrical: 934 pins over the slew limit, the worst the scan-enable pins
   of two clones of the register file's clock gate. The stages now repair the
   scan-enable trees with their case analysis lifted, after the gates move
