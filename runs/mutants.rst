@@ -346,3 +346,57 @@ read is asserted equal. The extra clocking of the mutant changes power and
 not function. Neither the proof nor the check is part of ``signoff run``,
 so CI does not repeat them, and signoff's mutant draw still lists the
 mutant as a survivor.
+
+Survivors on the RTL of commit 82ef91c
+--------------------------------------
+
+Commit 82ef91c changes kfdp_stall_seq.sv, kfdp_feeder.sv and kfdp_regs.sv,
+and signoff's mutant draw on it leaves the same two control survivors. No
+file that either proof reads has changed since the proof ran (6525a04 for
+``bank_load`` and f950916 for the input gate). The two miters were added in
+ffa0164 and 350dbe5 and are unchanged since. The checks below were run on
+commit 83824c2, whose RTL and testbench are those of 82ef91c.
+
+The ``bank_load`` proof was run again with the commands and bank_load.sby
+given above, in a scratch folder. Its two failing variants used ``mode bmc``
+with ``abc bmc3``. The input gate proof was not run again, because none of
+its files changed and it takes about two hours, so its result of f950916
+stands for this RTL.
+
+Both checkers were built again with the Verilator command of
+``signoff run signoff/kfdp_top.toml --only lock,design,bench -j 3``, which
+passed 16 of 16 bench items, and the checker file added last. Every run of
+design.json and ``+test=backpressure +seed=4`` passed with each checker. The
+earlier figures below are for the same thirteen runs.
+
+========================================== ============================ ==============================
+Check                                      RTL of DR-26                 RTL of 82ef91c
+========================================== ============================ ==============================
+``bank_load`` stuck at 1, ``abc pdr``      PASS in 54 to 66 s           PASS in 26 s
+the same without the ``assume``            FAIL at step 5               FAIL at step 5, table chip
+                                                                        enable and address differ
+``bank_load`` stuck at 0                   FAIL at step 3               FAIL at step 3, table chip
+                                                                        enable and address differ
+input gate enable stuck at 1               PASS in 6,702 s              not run, files unchanged
+kfdp_bank_row_check, 13 runs               1,153 loads, no change       1,236 loads, no change
+                                                                        (1,092 in design.json's 12)
+kfdp_func_mode_check, 13 runs              38,315 beats                 39,971 beats
+                                                                        (34,985 in design.json's 12)
+========================================== ============================ ==============================
+
+``scan_en`` was again high only in the two resets runs, for 295 cycles each.
+The bad inputs of the earlier sections still fail. A copy of kfdp_stall.sv
+that adds one to ``bank_row`` in the cycle after each load stops the
+``workload`` run at its first load, and a copy of kfdp_tb.sv without the
+core reset after the shift-mode writes stops both resets runs::
+
+   [2468000] %Error: kfdp_bank_row_check.sv:21: Assertion failed in kfdp_tb.dut.u_coef.u_bcast.u_bank_row_check: kfdp_bank_row_check: bank_row changed from 0 to 1 after bank_load
+   [11066000] %Error: kfdp_func_mode_check.sv:34: Assertion failed in kfdp_tb.dut.u_input.u_func_mode_check: kfdp_func_mode_check: strip or beat after scan_en without a core reset
+
+With ``+verilator+error+limit+1000`` the altered ``workload`` run reports
+all 12 loads and its own checks pass (2,560 beats match, 4.00 points a
+cycle), but it then exits with status 0. The checkers must therefore be run
+at Verilator's default error limit, where the first failure stops the run
+with status 1. Neither proof nor checker is part of ``signoff run``, so CI
+does not repeat them, and the limits of the input gate proof listed above
+still apply.
