@@ -137,7 +137,7 @@ tile_backend = $(tile_common) flow/scripts/corners.tcl flow/kfdp_tile/backend.tc
 $(tile)/cts.stamp: flow/scripts/cts.tcl $(tile)/placed.stamp $(tile_backend) flow/kfdp_tile/clock_leaves.tcl
 $(tile)/groute.stamp: flow/scripts/groute.tcl $(tile)/cts.stamp $(tile_backend)
 $(tile)/route.stamp: flow/scripts/droute.tcl $(tile)/groute.stamp $(tile_backend)
-$(tile)/route.stamp: private THREADS = 8
+$(tile)/route.stamp: private THREADS = 12
 # The last misses are mended by threshold swaps on the routed database, which need no routing,
 # and by wider drivers, which are placed and routed again.
 $(tile)/eco.stamp: flow/scripts/eco.tcl $(tile)/route.stamp $(tile_backend) flow/scripts/extract.tcl

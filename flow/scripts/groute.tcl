@@ -19,7 +19,10 @@ puts "overflow after global routing: [total_overflow $messages]"
 estimate_parasitics -global_routing
 
 # repair on global routes
-repair_design
+# The routed wires of the broadcast data nets read up to 13% more slew than their global routes,
+# and a wider driver placed after routing left shorts that neither an incremental nor a full
+# route removed, so slew is repaired here with a margin.
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
