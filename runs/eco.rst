@@ -481,3 +481,40 @@ This is the same stop as in the top's ECO route, again on a scan flop's SE
 pin, and the tile's ECO has no retry for it. The tile therefore has no final
 database of the new tree, and its abstract and sign-off are still those of
 commit b962120.
+
+Tile with the new leaf balancing, routed again
+----------------------------------------------
+
+The tile was built again from synthesis with the DRT-1231 retry of commit
+14a409c (route 3,822 s at eight threads). Its ECO swapped 24 cells and
+widened three input buffers for 52 slew misses on the broadcast data nets
+(the worst ``u_broadcast/scale[11]`` D pin at 361.3 ps against 320 ps). The
+incremental route stopped once on DRT-1231, at the same SE pin, and the
+retry then left 27 violations after 45 passes. The full route on the kept
+guides left the same 27 (21,357 after its first pass), all shorts and
+spacing faults of the three rerouted nets, and it changed the wires of 38
+clock nets, so the stage failed on its held clock wires::
+
+   incremental route 2: 897 s, violations after each pass: 118 39 28 27 27 27 ...
+   full route 1: 2342 s, violations after each pass: 21357 2625 1848 134 33 29 29 27 27 ...
+   clock nets changed 38, ports moved 0
+
+The global-route stage had read no slew miss, so the routed wires of those
+nets were at least 13% slower than their global routes. Commit 16b4e6f
+repairs slew there with a 20% margin. On the tile built again with it
+(route 3,996 s at twelve threads, 0 violations), the ECO found no slew miss
+and made 13 threshold swaps with no routing:
+
+==================== ================ ================
+Figure               Routed           After the ECO
+==================== ================ ================
+setup at SS          -3.7 ps          +5.3 ps
+hold at SS           +6.4 ps          +6.4 ps
+hold at FF           +5.2 ps          +5.2 ps
+slew misses          0                0
+==================== ================ ================
+
+The figures are the stage's own, on its extraction of the routed input.
+``block_insertion`` of the final database is 282 ps at SS and 166 ps at FF.
+The DRT-1231 retry and the full-route fallback have run once on the tile,
+where the fallback did not converge, and not on a route that they mended.

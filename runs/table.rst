@@ -49,6 +49,12 @@ top, same                      clock tree          -111.7   -3,435    +0.1     n
 top, same                      global route        -209.1   -30,034   n/a      0        n/a  stopped in repair   routing.rst
 top, output stage at the pins  detailed placement  +1.8     0         n/a      n/a      n/a  120,720 cells,59.3% placement.rst
 top, same                      clock tree          -49.1    -244      -1.7     n/a      n/a  6,412 hold buffers  clock_tree.rst
+tile, new leaves               ECO                 +3.4     0         +3.8     0        27   stopped, shorts     eco.rst
+tile, slew margin at groute    GDS                 +5.3     0         +5.2     0        0    13 threshold swaps  eco.rst
+top, RTL of 82ef91c            detailed placement  -0.3     -0.5      n/a      n/a      n/a  120,872 cells,59.3% clock_tree.rst
+top, same (trial folder)       clock tree          -57.4    -421      -8.1     n/a      n/a  6,532 hold buffers  clock_tree.rst
+top, same (trial folder)       global route        -118.5   -1,192    -52.1    0        n/a  46 min, 6 threads   clock_tree.rst
+top, clocks on M6-M7 (trial)   global route        -97.5    -11,750   -44.3    0        n/a  same tree           clock_tree.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
