@@ -350,8 +350,8 @@ passed:
 =========== ==================================================================
 Check       Result
 =========== ==================================================================
-slack       setup +5.3 ps at SS, hold +9.3 ps at SS and +10.3 ps at TT, 30 of
-            30 items
+slack       setup +5.3 ps at SS, hold +9.3 ps at SS, +10.3 ps at TT and +5.2 ps
+            at FF, 30 of 30 items
 electrical  0 pins over the slew limit, the worst 296 ps against 320 ps
 clocks      port registers within 19.9 ps of their mean at SS, clock slew
             53.9 ps at TT against 60 ps
