@@ -18,20 +18,24 @@ runs/kfdp_tile_placed.png and runs/kfdp_tile_routed.png.
 
 ## Targets and results
 
-Neither level is signed off on the present RTL and flow. The last
-`make signoff` ran as one command on commit 711c845: the tile's run ended in
-SIGNOFF PASS and the top's in SIGNOFF OPEN, every miss under a row of
-signoff/pending (runs/signoff.rst). The top of that run is the layout built
-by the flow of commit 89c05f5 with its ninth clock tree, and the figures in
-the table come from it unless another run is named.
+The tile is signed off on the present RTL and flow, the top is not. The
+tile of the flow of commit 16b4e6f ended in SIGNOFF PASS in
+`signoff run signoff/kfdp_tile.toml --record` on commit cc00811
+(runs/signoff.rst). The top was last judged by `make signoff` on commit
+711c845, where it ended in SIGNOFF OPEN with every miss under a row of
+signoff/pending. That top is the layout built by the flow of commit 89c05f5
+with its ninth clock tree, and the top's figures in the table come from it
+unless another run is named.
 
 Since that run the top's RTL has changed twice for failing tests
 (commit 82ef91c, DR-27 and DR-28 in doc/design_review.rst): one-row strips
 with a shell sent an extra auxiliary beat, and a core reset loaded staged
-table words from the last access. The tile's RTL is unchanged, but its flow
-now balances its leaves (runs/clock_tree.rst) and its ECO stage retries a
-route that stops on DRT-1231 (commit 14a409c), so both levels are being
-laid out again from synthesis. Since the 711c845 run the top's flow carries,
+table words from the last access. The tile's RTL is unchanged. Its flow now
+balances its leaves (runs/clock_tree.rst), repairs slew with a margin at
+global route (commit 16b4e6f) and retries an ECO route that stops on
+DRT-1231 (commit 14a409c), and the tile was laid out again from synthesis.
+The top of commit 82ef91c is placed and has its clock tree, built against
+the new tile, and is not yet routed. Since the 711c845 run the top's flow carries,
 each change from a report of it: sixteen copies of the state-out port's
 select (DR-26), a designed clock distribution (an H-tree to eight taps over
 the spine, every clock gate at its tap), scan chains stitched by port and
@@ -48,15 +52,15 @@ runs/table.rst lists the runs.
 | Bench, twelve runs | all pass | 16 of 16 items pass, 34 s, one-row strips with a shell (`edges`) and staged words across a core reset (`registers`) included; back-pressure on `so_ready` in every phase of the output stage in the `stalls` runs (15 phase counters, none zero) | `signoff run --only lock,design,bench,coverage,mutants -j 6`, top, commit 82ef91c |
 | Coverage | 90% lines and branches | 99.85% lines, 99.62% branches | same run |
 | Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 in 542 s; survivors `bank_load` stuck at 1 (proved equivalent by an SBY miter under the stall controller's `bank_row` rule, held by a bound checker in every bench run) and the input stage's clock-gate enable stuck at 1 (proved equivalent with `scan_en` low by an SBY miter, the assumption held by a bound checker in every bench run); both proofs ran on the RTL before commit 82ef91c and not again | same run; proofs by hand, runs/mutants.rst |
-| Mutants, tile | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run` (whole), tile, commit b962120 |
 | Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` and 196 `cfg_clk` cycles | `make signoff`, commits f3c54ad and 711c845 |
 | Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3 (RTL before freeze); top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile`; `signoff run --early` on the top's synthesis netlist, commit ebefaab |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass, 30 min | `make signoff`, commit 711c845 (tile layout of b962120), runs/signoff.rst |
-| Tile detailed routing | no violation | 0 router violations, 0 DRC violations, IR drop 0.19% | whole run, tile, commit b962120 |
-| Tile timing at sign-off | setup and hold met at every corner | setup +6.7 ps, hold +3.2 ps (worst corners), no pin over the slew limit | `--only electrical,slack`, tile, commit b962120, after the ECO stage (runs/eco.rst) |
-| Tile gate-level runs | every bench run on both netlists | 24 of 24 items, from three random starts and from all ones | `make signoff`, commit 711c845 |
-| Tile clocks at sign-off | skew 100 ps, insertion 600 ps | skew 109 ps, latency 293 ps at SS; the new leaf balancing reads 25.6 ps of spread at SS and 20.6 ps at FF at the clock-tree stage, not yet routed | same run; `cts` stage trial on the placed tile, commit aaba407, runs/clock_tree.rst |
-| Tile power | no limit of its own | 13.97 mW on the workload | same run |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, 13 min 53 s at 8 cores | `signoff run signoff/kfdp_tile.toml --record`, commit cc00811 (flow of 16b4e6f), runs/signoff.rst |
+| Tile detailed routing | no violation | 0 router violations, 0 DRC violations, IR drop 0.19% | same run |
+| Tile timing at sign-off | setup and hold met at every corner | setup +5.3 ps (SS), hold +5.2 ps (FF), no pin over the slew limit | same run; 13 threshold swaps in the ECO stage (runs/eco.rst) |
+| Tile gate-level runs | every bench run on both netlists | 24 of 24 items, from three random starts and from all ones | same run |
+| Tile clocks at sign-off | skew 100 ps, insertion 600 ps | port registers within 19.9 ps of their mean at SS, clock slew 53.9 ps at TT; mean arrival 282 ps at SS and 166 ps at FF | same run; `final` stage of the tile |
+| Tile power | no limit of its own | 14.36 mW on the workload | same run |
+| Mutants, tile | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | same run |
 | Top setup at placement | WNS -47 ps or better | +1.8 ps, TNS 0, with the output stage held at its pins; -87.2 ps and TNS -1.79 ns without it (flow of commit 87bf786); -156.5 ps and TNS -50.6 ns before the copies and the stitch by port | `make place-top report-top`, flow of commit 378dbb1, runs/placement.rst; DR-24 trial of commit 7129ce7 |
 | Top clock tree | skew 100 ps, insertion 600 ps | designed tree, clock-tree stage: top registers 598.8 to 670.0 ps, SRAMs 581.9 to 678.6 ps, tile pins 355.9 to 357.2 ps at SS; with the routed tile the hierarchy spreads about 155 ps and inserts about 736 ps, with the tile's new leaves about 97 and 679 ps (sums of estimates); setup -111.7 ps and hold +0.1 ps after the stage, 6,954 hold buffers; ninth tree -188.1 and -128.0 ps, 18,748 hold buffers; on the held output stage (flow of commit 378dbb1) setup -49.1 ps and hold -1.7 ps after the stage with 6,412 hold buffers, and `make clock-tree-cts` (now running, commit 3d69a21) reads 769.1 ps insertion, 140.9 ps spread and 260.7 ps path skew at SS against the old routed tile (top registers 628.2 to 730.1 ps) | `cts` stage of the top and `make clock-tree-cts`, flow of commit 378dbb1; ninth tree of commit 7b2f132, runs/clock_tree.rst |
 | Top global routing (DR-7) | no overflow | 0 on the designed tree of this build, whose setup repair on the routes started at -223.4 ps on `so_data` and was stopped at -209.1 ps; 0 on the ninth tree (commit 7b2f132) after 6,218 hold buffers, setup -265.8 ps and hold -36.6 ps on its routes; 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); on the eighth tree 30,321 hold buffers and 910 in the full route after them (commit bc40329) | `groute` stage of the top, runs/routing.rst |
@@ -85,21 +89,25 @@ tests, the RTL and testbench with its twelve runs, coverage and mutants of
 both levels, RTL freeze at commit 3781b90 with the six changes after it,
 each from a report or a failing test and in doc/design_review.rst (DR-23 to
 DR-28), the four-state reset check, the constraints of both modes and both
-levels placed at full size. The tile was signed off on its layout of commit
-b962120 (`make signoff` on commit 711c845, SIGNOFF PASS, 26 checks), and
+levels placed at full size. The tile is signed off on the layout of the
+flow of commit 16b4e6f (SIGNOFF PASS on commit cc00811, 27 checks), and
 the top was routed to GDS with no router or antenna violation on the layout
 of commit 89c05f5, where 24 of its checks passed in the same run, DRC, LVS,
-routing, gatesim, levels and sdc among them. Both layouts are older than
-the present flow, and the top's than its RTL. The hand-off views of both
+routing, gatesim, levels and sdc among them. That top layout is older than
+the present flow and RTL. The hand-off views of both
 levels are written by `make views`. CI (`bash .ci/run`) passed on commit
 77e1ec7 in 1,145 s.
 
 Open, each with its figure in signoff/pending, all from the run on commit
 711c845 unless named:
 
-- Layout of the present RTL and flow: the tile must be routed and signed off
-  again with its new leaf balancing, and the top laid out on the RTL of
-  commit 82ef91c. Neither has a final database yet.
+- Layout of the top on the present RTL and flow: the top of commit 82ef91c
+  is placed (setup -0.3 ps, TNS -0.5 ps) and has its clock tree against the
+  signed-off tile (setup -57.4 ps, hold -8.1 ps, 6,485 hold buffers). It is
+  not yet routed. A trial of the same tree on global routes read -118.5 ps
+  of setup and -52.1 ps of hold at FF, the hold misses between the trunk's
+  west and east halves, which differ by 40 ps on global routes and not on
+  placement parasitics (runs/clock_tree.rst).
 - Setup on the top: -271.2 ps at SS on the output pointer's paths to
   `so_data`. With the output stage held at its pins through placement
   (flow of commit 378dbb1) the top met setup at placement (+1.8 ps, TNS 0,
@@ -138,6 +146,9 @@ Open, each with its figure in signoff/pending, all from the run on commit
   with one beat a cycle on the streams (runs/pool_size.rst).
 - Release 1.0 has not been made: it starts from one `make signoff` from a
   clean checkout, which has not run on this commit.
+- The ECO stages' DRT-1231 retry with its full-route fallback has not yet
+  mended a route: on the tile of commit 14a409c both ended at the same 27
+  shorts (runs/eco.rst), and the tile now needs no routed ECO change.
 
 ## Layout
 
