@@ -62,7 +62,7 @@ runs/table.rst lists the runs.
 | Tile power | no limit of its own | 14.36 mW on the workload | same run |
 | Mutants, tile | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | same run |
 | Top setup at placement | WNS -47 ps or better | -0.3 ps, TNS -0.5 ps on the RTL of commit 82ef91c; +1.8 ps, TNS 0 on the RTL before it, both with the output stage held at its pins; -87.2 ps and TNS -1.79 ns without it (flow of commit 87bf786) | `make place-top report-top`, flow of commit 378dbb1 (placement stages unchanged since), runs/placement.rst and runs/clock_tree.rst |
-| Top clock tree | skew 100 ps, insertion 600 ps | on the RTL of commit 82ef91c against the signed-off tile: setup -57.4 ps and hold -8.1 ps after the stage with 6,485 hold buffers, and `make clock-tree-cts` reads 744.3 ps insertion, 110.6 ps spread and 264.6 ps path skew at SS (top registers 637.9 to 744.3 ps, tile registers 683.6 to 721.9 ps); earlier trees in runs/clock_tree.rst | `cts` stage of the top and `make clock-tree-cts` on commit cc00811 (top flow of 378dbb1), runs/clock_tree.rst |
+| Top clock tree | skew 100 ps, insertion 600 ps | on the RTL of commit 82ef91c against the signed-off tile: setup -57.4 ps and hold -8.1 ps after the stage with 6,485 hold buffers, and `make clock-tree-cts` reads 744.3 ps insertion, 110.6 ps spread and 264.6 ps path skew at SS (top registers 637.9 to 744.3 ps, tile registers 683.6 to 721.9 ps); earlier trees in runs/clock_tree.rst | `cts` stage of the top and `make clock-tree-cts`, RTL of 82ef91c and top flow of 378dbb1, runs/clock_tree.rst |
 | Top global routing (DR-7) | no overflow | 0 on the designed tree of this build, whose setup repair on the routes started at -223.4 ps on `so_data` and was stopped at -209.1 ps; 0 on the ninth tree (commit 7b2f132) after 6,218 hold buffers, setup -265.8 ps and hold -36.6 ps on its routes; 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); on the eighth tree 30,321 hold buffers and 910 in the full route after them (commit bc40329) | `groute` stage of the top, runs/routing.rst |
 | Top detailed routing | no violation | 0 router violations after 8 passes (51,007 after the first), 0 antenna violations, 2.46 m of wire; streamed to GDS | `route` and `gds` stages of the top, commit 89c05f5, 4,691 s at 14 threads, runs/routing.rst |
 | Top gate-level runs | every bench run on both netlists | 24 of 24 items: every run passes on both netlists from every start, test `resets` included after DR-25 (runs/gatesim.rst) | `make signoff`, commit 711c845 |
