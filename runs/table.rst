@@ -55,6 +55,7 @@ top, RTL of 82ef91c            detailed placement  -0.3     -0.5      n/a      n
 top, same (trial folder)       clock tree          -57.4    -421      -8.1     n/a      n/a  6,532 hold buffers  clock_tree.rst
 top, same (trial folder)       global route        -118.5   -1,192    -52.1    0        n/a  46 min, 6 threads   clock_tree.rst
 top, clocks on M6-M7 (trial)   global route        -97.5    -11,750   -44.3    0        n/a  same tree           clock_tree.rst
+top, RTL of 82ef91c            global route        -124.6   -2,144    -47.1    0        n/a  2,618 s, 8 threads  clock_tree.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.

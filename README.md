@@ -34,8 +34,8 @@ table words from the last access. The tile's RTL is unchanged. Its flow now
 balances its leaves (runs/clock_tree.rst), repairs slew with a margin at
 global route (commit 16b4e6f) and retries an ECO route that stops on
 DRT-1231 (commit 14a409c), and the tile was laid out again from synthesis.
-The top of commit 82ef91c is placed and has its clock tree, built against
-the new tile, and is not yet routed. Since the 711c845 run the top's flow carries,
+The top of commit 82ef91c is placed, has its clock tree against the new
+tile and is routed globally, but not yet in detail. Since the 711c845 run the top's flow carries,
 each change from a report of it: sixteen copies of the state-out port's
 select (DR-26), a designed clock distribution (an H-tree to eight taps over
 the spine, every clock gate at its tap), scan chains stitched by port and
@@ -103,9 +103,10 @@ Open, each with its figure in signoff/pending, all from the run on commit
 
 - Layout of the top on the present RTL and flow: the top of commit 82ef91c
   is placed (setup -0.3 ps, TNS -0.5 ps) and has its clock tree against the
-  signed-off tile (setup -57.4 ps, hold -8.1 ps, 6,485 hold buffers). It is
-  not yet routed. A trial of the same tree on global routes read -118.5 ps
-  of setup and -52.1 ps of hold at FF, the hold misses between the trunk's
+  signed-off tile (setup -57.4 ps, hold -8.1 ps, 6,485 hold buffers). Its
+  global-route stage ended with no overflow at setup -124.6 ps and hold
+  -47.1 ps, and it is not yet routed in detail. A trial of the same tree on
+  global routes read -118.5 ps of setup and -52.1 ps of hold at FF, the hold misses between the trunk's
   west and east halves, which differ by 40 ps on global routes and not on
   placement parasitics (runs/clock_tree.rst).
 - Setup on the top: -271.2 ps at SS on the output pointer's paths to
