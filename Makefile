@@ -229,10 +229,11 @@ $(top)/groute.stamp: flow/kfdp_top/groute.tcl $(top)/cts.stamp $(top_backend)
 $(top)/groute.stamp: private THREADS = 8
 $(top)/route.stamp: flow/scripts/droute.tcl $(top)/groute.stamp $(top_backend)
 $(top)/route.stamp: private THREADS = 14
-# The top's last misses are mended on the routed database by threshold swaps, which keep every
-# cell's footprint and pins, and then by hold buffers, which are placed and routed again.
+# The top's last misses are mended on the routed database: the trunk's taps are balanced by
+# buffer chains, setup by threshold swaps, which keep every cell's footprint and pins, slew by
+# repair_design and hold by buffers, and the new cells are placed and routed again.
 $(top)/eco.stamp: flow/kfdp_top/eco.tcl $(top)/route.stamp $(top_backend) flow/scripts/extract.tcl \
-  flow/kfdp_top/eco_hold.tcl
+  flow/kfdp_top/eco_hold.tcl flow/kfdp_top/eco_clock.tcl
 $(top)/eco.stamp: private THREADS = 6
 $(top)/final.stamp: flow/scripts/final.tcl $(top)/eco.stamp $(top_backend)
 $(top)/cts.stamp $(top)/groute.stamp $(top)/route.stamp $(top)/eco.stamp $(top)/final.stamp: \

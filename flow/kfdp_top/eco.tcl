@@ -3,10 +3,11 @@ open_corners
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 
-# The top's ECO on its routed database first swaps cells between threshold flavours of one cell,
-# which keep footprint and pins. OpenROAD's repair_timing with only its threshold move crashed in
-# repairSetup_Legacy on the routed tile, so the swaps are chosen here. Hold buffers, which are
-# placed and routed, follow in eco_hold.tcl.
+# The top's ECO on its routed database first balances the trunk's taps on the routed wires
+# (eco_clock.tcl) and then swaps cells between threshold flavours of one cell, which keep
+# footprint and pins. OpenROAD's repair_timing with only its threshold move crashed in
+# repairSetup_Legacy on the routed tile, so the swaps are chosen here. Slew repair follows, and
+# then hold buffers (eco_hold.tcl), which are placed and routed with the other new cells.
 
 # net names
 # Nets named like their buffers read back from a SPEF as pins of those buffers, so they take the
@@ -82,6 +83,13 @@ proc report_timing_state {label} {
 }
 file delete $reports/eco_summary.txt
 report_timing_state before
+
+# The cells that the stage adds or resizes, and the nets whose wires they change, are collected
+# here and legalized and routed together in eco_hold.tcl.
+set ::eco_cells {}
+set ::changed_nets {}
+source $::env(FLOW_DIR)/kfdp_top/eco_clock.tcl
+report_timing_state after_balance
 
 # held cells
 # Cells that drive clock nets keep their masters, so that the tree stays balanced against the
@@ -327,6 +335,47 @@ foreach change $changes {
   puts $file [join $change "  "]
 }
 close $file
+
+# slew
+# Pins over the slew limit on the routed wires get buffers and wider drivers from repair_design,
+# with the test enables' case analysis lifted as in the global-route stage. Its new cells and
+# the cells that it resizes are legalized with the hold buffers, and every net on them is routed
+# again. The new nets are timed on pin loads.
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+set masters_before [cell_masters]
+set slew_before [sta::max_slew_violation_count]
+set test_enables [get_ports {scan_en test_mode}]
+unset_case_analysis $test_enables
+repair_design
+set_case_analysis 0 $test_enables
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } else {
+    continue
+  }
+  lappend ::eco_cells $inst
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set ::changed_nets [$net getName] $net
+    }
+  }
+}
+tee -quiet -append -file $reports/eco_summary.txt [list puts \
+  "slew repair: $slew_before pins over the limit before, [sta::max_slew_violation_count] after, $added buffers added, $resized cells resized"]
+report_timing_state after_slew
 
 source $::env(FLOW_DIR)/kfdp_top/eco_hold.tcl
 file delete $spef

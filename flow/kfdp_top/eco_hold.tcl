@@ -62,7 +62,6 @@ proc setup_slack {pin} {
   return $slack
 }
 set hold_buffers {}
-set changed_nets {}
 proc insert_hold_buffer {iterm} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
@@ -110,15 +109,16 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
 summarize "hold buffers [llength $hold_buffers]"
 
 # legalization
-# Each buffer starts on its load pin, so the fill comes out and the buffers alone are legalized,
-# with every other cell locked. Fill goes back after routing.
+# Each buffer starts on its load pin, so the fill comes out and the buffers alone, with the
+# stage's other new and resized cells, are legalized, with every other cell locked. Fill goes
+# back after routing.
 foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     odb::dbInst_destroy $inst
   }
 }
 set new_cells {}
-foreach inst $hold_buffers {
+foreach inst [concat $hold_buffers $::eco_cells] {
   dict set new_cells [$inst getName] 1
 }
 set locked {}
