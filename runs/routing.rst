@@ -311,3 +311,17 @@ global route and its antenna repair did not run and the stage wrote no
 database. The ``so_data`` paths are those of the output stage that the
 placer spread along the spine, which the flow now holds at the pins
 (runs/placement.rst).
+
+Top, detailed routing of the RTL of commit 82ef91c
+--------------------------------------------------
+
+The ``route`` stage ran on the global-route database above (flow of commit
+e26f9ea, whose stages up to ``route`` are those of commit 378dbb1 with the
+slew margin of commit 16b4e6f) in 2,296 s at 14 threads. The router's
+violation count reached 0 after its fourth pass, the antenna check found no
+violation, so no repair round ran, and 371,716 filler cells were placed.
+The figures were read from the stage's log and report while the build
+existed. The machine was replaced before the ECO stage that followed had
+finished, and the build folder with its logs and databases went with it,
+so the layout was built again from synthesis on the same commit's files
+(below).

@@ -366,3 +366,17 @@ DRC, LVS, equivalence, crossings, bench (15 of 15), coverage and the rest
 passed too. The final database's mean clock arrival is 282 ps at SS and
 166 ps at FF (``clock_insertion.tcl``), against 293 and 169 ps for the tile
 of commit b962120. The top has not yet been judged against this tile.
+
+Tile built again on a new machine (commit e26f9ea)
+--------------------------------------------------
+
+The machine was replaced and the build folder went with it, so the tile was
+built again from synthesis by ``make route-tile abstract-tile`` on commit
+e26f9ea, whose tile RTL and flow are those of the run above. Its stages
+gave the same figures: 53,272 cells at synthesis, 0 router violations
+after the route stage (4,410 s at twelve threads), and an ECO from -3.7 to
++5.3 ps of setup at SS with 13 threshold swaps and no routing.
+``signoff run signoff/kfdp_tile.toml -j 8 --record`` then ended in SIGNOFF
+PASS with 27 checks passed in 14 min 28 s, and its 20 figures left
+runs/signoff.csv as it was: setup +5.3 ps and hold +5.2 ps, 14.356 mW,
+313,930 um of wire.
