@@ -518,3 +518,67 @@ The figures are the stage's own, on its extraction of the routed input.
 ``block_insertion`` of the final database is 282 ps at SS and 166 ps at FF.
 The DRT-1231 retry and the full-route fallback have run once on the tile,
 where the fallback did not converge, and not on a route that they mended.
+
+Top of commit 82ef91c, with the trunk balanced on its routes
+------------------------------------------------------------
+
+The ``eco`` stage of commit e26f9ea ran on the top built again on the new
+machine (runs/clock_tree.rst), whose ``route`` stage took 2,609 s at 14
+threads: the router's violations read 48,969, 7,572, 5,087, 123, 17, 10, 9,
+9 and 0 after its nine passes, with 2,437,138 um of wire, 1,599,749 vias, no
+antenna violation and 371,649 filler cells. The figures below are the
+stage's own (``reports/eco_summary.txt``), on its extraction of the routed
+input, at 6 threads.
+
+The trunk's eight taps, as the stage found them on the routed wires, read a
+mean register clock arrival of 596.7 to 645.5 ps at SS and 330.5 to
+364.5 ps at FF, the west taps ``clock_trunk_3_0`` to ``3_3`` the earliest.
+``eco_clock.tcl`` put nine buffers in chains in front of seven taps (two
+BUFx4 in front of ``3_0``, BUFx4 and BUFx16f in front of ``3_2``, one buffer
+in front of ``3_1``, ``3_5`` and ``3_7``), after which the taps read 635.2
+to 647.7 ps at SS and 350.5 to 358.1 ps at FF, 12.5 and 7.6 ps apart.
+
+================================ ========= ========= ========= ========
+Step                             Setup SS  Hold SS   Hold FF   Slew
+================================ ========= ========= ========= ========
+routed input                     -97.1     -6.7      -24.3     1,070
+taps balanced (9 buffers)        -101.3    -8.4      -24.3     1,070
+1,047 setup swaps (6 passes)     -100.2    -8.4      -24.3     1,069
+82 hold swaps (3 passes)         -100.2    -8.4      -24.3     1,069
+slew repair                      -100.2    -8.4      -24.3     98
+1,809 hold buffers (4 rounds)    -100.2    +4.2      +1.4      n/a
+================================ ========= ========= ========= ========
+
+Setup TNS went from -11,085 ps on the routed input to -17,231 ps with the
+taps balanced and -1,070 ps after the swaps. The SLVT share is 14.5%. The
+slew repair, with the test enables' case analysis lifted, added 277
+buffers and resized 94 cells, and left 98 pins over the limit. The worst
+setup path after it is the register file's decoded enable from
+``u_regs/access_addr[0]``, clocked at tap ``3_1``, to the clock gate
+``u_regs_u_regs_gate_u_icg_tap51`` at tap ``3_7``: 155.7 ps in one
+BUFx16f wire across the spine and a clock-gate setup of 81.5 ps, with the
+gate's clock 260 ps ahead of its registers. The next are the second gate
+at tap ``3_3`` (-64.4 ps) and the output registers behind
+``u_output/read_ptr`` (-55.6 ps). No threshold swap mends a path of that
+kind.
+
+The new cells' 3,632 nets were then routed again. The incremental route
+stopped on DRT-1231 in each of its first attempts, each time at the SE pin
+of a different register on a scan-enable net that the slew repair had
+changed (``scan_en_buffered_tree_0_161``, ``_487``, ``_404``), after 302,
+355 and 557 s. The fourth attempt reached 14,860 and 8,984 violations
+after its first two passes and stopped on DRT-1231 at the SI pin of
+``u_feeder_east/g_lane[0].u_lane/beat_first[1]`` after 1,649 s, so the
+stage removed all 130,635 signal wires and began the full route on the kept
+guides, whose first pass left 62,368 violations. That route was stopped in
+its second pass, after the four incremental attempts had taken 2,863 s,
+so that the session could end between runs; the stage wrote no database, and the top
+of this RTL has no final database, GDS or sign-off run.
+
+Each retry removes the wire of the net on the pin that the router names,
+which leaves that pin's access as it was, and the next attempt stopped at
+another register's scan pin, three of four on nets that the slew repair
+had changed. Whether those pins lost their access points to the new cells
+legalized beside them, and whether pin access run again before a retry
+would mend it, was not looked into. The full route at six threads would
+take about as long as the route stage at fourteen, or longer.

@@ -60,6 +60,8 @@ top, same                      detailed route      n/a      n/a       n/a      0
 top, 82ef91c, new machine      detailed placement  -8.1     -16       n/a      n/a      n/a  120,729 cells,59.3% clock_tree.rst
 top, same                      clock tree          -40.2    -476      -9.2     n/a      n/a  6,400 hold buffers  clock_tree.rst
 top, same                      global route        -108.8   -1,426    -30.0    0        n/a  1,510 s, 8 threads  clock_tree.rst
+top, same                      detailed route      n/a      n/a       n/a      0        n/a  0 router viol.      eco.rst
+top, same                      ECO                 -100.2   -1,070    +1.4     0        n/a  stopped, DRT-1231   eco.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.

@@ -10,8 +10,9 @@ controller, a register port and 30 SRAM macros.
 
 ![kfdp_top routed, cells coloured by unit](runs/kfdp_top_routed.png)
 
-The picture is the routed `kfdp_top` (580.2 x 447.1 um) of the layout that
-`make signoff` judged on commit 711c845, with the cells of each unit in
+The picture is the routed `kfdp_top` (580.2 x 447.1 um) of the RTL of
+commit 82ef91c, from the `route` stage of the flow of commit e26f9ea before
+its ECO (runs/eco.rst), with the cells of each unit in
 their own colour, the eight tiles in two rows on either side of the spine and
 the SRAM macros at both ends. The placed and routed tile are in
 runs/kfdp_tile_placed.png and runs/kfdp_tile_routed.png.
@@ -20,8 +21,9 @@ runs/kfdp_tile_placed.png and runs/kfdp_tile_routed.png.
 
 The tile is signed off on the present RTL and flow, the top is not. The
 tile of the flow of commit 16b4e6f ended in SIGNOFF PASS in
-`signoff run signoff/kfdp_tile.toml --record` on commit cc00811
-(runs/signoff.rst). The top was last judged by `make signoff` on commit
+`signoff run signoff/kfdp_tile.toml --record` on commit cc00811, and again,
+built from synthesis on a new machine with the same figures, on commit
+e26f9ea (runs/signoff.rst). The top was last judged by `make signoff` on commit
 711c845, where it ended in SIGNOFF OPEN with every miss under a row of
 signoff/pending. That top is the layout built by the flow of commit 89c05f5
 with its ninth clock tree, and the top's figures in the table come from it
@@ -34,8 +36,15 @@ table words from the last access. The tile's RTL is unchanged. Its flow now
 balances its leaves (runs/clock_tree.rst), repairs slew with a margin at
 global route (commit 16b4e6f) and retries an ECO route that stops on
 DRT-1231 (commit 14a409c), and the tile was laid out again from synthesis.
-The top of commit 82ef91c is placed, has its clock tree against the new
-tile and is routed globally, but not yet in detail. Since the 711c845 run the top's flow carries,
+The top of commit 82ef91c, built with the flow of commit e26f9ea, is
+routed in detail with no router or antenna violation (2,609 s at 14
+threads). Its ECO stage balanced the trunk's taps on the routed wires to
+within 12.5 ps at SS, swapped thresholds, repaired slew and put in 1,809
+hold buffers, which left setup -100.2 ps at SS and hold +4.2 ps (SS) and
++1.4 ps (FF) on its extraction. The route of those new cells stopped on
+DRT-1231 four times and its full-route fallback was stopped to end the
+session, so this top has no final database, GDS or sign-off run
+(runs/eco.rst). Since the 711c845 run the top's flow carries,
 each change from a report of it: sixteen copies of the state-out port's
 select (DR-26), a designed clock distribution (an H-tree to eight taps over
 the spine, every clock gate at its tap), scan chains stitched by port and
@@ -52,9 +61,9 @@ runs/table.rst lists the runs.
 | Bench, twelve runs | all pass | 16 of 16 items pass, 34 s, one-row strips with a shell (`edges`) and staged words across a core reset (`registers`) included; back-pressure on `so_ready` in every phase of the output stage in the `stalls` runs (15 phase counters, none zero) | `signoff run --only lock,design,bench,coverage,mutants -j 6`, top, commit 82ef91c |
 | Coverage | 90% lines and branches | 99.85% lines, 99.62% branches | same run |
 | Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 in 542 s; survivors `bank_load` stuck at 1 (proved equivalent by an SBY miter under the stall controller's `bank_row` rule, held by a bound checker in every bench run) and the input stage's clock-gate enable stuck at 1 (proved equivalent with `scan_en` low by an SBY miter, the assumption held by a bound checker in every bench run); both proofs ran on the RTL before commit 82ef91c and not again | same run; proofs by hand, runs/mutants.rst |
-| Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` and 196 `cfg_clk` cycles | `make signoff`, commits f3c54ad and 711c845 |
+| Four-state reset check | no unknown control output after reset | passes, 1,045 `clk` and 196 `cfg_clk` cycles | `make xcheck`, commit e26f9ea (RTL of 82ef91c); `make signoff`, commit 711c845 |
 | Constraints, early sign-off | limits of both levels | tile: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3 (RTL before freeze); top: 23 of 23, 19 of 19, 3 of 3 | `make early-tile`; `signoff run --early` on the top's synthesis netlist, commit ebefaab |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, 13 min 53 s at 8 cores | `signoff run signoff/kfdp_tile.toml --record`, commit cc00811 (flow of 16b4e6f), runs/signoff.rst |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, 14 min 28 s at 8 cores, its 20 recorded figures unchanged | `signoff run signoff/kfdp_tile.toml -j 8 --record` on the tile built again from synthesis, commit e26f9ea (tile flow of 16b4e6f); first on commit cc00811; runs/signoff.rst |
 | Tile detailed routing | no violation | 0 router violations, 0 DRC violations, IR drop 0.19% | same run |
 | Tile timing at sign-off | setup and hold met at every corner | setup +5.3 ps (SS), hold +5.2 ps (FF), no pin over the slew limit | same run; 13 threshold swaps in the ECO stage (runs/eco.rst) |
 | Tile gate-level runs | every bench run on both netlists | 24 of 24 items, from three random starts and from all ones | same run |
@@ -63,11 +72,11 @@ runs/table.rst lists the runs.
 | Mutants, tile | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | same run |
 | Top setup at placement | WNS -47 ps or better | -0.3 ps, TNS -0.5 ps on the RTL of commit 82ef91c; +1.8 ps, TNS 0 on the RTL before it, both with the output stage held at its pins; -87.2 ps and TNS -1.79 ns without it (flow of commit 87bf786) | `make place-top report-top`, flow of commit 378dbb1 (placement stages unchanged since), runs/placement.rst and runs/clock_tree.rst |
 | Top clock tree | skew 100 ps, insertion 600 ps | on the RTL of commit 82ef91c against the signed-off tile: setup -57.4 ps and hold -8.1 ps after the stage with 6,485 hold buffers, and `make clock-tree-cts` reads 744.3 ps insertion, 110.6 ps spread and 264.6 ps path skew at SS (top registers 637.9 to 744.3 ps, tile registers 683.6 to 721.9 ps); earlier trees in runs/clock_tree.rst | `cts` stage of the top and `make clock-tree-cts`, RTL of 82ef91c and top flow of 378dbb1, runs/clock_tree.rst |
-| Top global routing (DR-7) | no overflow | 0 on the designed tree of this build, whose setup repair on the routes started at -223.4 ps on `so_data` and was stopped at -209.1 ps; 0 on the ninth tree (commit 7b2f132) after 6,218 hold buffers, setup -265.8 ps and hold -36.6 ps on its routes; 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); on the eighth tree 30,321 hold buffers and 910 in the full route after them (commit bc40329) | `groute` stage of the top, runs/routing.rst |
-| Top detailed routing | no violation | 0 router violations after 8 passes (51,007 after the first), 0 antenna violations, 2.46 m of wire; streamed to GDS | `route` and `gds` stages of the top, commit 89c05f5, 4,691 s at 14 threads, runs/routing.rst |
+| Top global routing (DR-7) | no overflow | RTL of 82ef91c: 0, setup -108.8 ps and hold -30.0 ps on its routes (`groute` stage, flow of commit e26f9ea, 1,510 s at 8 threads, runs/clock_tree.rst); 0 on the designed tree of the 378dbb1 build, whose setup repair on the routes started at -223.4 ps on `so_data` and was stopped at -209.1 ps; 0 on the ninth tree (commit 7b2f132) after 6,218 hold buffers, setup -265.8 ps and hold -36.6 ps on its routes; 0 (commit 0ebe7ae, RTL of DR-23); 16,063 with the output stage (commit a7cec08); on the eighth tree 30,321 hold buffers and 910 in the full route after them (commit bc40329) | `groute` stage of the top, runs/routing.rst |
+| Top detailed routing | no violation | RTL of 82ef91c: 0 router violations after 9 passes (48,969 after the first), 0 antenna violations, 2.44 m of wire, not streamed (the ECO after it did not finish); `route` stage, flow of commit e26f9ea, 2,609 s at 14 threads, runs/eco.rst. Layout of 711c845's sign-off: 0 router violations after 8 passes (51,007 after the first), 0 antenna violations, 2.46 m of wire; streamed to GDS | `route` and `gds` stages of the top, commit 89c05f5, 4,691 s at 14 threads, runs/routing.rst |
 | Top gate-level runs | every bench run on both netlists | 24 of 24 items: every run passes on both netlists from every start, test `resets` included after DR-25 (runs/gatesim.rst) | `make signoff`, commit 711c845 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass, among them DRC (531 windows), LVS, routing, equivalence, crossings, gatesim (24 of 24), levels, sdc (23 of 23), bench, coverage, mutants and rtl; open, each under its pending row: size, IR, slack (27 of 42), clocks (11 of 16), electrical (7 of 13) | `make signoff`, commit 711c845, 10,405 s, runs/signoff.rst, runs/signoff.csv |
-| Top timing after its ECO | setup and hold met at every corner | setup -270.6 ps at SS on `so_data` (TNS -175.4 ns before the ECO, -69.1 ns after 3,847 threshold swaps), hold -45.8 ps (SS) and -43.3 ps (FF), 932 pins over the slew limit | `eco` stage of the top on its own extraction, commit 89c05f5, runs/eco.rst |
+| Top timing after its ECO | setup and hold met at every corner | RTL of 82ef91c, before the route of its new cells: setup -100.2 ps at SS on the register file's decoded enable to its clock gate at another tap (TNS -1,070 ps after 1,129 threshold swaps), hold +4.2 ps (SS) and +1.4 ps (FF) after 1,809 hold buffers, 98 pins over the slew limit after slew repair, taps within 12.5 ps at SS after 9 balancing buffers; `eco` stage of the flow of commit e26f9ea, stopped in its route, runs/eco.rst. Layout of 711c845's sign-off: setup -270.6 ps at SS on `so_data` (TNS -175.4 ns before the ECO, -69.1 ns after 3,847 threshold swaps), hold -45.8 ps (SS) and -43.3 ps (FF), 932 pins over the slew limit | `eco` stage of the top on its own extraction, commit 89c05f5, runs/eco.rst |
 | DR-2 stall to tile gates | met | -14.4 ps at SS into `u_tile_7/tile_en` on the routed top, its stall copy 177 um from the pin; each copy now stands at its pin (not yet routed) | `final` stage report of the top, commit 89c05f5; runs/placement.rst |
 | DR-9 SRAM reads | met | +171.2 ps at SS on the worst SRAM read path (`u_coef.u_cache/u_table`) on the routed top | `final` stage report of the top, commit 89c05f5 |
 | Tile utilization | 58% at RTL freeze | 58.03% at floorplan, 63.9% placed | `make report-tile`, commit 77d60d9 |
@@ -95,17 +104,27 @@ the top was routed to GDS with no router or antenna violation on the layout
 of commit 89c05f5, where 24 of its checks passed in the same run, DRC, LVS,
 routing, gatesim, levels and sdc among them. That top layout is older than
 the present flow and RTL. The hand-off views of both
-levels are written by `make views`. CI (`bash .ci/run`) passed on commit
-77e1ec7 in 1,145 s.
+levels are written by `make views`. CI (`bash .ci/run`, with an empty
+HOME and `CI_JOBS=6`) passed on commit 50600aa in 771 s.
 
 Open, each with its figure in signoff/pending, all from the run on commit
 711c845 unless named:
 
 - Layout of the top on the present RTL and flow: the top of commit 82ef91c
-  is placed (setup -0.3 ps, TNS -0.5 ps) and has its clock tree against the
-  signed-off tile (setup -57.4 ps, hold -8.1 ps, 6,485 hold buffers). Its
-  global-route stage ended with no overflow at setup -124.6 ps and hold
-  -47.1 ps, and it is not yet routed in detail. A trial of the same tree on
+  was built again from synthesis on a new machine with the flow of commit
+  e26f9ea (placement against the placed tile's views, `make place-top
+  TILE_ABSTRACT=placed`, then `make route-top`): setup -8.1 ps at
+  placement, -40.2 ps and hold -9.2 ps after its clock tree, no overflow
+  and setup -108.8 ps and hold -30.0 ps on global routes, no router
+  violation after detailed routing. Its ECO ended at setup -100.2 ps and
+  hold +1.4 ps before routing its new cells, whose incremental route
+  stopped on DRT-1231 four times, each at a different register's scan pin;
+  the full-route fallback was stopped in its second pass, so there is no
+  final database or GDS of this RTL (runs/eco.rst). Re-running pin access
+  before a retry is not yet tried. The worst setup path, the register
+  file's decoded enable to a clock gate at the far tap (155.7 ps of wire,
+  81.5 ps of gate setup), needs a change of the gate's place or of the
+  enable's register, not a swap. A trial of the same tree on
   global routes read -118.5 ps of setup and -52.1 ps of hold at FF, the hold misses between the trunk's
   west and east halves, which differ by 40 ps on global routes and not on
   placement parasitics (runs/clock_tree.rst).
@@ -149,7 +168,10 @@ Open, each with its figure in signoff/pending, all from the run on commit
   clean checkout, which has not run on this commit.
 - The ECO stages' DRT-1231 retry with its full-route fallback has not yet
   mended a route: on the tile of commit 14a409c both ended at the same 27
-  shorts (runs/eco.rst), and the tile now needs no routed ECO change.
+  shorts (runs/eco.rst), and the tile now needs no routed ECO change. On
+  the top of commit 82ef91c the retry stopped four times on DRT-1231 at
+  four scan pins, since removing a net's wire leaves its pin's access as it
+  was, and the fallback did not finish in the session.
 
 ## Layout
 
