@@ -44,8 +44,8 @@ define synth_recipe
 	  echo "$(level) synth"; start=$$(date +%s); \
 	  old_netlist=$$( [ -f $(@D)/synth.v ] && $(call netlist_hash,$(@D)/synth.v)); \
 	  results=$(@D)/orfs/results/asap7/$(level)/base; \
-	  $(call orfs,$(level)) clean_synth synth > $(@D)/logs/synth.log 2>&1 \
-	    || { tail -20 $(@D)/logs/synth.log; exit 1; }; \
+	  { MAKEFLAGS= $(call orfs,$(level)) clean_synth && MAKEFLAGS= $(call orfs,$(level)) synth; } \
+	    > $(@D)/logs/synth.log 2>&1 || { grep -n '\*\*\*' $(@D)/logs/synth.log; tail -20 $(@D)/logs/synth.log; exit 1; }; \
 	  cp $$results/1_2_yosys.v $(@D)/synth.v; \
 	  cp $$results/1_synth.odb $(@D)/synth.odb; \
 	  cp $(@D)/orfs/reports/asap7/$(level)/base/synth_stat.txt $(@D)/reports/synth_stat.txt; \
