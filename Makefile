@@ -234,7 +234,7 @@ $(top)/route.stamp: private THREADS = 14
 # repair_design and hold by buffers, and the new cells are placed and routed again.
 $(top)/eco.stamp: flow/kfdp_top/eco.tcl $(top)/route.stamp $(top_backend) flow/scripts/extract.tcl \
   flow/kfdp_top/eco_hold.tcl flow/kfdp_top/eco_clock.tcl
-$(top)/eco.stamp: private THREADS = 6
+$(top)/eco.stamp: private THREADS = 12
 $(top)/final.stamp: flow/scripts/final.tcl $(top)/eco.stamp $(top_backend)
 $(top)/cts.stamp $(top)/groute.stamp $(top)/route.stamp $(top)/eco.stamp $(top)/final.stamp: \
   private export FAST_LIB_FILES = $(call liberty,kfdp_top,BC)
