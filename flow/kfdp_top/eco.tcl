@@ -84,27 +84,6 @@ proc report_timing_state {label} {
 file delete $reports/eco_summary.txt
 report_timing_state before
 
-# access points
-# The preferred access point of every signal and clock pin, as the route stage left them, so
-# that eco_hold.tcl can find the pins whose point the new cells move (see there).
-proc preferred_access_points {} {
-  set points {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set point {}
-      foreach access [$iterm getPrefAccessPoints] {
-        lappend point [list {*}[$access getPoint] [[$access getLayer] getName]]
-      }
-      dict set points "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $point
-    }
-  }
-  return $points
-}
-set ::routed_access_points [preferred_access_points]
-
 # The cells that the stage adds or resizes, and the nets whose wires they change, are collected
 # here and legalized and routed together in eco_hold.tcl.
 set ::eco_cells {}

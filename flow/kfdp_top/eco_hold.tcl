@@ -144,11 +144,11 @@ summarize "nets routed again [dict size $changed_nets]"
 global_route -end_incremental -congestion_report_file $reports/eco_hold_congestion.rpt
 
 # detailed routing
-# Where the router still stops with DRT-1231 (a pin without an access point) on a net that kept
-# its wire, the wire of the net on each pin that it names is removed and the route is run again
-# from its first pass, up to a fixed count of retries. Pin access runs on its own ahead of the
-# routes, which then skip it, because it takes about six minutes on the top and the retries
-# change no cell. A route that reaches the limit returns -1.
+# After an ECO the router can stop with DRT-1231 (a pin without an access point) on a net that
+# kept its wire, although pin access finds the pin. The wire of the net on each pin that it names
+# is removed and the route is run again from its first pass, up to a fixed count of retries. Pin
+# access runs on its own ahead of the routes, which then skip it, because it takes about 20
+# minutes on the top and the retries change no cell. A route that reaches the limit returns -1.
 set route_retry_limit 3
 proc route_eco {phase passes} {
   global reports route_retry_limit
@@ -189,11 +189,13 @@ proc route_eco {phase passes} {
       }
       set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
       set net [$iterm getNet]
+      set state "had no wire"
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        set state "wire removed"
       }
-      summarize "  DRT-1231 at $pin ([llength [$iterm getPrefAccessPoints]] preferred access points),\
-        wire of [$net getName] removed"
+      summarize "  DRT-1231 at $pin ([llength [$iterm getPrefAccessPoints]] preferred access\
+        points), net [$net getName] $state"
     }
   }
   # The router ends without an error when violations remain, so they are counted from its report.
@@ -203,70 +205,29 @@ proc route_eco {phase passes} {
   return $markers
 }
 
-# The incremental route gets as many passes as the route stage took to reach zero and a few more.
-# Where it stops on DRT-1231 too often or leaves violations, every signal wire is removed and the
-# design is routed again on the same guides, which the global router keeps, so it is not run
-# again. Two full routes of the buffered top met no DRT-1231 in their first two passes.
-set incremental_passes 12
+# The new cells' nets are routed with all the others: every signal wire is removed and the
+# design is routed again in full on the guides that the global router keeps, so it is not run
+# again. On this top, routes of the new nets alone over the kept wires stopped on DRT-1231 at
+# scan pins of old flops within minutes in every attempt, and each retry started from the first
+# pass again, while no full route of it has stopped on DRT-1231; the route stage's full route
+# took 2,609 s at 14 threads.
 pin_access
-
-# Moved access points
-# Pin access picks the access points of a row of cells together, so a cell legalized beside an
-# old one can move the preferred point of an old pin whose net keeps its wire. The router then
-# builds that pin's access from the new point alone, and where the wire's end lies in a routing
-# window that the new point does not, it stops with DRT-1231 although pin access finds the pin.
-# Pin access run again on the routed top with no change moves no point, so each moved point
-# marks a pin beside a changed cell: the wire of its net is removed, and the net is routed from
-# its guides like the new ones. The pins are listed in eco_hold_moved_access.txt.
-proc clear_moved_access {phase} {
-  set now [preferred_access_points]
-  set file [open $::reports/eco_hold_moved_access.txt a]
-  set moved 0
-  set cleared 0
-  set block [ord::get_db_block]
-  dict for {pin point} $::routed_access_points {
-    if {![dict exists $now $pin] || [dict get $now $pin] eq $point} {
-      continue
-    }
-    incr moved
-    set split [string last / $pin]
-    set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] \
-      findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    set state unrouted
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-      set state "wire removed"
-    }
-    puts $file "$phase $pin [$net getName] {$point} -> {[dict get $now $pin]} $state"
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
   }
-  close $file
-  summarize "$phase: $moved pins with a moved access point, wires of $cleared nets removed"
-  set ::routed_access_points $now
 }
-file delete $reports/eco_hold_moved_access.txt
-clear_moved_access incremental
-set markers [route_eco incremental $incremental_passes]
-summarize "incremental route left $markers violations"
-if {$markers != 0} {
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  summarize "signal wires removed $removed"
-  set markers [route_eco full {}]
-  summarize "full route left $markers violations"
-}
+summarize "signal wires removed $removed"
+set markers [route_eco full {}]
+summarize "full route left $markers violations"
 
 # antennas
 set rounds 0
 while {$markers == 0 && [check_antennas] && $rounds < 3} {
   repair_antennas -ratio_margin 20
   pin_access
-  clear_moved_access antenna
   set markers [route_eco antenna {}]
   incr rounds
 }
