@@ -84,6 +84,13 @@ proc report_timing_state {label} {
 file delete $reports/eco_summary.txt
 report_timing_state before
 
+# The global router follows every netlist edit of the stage from here on, so that each new or
+# changed net gets guides at the end of the stage's edits in eco_hold.tcl. Nets that a buffer
+# creates before this call have no guides, and the detailed router leaves them unrouted.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
+
 # The cells that the stage adds or resizes, and the nets whose wires they change, are collected
 # here and legalized and routed together in eco_hold.tcl.
 set ::eco_cells {}

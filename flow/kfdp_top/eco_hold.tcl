@@ -20,11 +20,6 @@ foreach net [$block getNets] {
 }
 close $file
 
-# The global router follows the netlist edits from here on.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -start_incremental
-
 # hold buffers
 # The threshold swaps cannot mend a path without a gate on it, such as a scan link from one
 # flop's QN straight to the next one's SI. Each round puts an RVT BUFx2, the cell of the earlier
@@ -143,6 +138,30 @@ dict for {name net} $changed_nets {
 summarize "nets routed again [dict size $changed_nets]"
 global_route -end_incremental -congestion_report_file $reports/eco_hold_congestion.rpt
 
+# guides
+# The detailed router routes a net only along its guides. Every signal and clock net with two or
+# more pins must have them before the wires come off, or the stage stops here, ahead of the route.
+proc nets_without_guides {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set unguided [nets_without_guides $block]
+summarize "nets without guides [llength $unguided]"
+if {[llength $unguided] > 0} {
+  error "[llength $unguided] nets have no guides, first [lrange $unguided 0 9]"
+}
+
 # detailed routing
 # After an ECO the router can stop with DRT-1231 (a pin without an access point) on a net that
 # kept its wire, although pin access finds the pin. The wire of the net on each pin that it names
@@ -235,7 +254,7 @@ if {$markers < 0} {
   error "detailed routing stopped on DRT-1231 more than $route_retry_limit times"
 }
 check_antennas -report_file $reports/eco_hold_antennas.txt
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "unrouted nets remain"
 }
 
