@@ -113,6 +113,18 @@ figures are those of the fourth run, so runs/signoff.csv did not change:
 setup +6.7 ps and hold +3.2 ps, 13.974 mW, 53,272 cells at synthesis,
 29,446 timed endpoints, and 4.00 points a cycle in all three bench runs.
 
+kfdp_tile, sixth whole run: SIGNOFF PASS
+----------------------------------------
+
+On commit b0b7d0d, whose tile RTL and flow are those of commit 16b4e6f and
+whose tile was built from synthesis on commit e26f9ea,
+``signoff run signoff/kfdp_tile.toml -j 4 --record`` took 1,815 s beside
+the top's ECO route and ended in ``SIGNOFF PASS kfdp_tile: 27 passed``,
+with frozen, macros, antenna, rebuilt, levels, faults and record not
+applicable. Its 20 figures equal those already in runs/signoff.csv: setup
++5.3 ps and hold +5.2 ps, 14.356 mW, 53,272 cells at synthesis, 29,446
+timed endpoints, and 4.00 points a cycle in all three bench runs.
+
 kfdp_top
 --------
 
