@@ -582,3 +582,59 @@ had changed. Whether those pins lost their access points to the new cells
 legalized beside them, and whether pin access run again before a retry
 would mend it, was not looked into. The full route at six threads would
 take about as long as the route stage at fourteen, or longer.
+
+Top of commit 82ef91c, ECO routed in full (commit b0b7d0d)
+----------------------------------------------------------
+
+The stage of commit f04c82c changed only the route of the new cells: after
+the edits and their incremental global route, it ran pin access, removed
+every signal wire (130,638) and routed the design in full on the guides
+that the global router kept. Before that, pin access was run again on the
+unchanged routed top in a scratch session: it moved 0 of 455,752 pins'
+preferred access points (13,106 pins, all of them macro pins, have none).
+In the ECO 68 pins' points moved, all on nets that were unrouted at that
+moment, and an incremental route of the new nets at 12 threads still
+stopped on DRT-1231 after 208 s, at ``u_input/g_ring[3].entry[470]/SE``,
+a pin with one preferred access point. So access points moved by the new
+cells do not explain the stops. The retry's old message "wire removed"
+was printed whether or not the named net had a wire; it now says which.
+
+That full route took 2,190 s at 12 threads and ended with no violation
+(53,409, 5,253, 3,045, 68, 14, 8, 8 and 0 after its passes), but the stage
+then stopped on ``design_is_routed``. The stage had started the global
+router's incremental mode (``global_route -start_incremental``) only after
+the trunk balance and the slew repair, so the nets of their 9 and 277 new
+buffers had no guides unless legalization later moved a cell on them, and
+the detailed router leaves a net without guides unrouted. A scratch session
+on ``route.odb`` showed it: a buffer net made before
+``-start_incremental`` still had no guides after ``-end_incremental``, and
+one made after it had them. Commit b0b7d0d starts the incremental mode
+before the trunk balance, and the stage now counts the signal and clock
+nets of two or more pins without guides ahead of the detailed route and
+stops if there is one; that count named the first net in the scratch
+session and read 0 on ``route.odb`` and in the stage's run below.
+
+With commit b0b7d0d the stage, from ``route.odb`` at 12 threads, took
+3,625 s. Its edits and their figures are those of the earlier run above
+(9 trunk buffers, 1,129 threshold swaps, 277 slew buffers and 94 resized
+cells, 1,809 hold buffers in 4 rounds, setup -100.2 ps at SS, hold +4.2 ps
+at SS and +1.4 ps at FF on the routed input's extraction). No net lacked
+guides. The stage removed 127,740 signal wires (the incremental global
+route had already removed those of the nets on swapped cells) and the full
+route took 2,680 s, with 53,965, 5,559, 3,123, 105, 5 and 0 violations
+after its passes, 2,434,179 um of wire and 1,547,097 vias. No antenna
+violation was found, and 372,053 filler cells went in. The ``final`` stage
+(301 s) read, on its own extraction of the routed ECO:
+
+============= ========= =========
+Corner        Setup     Hold
+============= ========= =========
+SS            -100.6    -7.5
+FF            +153.0    -7.0
+============= ========= =========
+
+with a setup TNS of -825.2 ps at SS. Hold is 11.7 ps (SS) and 8.4 ps (FF)
+below the stage's own figures, which timed the new nets on pin loads over
+the routed input's extraction. Which paths lost it was not read here. A
+second hold round on this database needs another route, and has not been
+run.
