@@ -173,8 +173,10 @@ $(tile)/abstract_fast.stamp: export LIB_FILES = $(call liberty,kfdp_tile,BC)
 $(tile)/kfdp_tile.lef $(tile)/kfdp_tile_slow.lib: $(tile)/abstract_slow.stamp ;
 $(tile)/kfdp_tile_typical.lib: $(tile)/abstract_typical.stamp ;
 $(tile)/kfdp_tile_fast.lib: $(tile)/abstract_fast.stamp ;
-# The top's netlist and floorplan take only the tile's outline and pins from the abstract, so a
-# new abstract with the same pins, as from the routed tile, leaves them as they are.
+# The top's netlist takes only the tile's outline and pins from the abstract, so a new abstract
+# with the same pins, as from the routed tile, leaves it as it is. The top's database keeps the
+# obstructions of the abstract that its floorplan read, and its ECO stage, ahead of its route,
+# adds those of the present abstract (flow/kfdp_top/tile_master.tcl).
 $(tile)/kfdp_tile.pins: $(tile)/kfdp_tile.lef
 	@sed '/^  OBS/,/^  END/d' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -232,8 +234,10 @@ $(top)/route.stamp: private THREADS = 14
 # The top's last misses are mended on the routed database: the trunk's taps are balanced by
 # buffer chains, setup by threshold swaps, which keep every cell's footprint and pins, slew by
 # repair_design and hold by buffers, and the new cells are placed and routed again.
+# The stage first brings the tile master's obstructions to the tile's present LEF
+# (tile_master.tcl), since the earlier stages keep those of the LEF that the floorplan read.
 $(top)/eco.stamp: flow/kfdp_top/eco.tcl $(top)/route.stamp $(top_backend) flow/scripts/extract.tcl \
-  flow/kfdp_top/eco_hold.tcl flow/kfdp_top/eco_clock.tcl
+  flow/kfdp_top/eco_hold.tcl flow/kfdp_top/eco_clock.tcl flow/kfdp_top/tile_master.tcl $(tile)/kfdp_tile.lef
 $(top)/eco.stamp: private THREADS = 12
 $(top)/final.stamp: flow/scripts/final.tcl $(top)/eco.stamp $(top_backend)
 $(top)/cts.stamp $(top)/groute.stamp $(top)/route.stamp $(top)/eco.stamp $(top)/final.stamp: \

@@ -82,6 +82,13 @@ proc report_timing_state {label} {
     > $::env(BUILD_DIR)/reports/eco_${label}_hold.txt
 }
 file delete $reports/eco_summary.txt
+
+source $::env(FLOW_DIR)/kfdp_top/tile_master.tcl
+lassign [update_tile_master [file dirname $::env(BUILD_DIR)]/kfdp_tile/kfdp_tile.lef kfdp_tile] \
+  old_boxes lef_boxes added_boxes
+tee -quiet -append -file $reports/eco_summary.txt [list puts \
+  "tile master: $old_boxes obstructions, $lef_boxes in the tile's LEF, $added_boxes added"]
+
 report_timing_state before
 
 # The global router follows every netlist edit of the stage from here on, so that each new or
