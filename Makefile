@@ -239,7 +239,10 @@ $(top)/route.stamp: private THREADS = 14
 $(top)/eco.stamp: flow/kfdp_top/eco.tcl $(top)/route.stamp $(top_backend) flow/scripts/extract.tcl \
   flow/kfdp_top/eco_hold.tcl flow/kfdp_top/eco_clock.tcl flow/kfdp_top/tile_master.tcl $(tile)/kfdp_tile.lef
 $(top)/eco.stamp: private THREADS = 12
-$(top)/final.stamp: flow/scripts/final.tcl $(top)/eco.stamp $(top_backend)
+# The routed database then gets the tile's master of its present LEF in place of the old one.
+$(top)/master.stamp: flow/kfdp_top/master.tcl $(top)/eco.stamp $(top_common) flow/kfdp_top/tile_master.tcl \
+  $(tile)/kfdp_tile.lef
+$(top)/final.stamp: flow/scripts/final.tcl $(top)/master.stamp $(top_backend)
 $(top)/cts.stamp $(top)/groute.stamp $(top)/route.stamp $(top)/eco.stamp $(top)/final.stamp: \
   private export FAST_LIB_FILES = $(call liberty,kfdp_top,BC)
 

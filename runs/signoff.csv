@@ -27,16 +27,16 @@ kfdp_top,bench_layered_points_per_cycle,4
 kfdp_top,bench_staggered_points_per_cycle,4
 kfdp_top,bench_workload_end_ns,5395.8
 kfdp_top,bench_workload_start_ns,2982.6
-kfdp_top,cell_area_um2,21941.1
+kfdp_top,cell_area_um2,21428.9
 kfdp_top,core_area_um2,258300
 kfdp_top,die_area_um2,259408
 kfdp_top,excepted_endpoints,340
 kfdp_top,exceptions,14
-kfdp_top,hold_slack_ns,-0.045848
+kfdp_top,hold_slack_ns,-0.007544
 kfdp_top,max_delays_ns,0.943
 kfdp_top,period_ns,0.943
-kfdp_top,power_mw,340.635
-kfdp_top,setup_slack_ns,-1.53296
-kfdp_top,synth_cells,102275
-kfdp_top,timed_endpoints,123762
-kfdp_top,wire_length_um,2.45712e+06
+kfdp_top,power_mw,347.672
+kfdp_top,setup_slack_ns,-0.100629
+kfdp_top,synth_cells,102097
+kfdp_top,timed_endpoints,124196
+kfdp_top,wire_length_um,2.43418e+06

@@ -392,3 +392,46 @@ after the route stage (4,410 s at twelve threads), and an ECO from -3.7 to
 PASS with 27 checks passed in 14 min 28 s, and its 20 figures left
 runs/signoff.csv as it was: setup +5.3 ps and hold +5.2 ps, 14.356 mW,
 313,930 um of wire.
+
+kfdp_top of RTL 82ef91c, first run on its ECO layout: SIGNOFF FAIL
+------------------------------------------------------------------
+
+``signoff run signoff/kfdp_top.toml -j 13 --record`` on commit 07545b7,
+with the top's ECO stage of commit b0b7d0d, took 5,463 s and ended in
+``SIGNOFF FAIL kfdp_top (not signed off): 23 passed; failed: macros, ir,
+lvs; open: slack, clocks, electrical``:
+
+=========== ==================================================================
+Check       Result
+=========== ==================================================================
+macros      14 of 15: the tile's master in the top's database differs from
+            build/kfdp_tile/kfdp_tile.lef in its 12 obstructions (M1 to M6
+            and the six threshold layers)
+lvs         6 of 7: one short, ``net16620`` to the inside of ``u_tile_4``
+ir          the drop passes (1.03% on VDD and 0.96% on VSS at
+            ``clock_trunk_3_2``, against 2.5%), and the check fails only
+            because its pending row names a miss that no longer exists
+slack       35 of 42: setup -100.6 ps at SS (66 endpoints); hold -7.5 ps
+            (SS), -4.9 ps (TT), -7.0 ps (FF, 98 endpoints)
+clocks      13 of 16: one port register, ``u_regs/prof_addr[7]``, 51.2 ps
+            from the mean against 47.15 ps, and a clock slew of 137.3 ps at
+            TT on its clock pin, driven by the clone
+            ``u_regs_u_regs_gate_u_icg_tap53`` (ICGx1) about 95 um away
+electrical  7 of 13: 82 pins over the slew limit at SS, 2 at TT and FF
+=========== ==================================================================
+
+Bench (16 of 16), coverage (99.85% lines, 99.62% branches), mutants (30 of
+30, 18 of 20 in control logic), gatesim (24 of 24), equivalence,
+structure, crossings, grid, placement, power (347.7 mW), rtl, parasitics,
+corners, constrained, sdc, exceptions, DRC (531 windows drawn), routing,
+levels and goals passed.
+
+The top was floorplanned against the placed tile's abstract, and its
+database keeps that abstract's obstructions, x 0.540 to 67.716 um and y up
+to 172.283 um on every layer. The routed tile's abstract, which sign-off
+reads, covers x 0.247 to 67.739 um and y up to 172.319 um, since the
+routed tile's wires come nearer its edges. The top's router could use the
+strips between the two, where the tile has metal: the short of
+``net16620`` lies on such a strip of ``u_tile_4``. The flow's note that
+the top takes only the tile's outline and pins from the abstract was
+wrong for the obstructions. The fix is in runs/eco.rst.
