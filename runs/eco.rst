@@ -638,3 +638,32 @@ below the stage's own figures, which timed the new nets on pin loads over
 the routed input's extraction. Which paths lost it was not read here. A
 second hold round on this database needs another route, and has not been
 run.
+
+Tile master of the routed tile (commits b642a7e and 530c273)
+-----------------------------------------------------------
+
+The top was floorplanned against the placed tile's abstract, and its
+database kept that abstract's obstructions (x 0.540 to 67.716 um, y up to
+172.283 um, on M1 to M6 and the six threshold layers) through every later
+stage, while the routed tile's abstract, which sign-off reads, covers
+x 0.247 to 67.739 um and y up to 172.319 um. The route of commit b0b7d0d
+put an M3 wire of ``net16620`` at x = 135.369 um over ``u_tile_4``
+(placed at x = 135.072 um), inside the new obstruction and outside the old
+one, and sign-off found it as a short into the tile (runs/signoff.rst).
+
+Commit b642a7e makes the ECO stage add each obstruction of the tile's
+present LEF that the master lacks, before any route, after checking that
+every old obstruction lies inside a new one on its layer; its stamp hashes
+the LEF. OpenDB cannot remove an obstruction from a library cell
+(``dbBox_destroy`` left it in place in a scratch session), and
+``signoff run --only macros`` on a database with both sets still counted
+12 differences. Commit 530c273 adds a ``master`` stage after the ECO that
+reads the LEF under another library name, swaps the eight tiles to it,
+removes the old library, reads the LEF again under its own name, swaps
+back, and checks the master's obstructions against the LEF. On
+``route.odb`` in a scratch folder it swapped 8 instances with 12
+obstructions and ``signoff run --only macros`` passed on its output
+(15 of 15, 412 s); with a LEF whose pin was renamed it stopped at the
+first swap. The ECO's step, run on ``route.odb`` in a scratch session,
+added 12 boxes, added none when run again, and stopped on a LEF with a
+narrower obstruction and on a malformed RECT line.
