@@ -667,3 +667,23 @@ obstructions and ``signoff run --only macros`` passed on its output
 first swap. The ECO's step, run on ``route.odb`` in a scratch session,
 added 12 boxes, added none when run again, and stopped on a LEF with a
 narrower obstruction and on a malformed RECT line.
+
+The ECO stage of commit b642a7e, from ``route.odb`` at 12 threads, took
+3,335 s; its edits and their figures are those of the run of commit
+b0b7d0d above, with the line ``tile master: 12 obstructions, 12 in the
+tile's LEF, 12 added`` ahead of them. The full route took 2,432 s, with
+53,720, 5,253, 2,915, 127, 4, 2 and 0 violations after its passes,
+2,434,250 um of wire and 1,548,319 vias; no antenna violation, 372,053
+filler cells. The ``master`` stage (12 s) swapped the 8 tiles, and the
+``final`` stage (254 s) read, on its own extraction:
+
+============= ========= =========
+Corner        Setup     Hold
+============= ========= =========
+SS            -104.7    -6.9
+FF            +153.0    -6.1
+============= ========= =========
+
+with a setup TNS of -958.2 ps at SS. The netlist that the final stage
+wrote is the same file as that of the run of commit b0b7d0d (same
+SHA-256), since only the route differs.

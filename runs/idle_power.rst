@@ -150,3 +150,18 @@ Not checked
   was computed.
 * ``make idle-power`` with its default paths and the new order within
   ``make signoff`` were not run, because build/kfdp_top was being rebuilt.
+
+Layout of commit 530c273
+------------------------
+
+``make idle-power POWER_THREADS=2`` with its default paths ran on commit
+2c18cd4, on both levels' final netlists of the layouts of commit 530c273
+and the TT SPEF of each level's sign-off run (the tile's of commit b0b7d0d,
+the top's of commit 2c18cd4). The RTL and gate-level builds were found
+unchanged from a run on commit 07545b7 that was stopped after its builds,
+whose top netlist is the same file. It read 4.00 interior points a cycle on
+the final netlists, as on RTL; a workload power of 460.0 mW (standard
+cells 370.4 mW, macros 89.6 mW) and an idle power of 24.2 mW (standard
+cells 14.6 mW), with 2,088,263 of 2,088,263 pins annotated and 889 drivers
+without loads left out: 3.94% of the workload's standard-cell power at TT
+(5.25% with the SRAM macros), against the limit of 15%.

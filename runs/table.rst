@@ -56,12 +56,15 @@ top, same (trial folder)       clock tree          -57.4    -421      -8.1     n
 top, same (trial folder)       global route        -118.5   -1,192    -52.1    0        n/a  46 min, 6 threads   clock_tree.rst
 top, clocks on M6-M7 (trial)   global route        -97.5    -11,750   -44.3    0        n/a  same tree           clock_tree.rst
 top, RTL of 82ef91c            global route        -124.6   -2,144    -47.1    0        n/a  2,618 s, 8 threads  clock_tree.rst
-top, same                      detailed route      n/a      n/a       n/a      0        n/a  0 router viol., lost routing.rst
+top, same                      detailed route      n/a      n/a       n/a      0        n/a  0 viol., lost       routing.rst
 top, 82ef91c, new machine      detailed placement  -8.1     -16       n/a      n/a      n/a  120,729 cells,59.3% clock_tree.rst
 top, same                      clock tree          -40.2    -476      -9.2     n/a      n/a  6,400 hold buffers  clock_tree.rst
 top, same                      global route        -108.8   -1,426    -30.0    0        n/a  1,510 s, 8 threads  clock_tree.rst
 top, same                      detailed route      n/a      n/a       n/a      0        n/a  0 router viol.      eco.rst
 top, same                      ECO                 -100.2   -1,070    +1.4     0        n/a  stopped, DRT-1231   eco.rst
+top, same, full ECO route      ECO                 -100.2   -1,070    +1.4     0        n/a  stopped, no guides  eco.rst
+top, same, guides (b0b7d0d)    final               -100.6   -825      -7.0     0        n/a  1 short into a tile signoff.rst
+top, same, tile master         final               -104.7   -958      -6.1     0        n/a  LEF obstructions    eco.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
