@@ -32,11 +32,11 @@ kfdp_top,core_area_um2,258300
 kfdp_top,die_area_um2,259408
 kfdp_top,excepted_endpoints,340
 kfdp_top,exceptions,14
-kfdp_top,hold_slack_ns,-0.007544
+kfdp_top,hold_slack_ns,-0.006898
 kfdp_top,max_delays_ns,0.943
 kfdp_top,period_ns,0.943
-kfdp_top,power_mw,347.672
-kfdp_top,setup_slack_ns,-0.100629
+kfdp_top,power_mw,347.665
+kfdp_top,setup_slack_ns,-0.104726
 kfdp_top,synth_cells,102097
 kfdp_top,timed_endpoints,124196
-kfdp_top,wire_length_um,2.43418e+06
+kfdp_top,wire_length_um,2.43425e+06

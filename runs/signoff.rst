@@ -435,3 +435,44 @@ strips between the two, where the tile has metal: the short of
 ``net16620`` lies on such a strip of ``u_tile_4``. The flow's note that
 the top takes only the tile's outline and pins from the abstract was
 wrong for the obstructions. The fix is in runs/eco.rst.
+
+kfdp_top of RTL 82ef91c, layout of commit 530c273: SIGNOFF OPEN
+---------------------------------------------------------------
+
+``signoff run signoff/kfdp_top.toml -j 12 --record`` on commit 2c18cd4,
+on the top whose ECO stage (commit b642a7e) routed against the routed
+tile's obstructions and whose ``master`` stage (commit 530c273) gave the
+database the tile's master of its present LEF, took 4,509 s and ended in
+``SIGNOFF OPEN kfdp_top (not signed off): 26 passed; open: slack, clocks,
+electrical``, with frozen, antenna, rebuilt, faults and record not
+applicable. Macros (15 of 15), LVS (7 of 7, no short), DRC (531 windows
+drawn), routing, IR (1.03% on VDD and 0.96% on VSS at
+``clock_trunk_3_2``, against 2.5%), power (347.7 mW), gatesim (24 of 24),
+bench (16 of 16), coverage, mutants, equivalence, crossings, grid,
+placement, rtl, parasitics, corners, size, structure, design, lock, sdc
+(23 of 23), constrained, exceptions, levels and goals passed. Open, each
+under its row in signoff/pending:
+
+=========== ==================================================================
+Check       Result
+=========== ==================================================================
+slack       35 of 42: setup -104.7 ps at SS (81 of 61,576 endpoints), from
+            ``u_regs/access_addr[0]`` to the clock gate
+            ``u_regs_u_regs_gate_u_icg_tap51``; hold -6.9 ps (SS, 4
+            endpoints), -4.3 ps (TT), -6.1 ps (FF, 90 endpoints) in both
+            modes, on scan links from a QN to the next flop's SI
+clocks      13 of 16: ``u_regs/prof_addr[7]`` 51.6 ps from the port
+            registers' mean at SS against 47.15 ps; clock slew 137.8 ps at
+            TT on its clock pin against 60 ps (4 pins over)
+electrical  7 of 13: 84 pins over the 320 ps slew limit at SS, 2 at TT and
+            FF, the worst ``wire18367/A`` at 647 ps
+=========== ==================================================================
+
+The run wrote its 21 figures to runs/signoff.csv (setup -0.105 ns, hold
+-0.0069 ns, 124,200 timed endpoints, 2,434,300 um of wire, 347.67 mW).
+The project's own checks on the same layouts are in the README's table:
+flat timing and clocks over both levels fail on the misses in their
+pending rows, idle power (runs/idle_power.rst), floorplan and SLVT share
+pass, and the scan shift passed on the same top netlist file on commit
+07545b7.
+

@@ -63,8 +63,8 @@ top, same                      global route        -108.8   -1,426    -30.0    0
 top, same                      detailed route      n/a      n/a       n/a      0        n/a  0 router viol.      eco.rst
 top, same                      ECO                 -100.2   -1,070    +1.4     0        n/a  stopped, DRT-1231   eco.rst
 top, same, full ECO route      ECO                 -100.2   -1,070    +1.4     0        n/a  stopped, no guides  eco.rst
-top, same, guides (b0b7d0d)    final               -100.6   -825      -7.0     0        n/a  1 short into a tile signoff.rst
-top, same, tile master         final               -104.7   -958      -6.1     0        n/a  LEF obstructions    eco.rst
+top, same, guides (b0b7d0d)    GDS, sign-off       -100.6   -825      -7.0     0        0    1 short into a tile signoff.rst
+top, same, tile master         GDS, sign-off       -104.7   -958      -6.1     0        0    LEF obstructions    signoff.rst
 ============================== =================== ======== ========= ======== ======== ==== =================== ==================
 
 The clock-tree figures are those of the ``cts`` stage's report after repair.
