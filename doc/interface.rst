@@ -117,18 +117,22 @@ The register port is a four-phase handshake on ``cfg_clk``.
 
 With ``clk`` at its rated period, ``reg_ack`` rises at most four ``cfg_clk``
 cycles after ``reg_req`` is first sampled high, and falls at the first edge
-that samples ``reg_req`` low. ``cfg_clk`` may stop while no transfer is under
-way. While ``clk`` is stopped, a request waits without acknowledge and
-completes once ``clk`` runs. ``reg_ack`` is low while ``cfg_rst_n`` is low and
-in the cycle after its release. A request that is high in the first cycle
-after either reset ends is taken. While the core is in reset a request waits
-without acknowledge and completes after the core reset ends. A core reset that
-arrives before the core has taken a request lets the access happen after the
-reset, so a write lands in the reset registers and a read returns a reset
-value. A request that is not yet acknowledged when a core reset arrives is
-performed after the reset, even if the core had performed it before. A core
-reset after ``reg_ack`` has risen does not repeat the access. A configuration
-reset during a transfer drops it, and the access may or may not have happened.
+that samples ``reg_req`` low. For a request that is high in the first cycle
+after the release of ``cfg_rst_n``, ``reg_ack`` rises at most five cycles after
+the first edge that follows the release instead, or six if the reset cut a
+transfer and ``cfg_rst_n`` was low at no rising edge of ``cfg_clk``.
+``cfg_clk`` may stop while no transfer is under way. While ``clk`` is stopped,
+a request waits without acknowledge and completes once ``clk`` runs.
+``reg_ack`` is low while ``cfg_rst_n`` is low and in the cycle after its
+release. A request that is high in the first cycle after either reset ends is
+taken. While the core is in reset a request waits without acknowledge and
+completes after the core reset ends. A core reset that arrives before the core
+has taken a request lets the access happen after the reset, so a write lands in
+the reset registers and a read returns a reset value. A request that is not yet
+acknowledged when a core reset arrives is performed before the reset, after it,
+or both. A core reset after ``reg_ack`` has risen does not repeat the access. A
+configuration reset during a transfer drops it, and the access may or may not
+have happened.
 
 Registers
 ~~~~~~~~~
