@@ -125,14 +125,14 @@ transfer and ``cfg_rst_n`` was low at no rising edge of ``cfg_clk``.
 a request waits without acknowledge and completes once ``clk`` runs.
 ``reg_ack`` is low while ``cfg_rst_n`` is low and in the cycle after its
 release. A request that is high in the first cycle after either reset ends is
-taken. While the core is in reset a request waits without acknowledge and
-completes after the core reset ends. A core reset that arrives before the core
-has taken a request lets the access happen after the reset, so a write lands in
-the reset registers and a read returns a reset value. A request that is not yet
-acknowledged when a core reset arrives is performed before the reset, after it,
-or both. A core reset after ``reg_ack`` has risen does not repeat the access. A
-configuration reset during a transfer drops it, and the access may or may not
-have happened.
+taken. A request raised while the core is in reset waits without acknowledge
+and completes after the core reset ends. A core reset that arrives before the
+core has taken a request lets the access happen after the reset, so a write
+lands in the reset registers and a read returns a reset value. A request that
+is not yet acknowledged when a core reset arrives is performed before the
+reset, after it, or both, and its ``reg_ack`` may rise during the reset. A core
+reset after ``reg_ack`` has risen does not repeat the access. A configuration
+reset during a transfer drops it, and the access may or may not have happened.
 
 Registers
 ~~~~~~~~~
@@ -179,23 +179,23 @@ reset. Table areas read 0.
 Meeting requests
 ~~~~~~~~~~~~~~~~
 
-============================================ ==================================================
-Case                                         Outcome
-============================================ ==================================================
-Write of a table, ``WIDTH``, ``ROWS``,       refused: no effect, ``REFUSED`` set, acknowledged
+==================================================== ==================================================
+Case                                                 Outcome
+==================================================== ==================================================
+Write of a table, ``WIDTH``, ``ROWS``,               refused: no effect, ``REFUSED`` set, acknowledged
 ``SHELL``, ``SCALE``, ``TSTEP`` or
 ``START`` while ``BUSY``
-Material write against a cache refill        cannot meet: refills run only in a strip, and
-                                             writes are refused then
-Register access while the core is in reset   held without acknowledge, completed after it
-Request in the first cycle after a reset     taken
-Output hold and issue hold in one cycle      output hold wins. Both release independently
-Credit, padding and cache waits together     issue waits until every one has cleared, in any
-                                             order
-``START`` and ``CLEAR`` in one write         a refused ``START`` refuses the whole write and
-                                             sets ``REFUSED``, and an accepted one clears
-                                             ``REFUSED``
-============================================ ==================================================
+Material write against a cache refill                cannot meet: refills run only in a strip, and
+                                                     writes are refused then
+Register request raised while the core is in reset   held without acknowledge, completed after it
+Request in the first cycle after a reset             taken
+Output hold and issue hold in one cycle              output hold wins. Both release independently
+Credit, padding and cache waits together             issue waits until every one has cleared, in any
+                                                     order
+``START`` and ``CLEAR`` in one write                 a refused ``START`` refuses the whole write and
+                                                     sets ``REFUSED``, and an accepted one clears
+                                                     ``REFUSED``
+==================================================== ==================================================
 
 Tile ports
 ----------

@@ -447,7 +447,8 @@ Reset                        Effect
 ``rst_n`` alone              pipeline emptied, strip ended, core registers to their reset values, cache
                              invalidated. ``si_ready`` and ``so_valid`` fall with the asynchronous
                              assertion. Table contents are kept. The register port holds a request
-                             without acknowledge until the core is out of reset.
+                             raised during the reset without acknowledge until the core is out of
+                             reset.
 ``cfg_rst_n`` alone          bridge reset, ``reg_ack`` low. Core registers and a running strip are kept.
 Both                         both of the above
 ============================ ============================================================================
